@@ -22,6 +22,10 @@ $(GRADE) &: scripts/grade.py
 # the project's stage routes once and repair waits for the routed database.
 GLOBAL_ROUTE_ARGS := -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Repair on the routed database: margins on the Liberty and SDC slew and capacitance limits (fractions in
+# percent), and the number of setup and hold passes.
+ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_ANTENNA_ROUNDS=3
+
 # CONTENT STAMPS
 # A stage reruns when the content of its own inputs changes, not their dates. Each stamp holds the inputs'
 # checksums and is rewritten only when they differ.
@@ -75,6 +79,7 @@ $(1)_LATE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/common/late_stages.mk LEVEL_CON
 $(eval $(call stamp,$(1)/cts,flow/common/clock_tree.tcl flow/common/late_stages.mk flow/$(1)/func.sdc $(GRADE)))
 $(eval $(call stamp,$(1)/grt,flow/common/global_route_pre.tcl flow/common/global_route.tcl))
 $(eval $(call stamp,$(1)/route,flow/common/route_pre.tcl))
+$(eval $(call stamp,$(1)/route_repair,flow/common/route_repair.tcl))
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_6_place_repair_timing.odb $(STAMPS)/$(1)/cts.sha
 	$$($(1)_LATE) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
@@ -82,8 +87,15 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_6_place_repair_timing.odb $(STAMP
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $(STAMPS)/$(1)/grt.sha
 	$$($(1)_LATE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/global_route_pre.tcl \
 	  GLOBAL_ROUTE_ARGS="$$(GLOBAL_ROUTE_ARGS)" run RUN_SCRIPT=$(CURDIR)/flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $(STAMPS)/$(1)/route.sha
-	$$($(1)_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $(STAMPS)/$(1)/route.sha
+	$$($(1)_LATE) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell
+# Antenna repair waits for the repair stage: with the rows already filled, its diodes find no place (DPL-0036).
+# Repair on the routed database with extracted parasitics; only the nets it touches are routed again.
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $(STAMPS)/$(1)/route_repair.sha
+	$$($(1)_LATE) $(ROUTE_REPAIR_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $$($(1)_RESULTS)/5_4_route_repair.odb $$@
+	$$($(1)_LATE) do-5_route.sdc
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_LATE) do-finish
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
@@ -109,7 +121,7 @@ RING_VIEW_FILES := $(addprefix $(RING_HANDOFF)/,ring_engine.lef ring_engine_slow
   ring_engine_fast_1p32V_m40C.lib 6_final.gds)
 brc_core_VIEWS = $(addprefix BLOCK_,$(join LEF= SLOW_LIB= FAST_LIB= GDS=,$(abspath $(RING_VIEW_FILES))))
 else
-RING_VIEW_FILES := $(ABSTRACT)/ring_engine.lef $(ABSTRACT)/ring_engine_slow.lib
+RING_VIEW_FILES := $(ABSTRACT)/ring_engine.lef $(ABSTRACT)/ring_engine_slow.lib $(ABSTRACT)/ring_engine_fast.lib
 endif
 TOP_RTL := $(sort $(wildcard $(RTL_DIR)/brc_*.sv)) flow/brc_core/func.sdc $(RING_VIEW_FILES)
 $(eval $(call level,ring_engine,$(RING_RTL),700))
@@ -135,7 +147,12 @@ ring-abstract: $(ring_engine_RESULTS)/$(RING_ABSTRACT).odb
 	  cp $(ring_engine_RESULTS)/ring_engine.lef $(ABSTRACT)/ring_engine.lef
 	cmp -s $(ring_engine_RESULTS)/ring_engine_typ.lib $(ABSTRACT)/ring_engine_slow.lib || \
 	  cp $(ring_engine_RESULTS)/ring_engine_typ.lib $(ABSTRACT)/ring_engine_slow.lib
-$(ABSTRACT)/ring_engine.lef $(ABSTRACT)/ring_engine_slow.lib &:
+	VIEW_ODB=$(ring_engine_RESULTS)/$(RING_ABSTRACT).odb VIEW_LIBS="$(VIEW_LIBS_fast_1p32V_m40C)" VIEW_SPEF= \
+	  VIEW_NAME=ring_engine_fast VIEW_OUT=$(ABSTRACT)/ring_engine_fast.new PROJECT_SDC=flow/ring_engine/func.sdc \
+	  openroad -no_init -exit flow/common/timing_view.tcl > $(ABSTRACT)/ring_engine_fast.log 2>&1
+	cmp -s $(ABSTRACT)/ring_engine_fast.new $(ABSTRACT)/ring_engine_fast.lib || \
+	  mv $(ABSTRACT)/ring_engine_fast.new $(ABSTRACT)/ring_engine_fast.lib
+$(ABSTRACT)/ring_engine.lef $(ABSTRACT)/ring_engine_slow.lib $(ABSTRACT)/ring_engine_fast.lib &:
 	$(MAKE) ring-abstract
 
 # PARTITION HAND-OFF

@@ -1,10 +1,11 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # PARTITION VIEWS
-# The partition is a macro here, seen through its abstract and its slow-corner timing view.
+# The partition is a macro here, seen through its abstract and its slow- and fast-corner timing views.
 BLOCK_DIR ?= $(abspath $(FLOW_DIR)/../../build/pd/abstract/$(FLOW_VARIANT))
 export BLOCK_LEF = $(BLOCK_DIR)/ring_engine.lef
 export BLOCK_SLOW_LIB = $(BLOCK_DIR)/ring_engine_slow.lib
+export BLOCK_FAST_LIB = $(BLOCK_DIR)/ring_engine_fast.lib
 
 include $(FLOW_DIR)/../common/settings.mk
 

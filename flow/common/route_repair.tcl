@@ -1,0 +1,138 @@
+# Repair on the routed database (ECO stage between detailed routing and the final report)
+#
+# Reads the filled, routed database, extracts its parasitics, repairs slew, capacitance, setup and hold at the slow
+# aged and the fast corner, legalizes only the new and resized cells, removes the wires of every net whose pins
+# changed or moved, routes those nets again (global route incremental, then detailed route), repairs antennas and
+# fills the rows.
+# Writes 5_4_route_repair.odb and a summary of slack before and after to the log.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_4_route_repair_in.spef
+
+proc extract_and_read { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc summary { label } {
+  puts "ROUTE_REPAIR $label setup_wns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
+  puts "ROUTE_REPAIR $label hold_wns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+  puts "ROUTE_REPAIR $label setup_tns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]"
+  puts "ROUTE_REPAIR $label setup_endpoints [sta::endpoint_violation_count max]"
+  puts "ROUTE_REPAIR $label hold_endpoints [sta::endpoint_violation_count min]"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+extract_and_read $spef
+summary before
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -digits 3
+
+# What each instance and net is before repair, to find the nets to route again
+proc net_signature { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set inst_state [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set net_state [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK" } { continue }
+  dict set net_state [$net getName] [net_signature $net]
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(ROUTE_REPAIR_PASSES) \
+  -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+  -max_passes $::env(ROUTE_REPAIR_PASSES)
+
+# Only new and resized cells move: every other cell is held in place while the rows are legalized.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $inst_state $name] && [lindex [dict get $inst_state $name] 0] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Nets to route again: new nets, nets whose pins changed, and nets on any cell that is new, resized or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [dict exists $inst_state $name] && [dict get $inst_state $name] eq $now } { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" } { dict set touched [$net getName] 1 }
+  }
+}
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if { $type ne "SIGNAL" && $type ne "CLOCK" } { continue }
+  set name [$net getName]
+  if { ![dict exists $net_state $name] || [dict get $net_state $name] ne [net_signature $net] } {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } { continue }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ROUTE_REPAIR nets_touched [dict size $touched] wires_removed $destroyed"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+set_propagated_clock [all_clocks]
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1]
+if { [info exists ::env(VIA_IN_PIN_MIN_LAYER)] } { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+if { [info exists ::env(VIA_IN_PIN_MAX_LAYER)] } { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+detailed_route {*}$route_args
+
+# Antennas: diodes go in while the rows are still free of filler, and the router repairs the nets that get them.
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
+puts "ROUTE_REPAIR antenna_rounds $antenna_rounds"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_and_read $::env(RESULTS_DIR)/5_4_route_repair.spef
+summary after
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -digits 3
+if { ![design_is_routed] } {
+  error "Nets are left unrouted after the repair."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
