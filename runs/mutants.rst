@@ -180,3 +180,44 @@ receiver ``rx_ready`` constant bit                survives     ``seg_rx_tready``
                                                                waits; the interface allows it to be low for
                                                                short times in operation
 ================================================= ============ ==================================================
+
+Survivors on commit ``1fe0584``
+-------------------------------
+
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage -j 4`` on commit ``1fe0584``:
+
+============= ============ ============ ============ ============ =========
+level         all          control      lines        branches     time
+============= ============ ============ ============ ============ =========
+brc_core      29 of 30     17 of 20     99.32%       97.53%       905 s
+ring_engine   27 of 30     18 of 20     98.85%       96.55%       457 s
+============= ============ ============ ============ ============ =========
+
+Each of the nine survivors (seven distinct mutants) was applied by hand to a copy of the RTL, and all ten
+bench runs were run on it with every port beat logged with its cycle. No case was added, because none of them
+changes a port value that the specification fixes:
+
+- ``first_data``, ``end_pending``, ``end_slot``: the port streams are identical cycle for cycle, for the
+  reasons in the table above.
+- APB slave ``request`` in the flag's clear condition: equivalent under the specification's minimum ``rst_n``
+  width of two ``clk`` cycles. The flag can clear no earlier than the fourth ``pclk`` edge after it is set,
+  and by then the request has been dropped, so the two conditions are equal. A sweep of core resets of 2 to 4
+  ``clk`` cycles at 11 phases, with an access in flight and a second one 0 to 6 ``pclk`` cycles later (231
+  cases), gave the same ``apb_pslverr`` and register values with and without the mutant.
+- ``item_valid`` out of ``busy``: the streams are identical in all ten runs. The difference is a lost report
+  one cycle earlier for a slot whose buffers are already idle.
+- ``push_count`` bit 0: the same bytes on every trunk and segment stream, shifted by a cycle where the final
+  counter starts at byte offset 7.
+- ``value_skip``: identical streams; reaching it needs a return whose datagram lengths differ from those sent,
+  for which the specification defines no outcome.
+- ``rx_ready`` constant: the same bytes; the longest time ``seg_rx_tready`` stays low outside reset rises from
+  27 to 49 cycles. The interface gives no bound on it, so a check would be fitted to the implementation.
+
+Weaknesses found on the way, not yet mended:
+
+- In the core_reset run the APB write after the reset starts at the next ``pclk`` edge, not in the first
+  ``clk`` cycle after ``rst_n`` rises, so the bench accepts either outcome. The interface's table "The first
+  cycle after a reset" requires ``apb_pslverr`` with no effect in that cycle; an access aligned to it would
+  make the check strict.
+- The interface gives no limit on how long ``segn_rx_tready`` may stay low in operation. A stated limit
+  would make the ``rx_ready`` survivor testable and would let an adapter size its FIFO.
