@@ -22,8 +22,11 @@ $(GRADE) &: scripts/grade.py
 # the project's stage routes once and repair waits for the routed database.
 GLOBAL_ROUTE_ARGS := -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Repair on the routed database: margins on the Liberty and SDC slew and capacitance limits (fractions in
+# Repair on the routed database (ROUTE_REPAIR=1). It is off by default: on the partition's run r6 its detailed
+# route stopped on wires that it read as non-orthogonal (DRT-1010), so the routed database goes to the final
+# stage unrepaired until that is understood. Margins on the Liberty and SDC slew and capacitance limits (fractions in
 # percent), and the number of setup and hold passes.
+ROUTE_REPAIR ?= 0
 ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_ANTENNA_ROUNDS=3
 
 # CONTENT STAMPS
@@ -76,7 +79,7 @@ $(WORK)/reports/$(1)_$(VARIANT)_place.log: $$($(1)_RESULTS)/3_6_place_repair_tim
 # Clock tree and later stages repair and report at the slow aged and the fast corner.
 $(1)_LATE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/common/late_stages.mk LEVEL_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   VERILOG_FILES="$(abspath $(filter %.sv,$(2)))" CORNERS="slow fast" $$($(1)_VIEWS)
-$(eval $(call stamp,$(1)/cts,flow/common/clock_tree.tcl flow/common/late_stages.mk flow/$(1)/func.sdc $(GRADE)))
+$(eval $(call stamp,$(1)/cts,flow/common/clock_tree.tcl flow/common/clock_trunk.tcl flow/common/late_stages.mk flow/$(1)/func.sdc $(GRADE)))
 $(eval $(call stamp,$(1)/grt,flow/common/global_route_pre.tcl flow/common/global_route.tcl))
 $(eval $(call stamp,$(1)/route,flow/common/route_pre.tcl))
 $(eval $(call stamp,$(1)/route_repair,flow/common/route_repair.tcl))
@@ -91,11 +94,16 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $(STAMPS)/$(1)/r
 	$$($(1)_LATE) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell
 # Antenna repair waits for the repair stage: with the rows already filled, its diodes find no place (DPL-0036).
 # Repair on the routed database with extracted parasitics; only the nets it touches are routed again.
+ifeq ($(ROUTE_REPAIR),1)
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $(STAMPS)/$(1)/route_repair.sha
 	$$($(1)_LATE) $(ROUTE_REPAIR_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_repair
 	cp $$($(1)_RESULTS)/5_4_route_repair.odb $$@
 	$$($(1)_LATE) do-5_route.sdc
+else
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
+	$$($(1)_LATE) do-5_route do-5_route.sdc
+endif
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_LATE) do-finish
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb

@@ -125,9 +125,45 @@ stages at x 1,750 to 2,000 um, APB repair buffers in the north channel, and the 
 nets. The TopMetal1 strap columns carry about twice the band's average overflow, since their via stacks block
 Metal3 and Metal5.
 
+
+t9 and t10: the top's global route at the routing settings
+-----------------------------------------------------------
+
+t9 is t8's configuration on the current flow, with the partition's early views (r6 after its clock tree) and a
+fast-corner view written from the same database; the top's clock tree step needs one (``STA-1112`` without
+it, now written by ``make ring-abstract``). Clock tree and repair at both corners gave setup -0.881 ns and hold
++0.049 ns; the worst path is ``scan_en`` into the ``pclk`` registers under the crossing bound, which sign-off
+does not time in either mode (``scan_en`` is held by case analysis). The project's global-route stage then gave:
+
+::
+
+    Metal3          303415        182182           60.04%            10 /  1 / 7819
+    Metal5          382418        191152           49.99%            11 /  2 / 6080
+    Total          1263259        541349           42.85%            25 / 18 / 17559
+    worst slack max -1.160
+    worst slack min -0.286
+
+The overflow lies around holding buffer 0: x 400 to 800 um, y 900 to 1,300 um, on nets of the merge, its
+output queue, the configuration bridge and the holding buffers. Detailed routing of t9 (3 threads, at most ten
+passes) stood at 38,638 violations 70% through its first pass after 65 minutes and was stopped.
+
+t10 moves holding buffer 0 to the middle of the west half of the band (x 936 um, ``HOLDING_SLOTS="middle
+east"``), so that the west partitions' trunk-side pins face the band's full height:
+
+::
+
+    Total          1263020        499731           39.57%            15 /  9 / 14456
+    worst slack max -1.388
+    worst slack min -0.068
+
+The overflow fell by 18% and moved with the buffer, to x 900 to 1,750 um. So the cause is the buffer's own
+span: across its 784 um only Metal5 and TopMetal2 pass over the macro, and Metal3 only in the logic rows of
+about 90 um above and below it, where the merge's and the parser's cells also sit.
+
 Open
 ----
 
-- Global route overflow of 26,283 in t8, at the placement-stage adjustments; the global-route stage's own
-  settings give about 40% more Metal3 and were not run on the top.
+- Global route overflow of 17,559 in t9 and 14,456 in t10 at the routing settings, around holding buffer 0:
+  detailed routing of the top waits until the horizontal demand across the buffer falls (fewer wires through its
+  span, or more rows beside it).
 - Hold and the partition paths with the routed partition's views.

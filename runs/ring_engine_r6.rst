@@ -95,6 +95,82 @@ post-route repair to fix. Detailed routing started from this database. Its passe
 9,078 and 8,315 violations, and pass 3 stood at 4,189, 70% through, when the run was stopped with the session;
 it has not finished, so no routed database exists yet.
 
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing from the global route above (``make ring-route``, 8 threads, 91 minutes) ended with no
+violations after pass 26 (25,859 violations after pass 0, 9,078 after pass 1). Its first run then stopped in
+the stock antenna repair, whose diodes found no place in the rows already filled (``DPL-0036``), and wrote
+no database. The second run skips that repair; antenna repair belongs to the new repair stage
+(``flow/common/route_repair.tcl``).
+
+The repair stage extracts the routed database and repairs it. On r6 it read, before repair:
+
+::
+
+    ROUTE_REPAIR before setup_wns -6.265
+    ROUTE_REPAIR before hold_wns -0.271
+    ROUTE_REPAIR before setup_tns -2862.025
+    [INFO RSZ-0034] Found 491 slew violations.
+    [INFO RSZ-0036] Found 88 capacitance violations.
+
+Its slew and capacitance repair inserted 89 buffers and resized 386 cells, hold repair added 171 buffers, and
+it removed the wires of 2,795 of the 3,057 nets it touched. Its detailed route then stopped on wires that it read as non-orthogonal
+(``DRT-1010``, on ``rr_mask[1]`` and others, all Metal2 jogs by pins). A detailed route of the unchanged
+routed database in a separate session read the same wires and ran its first pass without that error (stopped
+there by hand), so the error follows the repair's edits. The stage is therefore off by default (``ROUTE_REPAIR=1`` turns it on), and the GDS below
+is the routed database without repair.
+
+The long nets come from the placement: logic fills the channels between the SRAMs, and a net between two
+channels has no upright layer over an SRAM below TopMetal1, so it runs round the column's east end. The worst,
+``u_receiver/_1304_`` from ``_5152_`` at (337, 348) to ``_5153_`` at (343, 495), is 147 um apart and routes
+about 1 mm; its slew is 4.6 ns at the slow aged corner.
+
+.. image:: ring_engine_r6_route.png
+
+The picture is the routed partition, Metal3 and above, with the clock nets highlighted. The SRAM column stands
+on the west; the channels between the SRAMs are full of logic.
+
+Whole sign-off run, ``make signoff-ring`` (``signoff run signoff/ring_engine.toml --out build/signoff/ring_engine
+-j 8``) on the hand-off of r6 (``make ring-handoff``: final netlist, GDS, LEF, SPEF, SDC and one timing view
+per corner, each in its own session):
+
+=============== ============================================================================================
+check            result
+=============== ============================================================================================
+lvs, equiv,      pass
+rtl, grid,
+routing, macros,
+placement,
+crossings, sdc,
+constrained,
+exceptions,
+clocks, corners,
+parasitics,
+power, size,
+bench, coverage,
+mutants, design
+ir               pass: worst drop 1.46 mV (0.12%) on VDD and 1.35 mV (0.11%) on VSS, ideal supplies on the
+                 TopMetal1 pins; the partition's share is 2.0%
+slack            setup -7.444 ns at slow aged (2,489 of 16,131 endpoints), -0.395 ns at typical; hold
+                 -0.250 ns at slow aged, -0.159 ns at fast (63 endpoints); recovery -0.373 ns (``rst_n``
+                 tree); the same in shift mode
+electrical       1,984 pins over the slew limit at slow aged (worst 4.65 ns), 118 over capacitance (the
+                 transmit buffers' ``A_DOUT`` at 320 fF)
+antenna          214 nets over the ratio (no antenna repair ran)
+structure        13 inputs unread in the final netlist (``bc_hdr_cmd[2]`` to ``[6]`` and 8 more)
+gatesim          every test fails from random start 3, at 4 ns, in the top's assertion
+                 ``read_reaches_queue_in_seven_edges``; from all ones and starts 1 and 2 they pass
+drc              seven of the nine deck runs report no violation; two had not ended when this record was written
+=============== ============================================================================================
+
+Own checks on the same hand-off: the scan shift simulation passes through all 8 chains of the routed netlist
+(904 shift cycles); grid current density passes (the worst segment at 41.7% of its limit, against 70%); the
+outline passes (55.90% at the floorplan); the clock-trunk report fails with 472 misses on 289 trunk nets: 21
+TopMetal1 segments where branches cross the SRAM column, and the rest Metal2 and Metal3 escapes from buffer pins
+longer than the 3 um allowed for pin access.
+
 Open
 ----
 

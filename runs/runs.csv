@@ -19,3 +19,8 @@ r6,ring_engine,eight chains; outline for 56% at the floorplan,5_1 global route (
 t6,brc_core,read registers and their ties at the holding buffers' pins,3_6 repair,,,,+0.009,,,26863,not run,brc_core_t3.rst,placement-stage layer adjustments
 t7,brc_core,t6 with routability-driven placement,3_6 repair,,,,+0.001,,,29373,not run,brc_core_t3.rst,placer saw the partitions as full
 t8,brc_core,t6 with a tie cell beside each tied macro pin,3_6 repair,,,,-0.001,-0.001,,26283,not run,brc_core_t3.rst,sram_read +1.113; partition_in +1.139; partition_out +0.074
+r6,ring_engine,eight chains; outline for 56% at the floorplan,5_2 detailed route,,,,,,,0,0 router violations,ring_engine_r6.rst,91 minutes at 8 threads; antenna repair left to the repair stage
+r6,ring_engine,eight chains; outline for 56% at the floorplan,5_4 repair on the routed database,,,,-6.265,-2862.0,-0.271,,stopped,ring_engine_r6.rst,extracted before repair; detailed route stopped with DRT-1010 after the edits
+r6,ring_engine,eight chains; outline for 56% at the floorplan,6 final without repair (signoff),,,,-7.444,,-0.250,,see record,ring_engine_r6.rst,lvs ir equiv pass; 1984 slew 118 cap 214 antenna misses
+t9,brc_core,t8 on the current flow; early views of r6 with a fast view,5_1 global route,,,,-1.160,,-0.286,17559,not run,brc_core_t3.rst,around holding buffer 0; detailed route stopped 70% through pass 0 at 38638
+t10,brc_core,t9 with holding buffer 0 in the middle of the band's west half,5_1 global route,,,,-1.388,,-0.068,14456,not run,brc_core_t3.rst,overflow moved with the buffer

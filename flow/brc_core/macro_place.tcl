@@ -85,8 +85,11 @@ set sram_height [ord::dbu_to_microns [[[lindex $holding 0] getMaster] getHeight]
 set sram_y [expr { round(($band_middle - $sram_height / 2) / $row_height) * $row_height }]
 # West: flush with the core's west edge, under the west partitions' trunk-side pins.
 # East: midway between the east partitions' trunk-side pins and their segment pins.
+# Middle: centred between the west partitions' trunk-side pins and the vertical channel.
 set left(west) [expr { $core_west + $::plan(holding_halo) }]
 set left(east) [expr { $center(east) - $sram_width / 2 }]
+set center(middle) [expr { ($x(west) + [lindex $trunk_pins 1] + $x(east) - $channel) / 2 }]
+set left(middle) [expr { $center(middle) - $sram_width / 2 }]
 foreach inst $holding slot $::plan(holding_slots) {
   set sram_x [expr { ceil($left($slot) / 0.48) * 0.48 }]
   place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0

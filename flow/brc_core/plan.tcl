@@ -9,6 +9,9 @@ set ::plan(partition_halo) 4.0
 # east of the east partitions' trunk-side pins, where only the segment streams pass. The span between the two
 # pin columns then keeps the band's full height for the buses to the east partitions.
 set ::plan(holding_slots) {west east}
+if { [info exists ::env(HOLDING_SLOTS)] } {
+  set ::plan(holding_slots) $::env(HOLDING_SLOTS)
+}
 set ::plan(holding_halo) 10.0
 
 # PINS

@@ -5,9 +5,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # TREE
 # The kit's fanout limit of 8 binds the clock tree too, so the leaves are clustered by eight.
+# A level may name its own designed trunk (CLOCK_TRUNK_TCL); otherwise the stock tree builder makes the tree.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+if { [env_var_exists_and_non_empty CLOCK_TRUNK_TCL] } {
+  source $::env(CLOCK_TRUNK_TCL)
+} else {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -14,15 +14,16 @@ The picture is the core after placement in run f1, coloured by cell density. The
 
 ## Status
 
-The design is **not signed off**. The partition has been placed, its clock tree built and globally routed, and
-its detailed routing has been started; the top has been placed. Neither level has a routed GDS or a whole
-sign-off run yet. Every miss stands in
-`signoff/pending` with its figure, and runs/ has a record of each run.
+The design is **not signed off**. The partition has been routed to GDS (run r6) and run through a whole
+`signoff` in both modes and every corner; the top has been placed, its clock tree built and globally routed on
+the partition's early views, but not routed in detail. Every miss stands in `signoff/pending` with its figure,
+and runs/ has a record of each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns, WNS no worse than -0.375 ns at placement | +0.001 ns after placement, -0.108 ns after the clock tree | ring_engine r6 |
-| core clock at the slow aged corner, top | as above | -0.001 ns after placement (every group within the goal) | brc_core t8 |
+| core clock at the slow aged corner, partition | 7.5 ns, WNS no worse than -0.375 ns at placement | +0.001 ns after placement; -7.444 ns routed and extracted, without repair after routing | ring_engine r6 |
+| hold, partition | no miss at any corner | -0.250 ns at slow aged, -0.159 ns at fast, routed | ring_engine r6 |
+| core clock at the slow aged corner, top | as above | -0.001 ns after placement; -1.160 ns at global route | brc_core t8, t9 |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | windows per ring | 8 to 20, planned 16 | 8 | runs/sizing.rst |
@@ -30,20 +31,29 @@ sign-off run yet. Every miss stands in
 | top cells of its own | about 13,000 | 19,367 (flow synthesis) | brc_core t1 |
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r6, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t3 |
-| scan chains | none longer than 800 flops | 38; partition 8 of at most 648, top 6, the longest 661 | ring_engine r6, brc_core f1 |
-| global route overflow | none | partition 171; top 26,283 | ring_engine r6, brc_core t8 |
+| scan chains | none longer than 800 flops | 38; partition 8 of at most 648, top 6, the longest 661; shift simulation passes through the routed partition | ring_engine r6, brc_core f1 |
+| global route overflow | none | partition 171; top 14,456 | ring_engine r6, brc_core t10 |
+| detailed routing, partition | no violations | 0 (router); antenna: 214 nets over the ratio | ring_engine r6 |
+| LVS, equivalence, partition | pass | pass | signoff of r6 |
+| static IR drop, partition | at most 2.0% | 0.12% (VDD), 0.11% (VSS) | signoff of r6 |
+| grid current density, partition | at most 70% of the LEF limits | 41.7% at worst | signoff of r6, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | 472 misses on 289 trunk nets (21 on TopMetal1) | ring_engine r6, scripts/clock_trunk_report.py |
+| DRC, partition | pass | seven of nine deck runs clean, two not ended | signoff of r6 |
 | bench runs | all pass | 10 of 10 | signoff bench |
 | coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.5% branches | signoff coverage |
-| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | CI dry run of `b2b193c`, runs/mutants.rst |
-| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI dry run of `b2b193c`, runs/mutants.rst |
-| routing, DRC, LVS, IR drop, power | pass | not run yet | |
+| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff on `1fe0584`, runs/mutants.rst |
+| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff on `1fe0584`, runs/mutants.rst |
+| top routing, DRC, LVS, IR drop, power | pass | not run yet | |
 
-The partition figures come from the RTL of commit `25094f1`; the partition RTL has not changed since. The top
-figures come from commit `b16416a` with the placement hook of the next commit (run t8), and the partition's
-timing view written after its clock tree.
-The coverage figures come from commit `25094f1`, the bench and mutant figures from a CI run on a clean clone
-of `b2b193c`, which took 15 minutes.
-The RTL is not frozen yet.
+The partition figures come from the RTL of commit `25094f1`, which has not changed since; the routed run r6 was
+laid out with the flow of commit `323db13` (detailed routing without antenna repair, and without the repair
+stage, which is off by default: see runs/ring_engine_r6.rst). The top figures come from the RTL of commit `7fccbc0` with
+the placement hook of commit `1fe0584` (runs t8 to t10), on the partition's views written after its clock tree.
+The mutant and coverage figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit
+`1fe0584`.
+
+The RTL is frozen at commit `7fccbc0` (partition RTL unchanged since `25094f1`): from here on it changes only
+for a fault found by a test, a review or a report, each named in its commit. Coverage runs in CI.
 
 ## Using it
 
