@@ -162,8 +162,12 @@ antenna          214 nets over the ratio (no antenna repair ran)
 structure        13 inputs unread in the final netlist (``bc_hdr_cmd[2]`` to ``[6]`` and 8 more)
 gatesim          every test fails from random start 3, at 4 ns, in the top's assertion
                  ``read_reaches_queue_in_seven_edges``; from all ones and starts 1 and 2 they pass
-drc              seven of the nine deck runs report no violation; two had not ended when this record was written
+drc              pass (3,290 s); the command notes that density was not checked and the SRAMs are black boxes
+record           open: runs/signoff.csv has no row; the run was not made with ``--record``
 =============== ============================================================================================
+
+The run's figures: 35,138 synthesized cells, cell area 0.715 mm2 in 1.7235 mm2 of core, 3.06 m of wire, 55.88 mW,
+34,688 timed endpoints, 3 exceptions. ``SIGNOFF FAIL ring_engine (not signed off)``; about an hour at ``-j 8``.
 
 Own checks on the same hand-off: the scan shift simulation passes through all 8 chains of the routed netlist
 (904 shift cycles); grid current density passes (the worst segment at 41.7% of its limit, against 70%); the
@@ -174,11 +178,16 @@ longer than the 3 um allowed for pin access.
 Open
 ----
 
-- Branches of the clock tree cross the SRAM column on TopMetal1, which the trunk rule does not allow. The tree
-  needs branches that reach each SRAM channel from the east, where Metal4 is free.
+- Branches of the clock tree cross the SRAM column on TopMetal1, which the trunk rule does not allow. The
+  designed trunk (``flow/common/clock_trunk.tcl``, ``CLOCK_TRUNK_TCL``) reaches each SRAM channel from the east;
+  its trial run trunk1 went through global routing only (register skew 0.222 ns against 0.462 ns, no
+  TopMetal1, overflow 153), and the trunk report still failed there on pin escapes longer than 3 um.
 - The merge port's mask read data runs the height of the partition: both transmit buffers' 64-bit outputs go
   to the ``rr_mask`` slot select at the south pins. With the ``rr_mask`` registers held next to the transmit
   buffers (a placement region), 64 nets would run south instead of 128.
-- The logic that fills the channels between the SRAMs crosses the column; a partial blockage over the
+- The logic that fills the channels between the SRAMs crosses the column, and its nets between channels route
+  round the column's east end (the worst slew and setup misses of the run); a partial blockage over the
   channels would keep them for the SRAMs' own registers.
-- Repair after routing (slew, capacitance, setup and hold with extracted parasitics) as a scripted stage.
+- The repair stage after routing stops with ``DRT-1010`` after its edits; antenna repair runs only in it.
+- The gate-level bench fails from random start 3 in the top's assertion ``read_reaches_queue_in_seven_edges``.
+- 13 partition inputs are unread in the final netlist and need an ``[[allow]]`` entry each, with its reason.

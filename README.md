@@ -38,7 +38,7 @@ and runs/ has a record of each run.
 | static IR drop, partition | at most 2.0% | 0.12% (VDD), 0.11% (VSS) | signoff of r6 |
 | grid current density, partition | at most 70% of the LEF limits | 41.7% at worst | signoff of r6, scripts/check_current_density.py |
 | clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | 472 misses on 289 trunk nets (21 on TopMetal1) | ring_engine r6, scripts/clock_trunk_report.py |
-| DRC, partition | pass | seven of nine deck runs clean, two not ended | signoff of r6 |
+| DRC, partition | pass | pass (the kit decks on the GDS; density not checked by the command) | signoff of r6 |
 | bench runs | all pass | 10 of 10 | signoff bench |
 | coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.5% branches | signoff coverage |
 | mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff on `1fe0584`, runs/mutants.rst |
