@@ -159,7 +159,10 @@ slack            setup -7.444 ns at slow aged (2,489 of 16,131 endpoints), -0.39
 electrical       1,984 pins over the slew limit at slow aged (worst 4.65 ns), 118 over capacitance (the
                  transmit buffers' ``A_DOUT`` at 320 fF)
 antenna          214 nets over the ratio (no antenna repair ran)
-structure        13 inputs unread in the final netlist (``bc_hdr_cmd[2]`` to ``[6]`` and 8 more)
+structure        13 inputs unread in the final netlist: ``bc_hdr_cmd[7:2]`` (the ring tells LRD, LWR and
+                 LRW apart by the low two bits; the rest feed only an assertion) and ``bc_hdr_number[6:0]``
+                 (debug visibility, not used by the ring); now listed under ``[[allow]]`` with those reasons,
+                 and ``signoff run --only lock,design,structure`` on the same netlist passes
 gatesim          every test fails from random start 3, at 4 ns, in the top's assertion
                  ``read_reaches_queue_in_seven_edges``; from all ones and starts 1 and 2 they pass
 drc              pass (3,290 s); the command notes that density was not checked and the SRAMs are black boxes
@@ -190,4 +193,3 @@ Open
   channels would keep them for the SRAMs' own registers.
 - The repair stage after routing stops with ``DRT-1010`` after its edits; antenna repair runs only in it.
 - The gate-level bench fails from random start 3 in the top's assertion ``read_reaches_queue_in_seven_edges``.
-- 13 partition inputs are unread in the final netlist and need an ``[[allow]]`` entry each, with its reason.

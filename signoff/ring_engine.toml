@@ -44,6 +44,16 @@ what = "unread_input"
 names = ["cfg_address[0]", "cfg_address[1]"]
 reason = "register offsets are word aligned, so the two low address bits are always zero"
 
+[[allow]]
+what = "unread_input"
+names = ["bc_hdr_cmd[2]", "bc_hdr_cmd[3]", "bc_hdr_cmd[4]", "bc_hdr_cmd[5]", "bc_hdr_cmd[6]", "bc_hdr_cmd[7]"]
+reason = "the parser broadcasts only LRD, LWR and LRW (0x0A to 0x0C), which differ in the low two bits; the high bits are read only by an RTL assertion that checks the command"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_hdr_number[0]", "bc_hdr_number[1]", "bc_hdr_number[2]", "bc_hdr_number[3]", "bc_hdr_number[4]", "bc_hdr_number[5]", "bc_hdr_number[6]"]
+reason = "the datagram number is broadcast for debug visibility and not used by the ring (interface, broadcast port)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
