@@ -163,8 +163,10 @@ structure        13 inputs unread in the final netlist: ``bc_hdr_cmd[7:2]`` (the
                  LRW apart by the low two bits; the rest feed only an assertion) and ``bc_hdr_number[6:0]``
                  (debug visibility, not used by the ring); now listed under ``[[allow]]`` with those reasons,
                  and ``signoff run --only lock,design,structure`` on the same netlist passes
-gatesim          every test fails from random start 3, at 4 ns, in the top's assertion
-                 ``read_reaches_queue_in_seven_edges``; from all ones and starts 1 and 2 they pass
+gatesim          every test fails from random start 3, at simulation time 4000, in the top's assertion
+                 ``read_reaches_queue_in_seven_edges``; from all ones and starts 1 and 2 they pass. The RTL
+                 bench from the same start (``+verilator+rand+reset+2 +verilator+seed+3``, runs registers and
+                 workload) passes, so the difference lies in the partition's netlists; not yet traced
 drc              pass (3,290 s); the command notes that density was not checked and the SRAMs are black boxes
 record           open: runs/signoff.csv has no row; the run was not made with ``--record``
 =============== ============================================================================================
