@@ -87,3 +87,8 @@ max = 190
 [[goal]]
 figure = "bench_merge_frame_cycles"
 max = 190
+
+# Outline at RTL freeze: four partitions at 56% utilization, the band and the channels, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 8567148

@@ -37,3 +37,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 56% utilization of the frozen partition's synthesized area
+[[goal]]
+figure = "die_area_um2"
+max = 1746297
