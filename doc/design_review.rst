@@ -264,3 +264,86 @@ A case that needs hundreds of sub-frames or a rare neighbour fault is covered by
      - high
      - The transmitter sends the oldest queued slot, which is the next one to be released.
      - watchdog
+
+Review of the mirrored floorplan
+================================
+
+The floorplan with the west partitions mirrored (``u_ring0`` MY, ``u_ring2`` R180), holding buffer 0 at the band's west end and the shared units in the middle of the band was worked through the cases below.
+Pin positions are taken from the partition's abstract, widths from the RTL, cell areas from the first top synthesis (rtl1), and timing arcs from the partition's slow aged and fast timing views.
+No flow was run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The parser and the merge cannot be as compact as the band cut table assumes.
+       Synthesized, the merge with its output queue and CRC is 158,800 um2, the parser with its receive slice and CRC 96,700 um2, and the bridge and APB slave 16,500 um2.
+       At the flow's placement density of 0.52 in the 302.4 um band they need at least 1,010, 615 and 105 um of band length, 1,730 um in all, against 600 + 600 um in the table and the 1,614 um between the pin columns.
+       Placement buffers only add to this, and no region in the flow holds the units in the middle (t13, with the same scripts, spread the merge over x = 0 to 2,700 um).
+       Cuts at x = 1,500 and x = 2,200 therefore lie inside the parser or the merge, where t13 counted 79 to 301 parser wires and 274 to 661 merge wires of their own.
+       Added to the table, x = 1,500 reaches 857 to 1,079 wires and x = 2,200 reaches 902 to 1,289, against about 995 tracks.
+     - high
+     - Fence the parser and the merge between the pin columns, fence the slices, top registers and read registers to the band's ends, and raise the placement density to what the fence needs (about 0.60 at synthesized area; the Metal3 overflow seen earlier at 0.60 has to be checked again).
+       Count the cuts again from a placement run's route guides with each unit's own wires included.
+       If a cut is still over, combine each pair of rings' return words near their pins, which takes one spare merge edge and about 130 wires off x = 1,500 and x = 2,200.
+     - top placement run (extents of ``u_parser`` and ``u_merge``), top global route run (wires per cut from the guides, as in t13)
+   * - F2
+     - The cut at x = 1,850 counts no configuration nets.
+       The 42 shared ``cfg_`` nets have pins at x = 1,237 to 1,326 um (west partitions) and 2,375 to 2,463 um (east partitions), so each crosses x = 1,850 wherever the bridge sits.
+       The 70 nets of the far pair of partitions cross it too, unless the bridge straddles the cut.
+       The holding-buffer rows at this cut are also swapped: buffer 0's read data (64) and its read address from the merge (10) cross it, and buffer 1's read data does not.
+       The total at x = 1,850 is 820, not 698, and it is the worst cut before the units' own wires.
+     - medium
+     - Correct the table (configuration 112, holding buffer 0 138 and holding buffer 1 10 at x = 1,850) and judge the band by x = 1,850, at 82% of the tracks before the units' own wires.
+     - top global route run
+   * - F3
+     - The chapters that depend on the floorplan still describe the unmirrored one.
+       The clock chapter puts each partition's clock pin 762.5 um from its west side, with 780 um branches on Metal5 and 930 um in all.
+       The abstract has ``clk`` at 898.56 um, so the pins are at die x = 934.08 (west, mirrored) and 2,766.24 (east), 916 um either side of the core clock pin at 1,850.10, and each branch is about 105 + 916 + 45 = 1,066 um.
+       The latency tables still put the parser's broadcast register and the merge's issue register at the band's west end, and give 2.5 mm as the longest crossing, which is now about 1.6 mm.
+     - low
+     - Update the clock branch lengths and the positions in both latency tables.
+       The branches stay balanced, because the clock pin lies 0.24 um from the partition's centre line, so mirroring moves it by only 0.48 um.
+     - clock-trunk report, flat timing run
+   * - F4
+     - The Pins table gives 44 south pins.
+       The RTL has ``scan_in[37:0]``, ``scan_out[37:0]``, ``scan_en`` and ``scan_mode``, 78 pins, and the top's 405 port bits are 150 + 92 + 85 + 78.
+       The west and east groups of 32 pins take 30.7 um of each 35 um edge channel, which the table does not show.
+     - low
+     - Give 78 south pins, 32 in each edge channel and 14 under the vertical channel.
+     - floorplan check (pin sides)
+   * - F5
+     - The partition's abstract has no SYMMETRY statement, so by the LEF rules it is legal only in R0.
+       Three of the four instances are MY, R180 and MX.
+       OpenROAD placed ``u_ring3`` in MX without a message in t13, but a tool that honours the statement rejects the floorplan.
+     - low
+     - Write SYMMETRY X Y into the abstract, since the partition's layout is valid in every orientation without rotation.
+     - floorplan check (each partition's orientation against its abstract)
+
+Checked and found sound:
+
+- Pin counts and positions used by the band cut table: ``bc_`` 161, ``cfg_`` 77 (42 shared and 35 a partition), ``rr_`` 128, ``mr_`` 10, ``sl_`` 7 (2 shared and 5 a partition), ``seg_`` 23, trunk streams 75 each.
+  In die coordinates the west bus pins are at x = 1,043 to 1,818 um, the east ones at 1,882 to 2,657 um and the west segment pins at 85 to 106 um, and 149 of the west pairs' 256 return nets lie west of x = 1,500.
+- Band tracks: 720 on Metal3, about 685 on Metal5 between the straps and about 65 on TopMetal2, and about 995 after the global-route reductions (half of Metal3, 15% of the layers above).
+- The cut through holding buffer 0: x = 900 lies 90 um east of its keep-out, so the table's 800 tracks there are conservative. Through the buffer (x = 400) about 300 nets cross against about 830 tracks.
+- The west partitions' segment streams, about 3.5 mm to the slices at the east edge: ``seg_tx`` leaves at most 3.25 ns after the partition's clock pin, the repeated route takes about 2.1 ns at 0.6 ns/mm, and the slice captures about 9.2 ns after that pin, which leaves about 3.5 ns.
+  The ``seg_rx`` inputs have setup arcs of -0.77 to -1.04 ns and more than 3 ns to spare.
+  The 4.1 ns chip port budgets are unchanged, because the slices stay at the east edge.
+- Holding buffer 0's read data, from the registers under its pins to the merge input register up to 2.9 mm away: about 1.7 ns of route, 0.45 ns clock to output, 0.3 ns for the slot select and 0.37 ns of setup and uncertainty, 2.9 of 7.5 ns.
+- Trunk paths: receive pins to the parser at most 1.9 mm (about 4.2 of 7.3 ns with the 2.7 ns input delay), ``trunk_tx_tready`` to the port register and pointers about 4.6 of 7.3 ns, and the port register to the west pins about 2.4 of 4.6 ns.
+- Fixed latencies: the header still takes 4 edges and the merge read 8 of 9, and the longest crossing in one edge is now about 1.6 mm.
+- Hold at the partition inputs: the slow aged view asks for at most 1.36 ns after the partition's clock pin and the top's launch comes at least 1.55 ns after it; at the fast corner 0.67 ns against 0.69 ns of latency plus clock to output.
+- Clock balance: the clock pins at x = 934.08 and 2,766.24 are symmetric about x = 1,850.16, 0.06 um from the core clock pin.
+- Power grid: the partition's TopMetal1 supply pins run the full height (3.56 to 968.31 um) at a 75.6 um pitch, so every TopMetal2 strap crosses all 47 of them in any orientation, about 12 straps of each supply a partition.
+- Antenna diodes: the script takes each pin's side from the placed pin box, so the diodes of MY and R180 partitions land on the band side, outside the 4 um keep-out.
+- Scan chains: the west partitions' chains now run about 2,320 and 2,620 um from the west edge channel, with about 1 ns of setup slack on ``scan_in`` and 2.5 ns on ``scan_out`` in functional mode.
+  A route up the vertical channel would be about 830 um shorter and take 32 nets off the west end of the band, but nothing fails as planned.
+- Vertical channel: 85 north signals against about 93 tracks that global routing keeps (Metal2 22 after its reduction and two supply stripes, Metal4 62, TopMetal1 8).
+  This is about 92% full in global routing, against the 60% of raw tracks that the Pins section gives, with no overflow.
+- Mirrored macros in DRC, LVS and timing: the layout is placed by reference with a reflection, the SRAMs inside allow X, Y and R90, and the timing views carry no geometry, so none of them depends on the orientation.

@@ -181,7 +181,7 @@ Both are counted in ``clk`` edges after the launching register in the top (edge 
      - Where
    * - 0
      - Parser broadcast register
-     - top, band's west end
+     - top, middle of the band
    * - 1
      - Ring engine input register (``bc_``)
      - partition pins
@@ -204,7 +204,7 @@ Both are counted in ``clk`` edges after the launching register in the top (edge 
      - Where
    * - 0
      - Merge issue register
-     - top, band's west end
+     - top, middle of the band
    * - 1
      - Ring engine input register (``mr_``)
      - partition pins
@@ -216,7 +216,7 @@ Both are counted in ``clk`` edges after the launching register in the top (edge 
      - SRAM pins
    * - 4
      - Merge input register, and the slot select of the held word
-     - top, band's west end
+     - top, middle of the band
    * - 5
      - Lane select and each lane's counter sum with its carry out
      - merge
@@ -230,7 +230,7 @@ Both are counted in ``clk`` edges after the launching register in the top (edge 
      - Trunk output register
      - trunk port
 
-Edges 1 and 4 each cross the die in one cycle, over up to about 2.5 mm between the band's west end and the east partitions' SRAM columns.
+Edges 1 and 4 each cross the band in one cycle, over up to about 1.6 mm between the middle of the band and the far end of a partition's bus pins.
 The header path has no spare edge.
 The merge path has one. The first placement found the lane select and the 64-bit CRC in one cycle 6 ns short, so they now have a register between them and the path takes 8 of its 9 edges.
 Both latencies are checked by assertions in the RTL, which all bench runs exercise.
@@ -250,7 +250,7 @@ This keeps the partition's part of each die-crossing path short and fixed, and l
    * - Partition pin to register, or register to pin
      - 2.78 ns (7.5 - 4.5 - 0.22 ns setup uncertainty)
 
-At about 0.5 ns/mm for a repeated route, 2.5 mm take about 1.25 ns.
+At about 0.5 ns/mm for a repeated route, 1.6 mm take about 0.8 ns.
 The top's share leaves room for clock-to-output, slew and the 7% derate.
 These partition port budgets are the project's and are confirmed or moved by the ``brc_core`` placement run.
 
@@ -434,6 +434,7 @@ Placement
 ---------
 
 Coordinates are the lower-left corners in um, with the origin at the die's lower-left corner.
+The west partitions are mirrored, so that the bus pins of all four partitions lie in the middle 1,614 um of the band (x = 1,043 to 2,657), and the units that reach all four partitions can stay compact there.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +446,7 @@ Coordinates are the lower-left corners in um, with the origin at the die's lower
      - Lower-left corner
    * - ``u_ring0``
      - north-west
-     - R0
+     - MY
      - (35.04, 1,308.86)
    * - ``u_ring1``
      - north-east
@@ -453,38 +454,151 @@ Coordinates are the lower-left corners in um, with the origin at the die's lower
      - (1,867.68, 1,308.86)
    * - ``u_ring2``
      - south-west
-     - MX
+     - R180
      - (35.04, 35.00)
    * - ``u_ring3``
      - south-east
      - MX
      - (1,867.68, 35.00)
    * - Holding buffer 0
-     - band, west end, under the west partitions' bus pins
+     - band, west end
      - R0
-     - (15.30, 1,099.98)
+     - (15.36, 1,099.98)
    * - Holding buffer 1
-     - band, between the east partitions' bus pins and their segment pins
+     - band, east end, west of the east partitions' segment pins
      - R0
-     - (2,734.02, 1,099.98)
+     - (2,733.12, 1,099.98)
 
 - The band runs from y = 1,006.46 to y = 1,308.86 um.
-  The north partitions are placed R0 and the south ones MX.
-  The pin edges of all four partitions then face the band.
-- Each partition has its four SRAMs in one column on its west side, with their pins facing the band.
+  All four partitions have their pin edge on the band: the north row is R0 or MY, the south row MX or R180.
+  Mirroring about the vertical axis moves a west partition's SRAM column and its bus pins to its east side, next to the vertical channel.
+- Each partition has its four SRAMs in one column on its west side (east side when mirrored), with their pins facing the band.
   A return buffer is nearest the pin edge.
-  The SRAMs take 475 um of the 800 um height, and the rest holds the halos and the rows of read data registers below each SRAM.
 - All partition pins are on the band-facing edge.
-  The trunk-side buses (``bc_``, ``mr_``, ``rr_``, ``sl_``, ``cfg_``, 383 pins) lie under the SRAM column, and the segment streams lie at the east end.
+  The trunk-side buses (``bc_``, ``mr_``, ``rr_``, ``sl_``, ``cfg_``, 383 pins) lie under the SRAM column, at x = 14 to 790 um of the partition, and the segment streams at x = 1,727 to 1,748 um.
   On Metal2 and Metal4 at 0.48 um pitch, 825 um offer about 1,700 tracks for each layer.
-- The two holding buffers lie on the band's centre line, pins facing south, each under or beside a pin column of the partitions rather than between the west and the east pin columns.
-  The first placement had them side by side at the centre, where the east partitions' bus pins landed over holding buffer 1 and every east-bound bus wire crossed holding buffer 0, and global routing overflowed there (runs brc_core r3 and t3).
-- The parser, the merge and the trunk port slices are placed at the band's west end (about 730 x 300 um), next to the trunk pins and the west partitions' pins.
-  With about 0.24 mm2 of top cells (13,000 cells at the partition's average cell area), they also use the logic rows above and below the west holding buffer.
-- The APB slave and the crossing sit in the upper logic row at the gap, where the APB and clock pins come down the vertical channel.
+  In die coordinates the west partitions' bus pins lie at x = 1,043 to 1,818 um and the east partitions' at x = 1,882 to 2,657 um.
+  The west partitions' segment pins lie at x = 85 to 106 um, at the band's west end.
+- The two holding buffers lie on the band's centre line, pins facing south, at the band's two ends, where no partition has bus pins.
+  Only the trunk streams, the west partitions' segment streams and the buffers' own nets pass over them.
+  In the earlier unmirrored floorplan every place on the centre line was under or between bus pins, and runs t3, t9, t10 and t13 overflowed over whichever buffer stood there.
+- The trunk port slices sit in the logic rows above (receive) and below (transmit) holding buffer 0, next to the trunk pins.
+  The read data registers of each buffer sit in the rows under its pins.
+- The parser, the merge with its output queue, the configuration bridge and the APB slave are placed in the middle of the band, between the west and the east bus pins.
+  The APB slave and the crossing sit in the upper rows at the vertical channel, where the APB and clock pins come down.
 - The segment port slices are at the band's east end, next to the east edge.
-- The broadcast, merge read and return buses run along the band on Metal3 and Metal5 in the logic rows, and on Metal5 between grid straps and on TopMetal2 over the holding buffers.
-  With the holding buffers at the pin columns, the east-bound buses keep the band's full height between them.
+
+Band cuts
+~~~~~~~~~
+
+Every net between a unit and a pin on opposite sides of a vertical cut of the band must cross that cut.
+The table counts those nets at five cuts, with the parser placed at about x = 1,250 to 1,850 um and the merge at about x = 1,850 to 2,450 um.
+A bus of pins spread over the pin column is counted in proportion to the pins on the far side of the cut.
+Nets inside one unit are not counted, so the parser and the merge have to stay compact.
+Synthesized, the merge with its output queue is about 0.16 mm2, the parser about 0.10 mm2 and the bridge and APB slave 0.02 mm2, which at the placement density of 0.52 take about 1,730 um of the band.
+They are therefore held in an inclusive placement region between the holding buffers' keep-outs (x = 810 to 2,724 um), and the counts are checked on each run's global route guides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Nets (count)
+     - x = 900
+     - x = 1,500
+     - x = 1,850
+     - x = 2,200
+     - x = 2,900
+   * - trunk receive, slice to parser (75)
+     - 75
+     - 75
+     - 0
+     - 0
+     - 0
+   * - trunk transmit, output queue to slice (75)
+     - 75
+     - 75
+     - 75
+     - 0
+     - 0
+   * - broadcast, parser to four partitions (161)
+     - 0
+     - 161
+     - 161
+     - 161
+     - 0
+   * - merge read request (10)
+     - 0
+     - 10
+     - 10
+     - 10
+     - 0
+   * - read response, west partitions (2 x 128)
+     - 0
+     - 149
+     - 256
+     - 0
+     - 0
+   * - read response, east partitions (2 x 128)
+     - 0
+     - 0
+     - 0
+     - 149
+     - 0
+   * - configuration, bridge at the centre (42 shared, 35 a partition)
+     - 0
+     - 112
+     - 112
+     - 112
+     - 0
+   * - slot status and release (2 shared, 5 a partition)
+     - 0
+     - 12
+     - 12
+     - 12
+     - 0
+   * - west partitions' segment streams (2 x 23)
+     - 46
+     - 46
+     - 46
+     - 46
+     - 46
+   * - holding buffer 0 (address and enables 10, shared write data 64, read data 64)
+     - 138
+     - 138
+     - 138
+     - 64
+     - 64
+   * - holding buffer 1 (address and enables 10, read data 64)
+     - 0
+     - 0
+     - 10
+     - 74
+     - 74
+   * - scan chains and enables of the west partitions (34)
+     - 34
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total
+     - 368
+     - 778
+     - 820
+     - 628
+     - 184
+
+The band is 302.4 um high.
+Away from the holding buffers a cut offers 720 Metal3 tracks, 685 Metal5 tracks between the grid straps and 65 TopMetal2 tracks, 1,470 in all.
+Global routing keeps half of Metal3 and 85% of the layers above for signals, about 995 tracks, so the worst cut (x = 1,850) is 82% full before the units' own nets.
+Through a holding buffer only Metal5 and TopMetal2 pass over the macro, and Metal3 in the logic rows above and below it, about 800 tracks for global routing.
+The cut through holding buffer 0 (x = 900) carries 368 nets and the one through holding buffer 1 (x = 2,900) 184.
+
+Before the partitions were mirrored, the west bus pins lay at x = 49 to 824 um.
+The merge and the parser then spread over x = 0 to 2,700 um, and 1,000 to 1,300 routed wires crossed each cut between x = 700 and 2,400 um (run t13).
+
+Two further ways to cut the crossings were weighed and not taken.
+Combining each pair of rings' return words near their pins would take one of the merge path's two spare edges and about 130 fewer nets at x = 1,500 and x = 2,200, but it moves the lane selection and the counter addition of the merge into a new unit after RTL freeze.
+Keeping the top's own nets out of the partitions' area on TopMetal2 leaves those tracks to the power straps, and the count above does not use them.
 
 Pins
 ----
@@ -506,8 +620,8 @@ Pins
      - clocks, resets and APB, above the vertical channel
      - 85
    * - South
-     - scan
-     - 44
+     - scan, 32 pins in each edge channel and 14 under the vertical channel
+     - 78
 
 The north pins reach the band only through the 35 um vertical channel, because the partitions use all layers up to TopMetal1 and TopMetal2 runs west to east.
 The channel offers about 72 tracks on each of Metal2 and Metal4 and 10 on TopMetal1.
@@ -523,14 +637,14 @@ Core clock
 
 ``clk`` enters at the north edge above the vertical channel and runs down the channel on Metal4 to the band's centre.
 From there it is a balanced tree to the four partition clock pins.
+Each partition's clock pin lies 898.56 um from the west side of its abstract, 0.24 um from its centre line, so the clock pins lie at die x = 934.08 um (west partitions, mirrored) and 2,766.24 um (east partitions), 916 um either side of the core clock pin at x = 1,850.10 um.
 Because Metal1 to Metal4 are blocked over the SRAMs, the branches run in the logic rows:
 
 - 105 um on Metal4 up to the upper row, or down to the lower row,
-- 780 um on Metal5 along the row, west or east,
+- 916 um on Metal5 along the row, west or east,
 - 45 um on Metal4 to the partition's clock pin.
 
-Every branch is 930 um long.
-For the branches to be equal, each partition's clock pin lies at the middle of its band-facing edge (762.5 um from its west side).
+Every branch is about 1,066 um long.
 
 The clock trunk, from the core clock pin to each partition's clock pin and inside the partition down to the last branch before the leaf buffers, is routed on Metal4 and Metal5 at 0.40 um (twice the minimum width) by a non-default rule.
 A script reports the layer and width of each trunk segment for each run.
@@ -650,18 +764,84 @@ With the installed kit the limits are these.
 Derated grade
 =============
 
-The chip is specified for 15 years at 125 C junction.
-A grade script, run by make, reads the installed kit and writes the derated grade:
+The chip is specified for 15 years at 125 C junction, and the kit's corners do not include aging.
+The grade script ``scripts/grade.py`` derives the long-life grade from the installed kit into build/grade/.
+Every make target that reads the grade depends on its files: synthesis, the clock tree, the timing and hand-off views, the project's own checks and CI.
+make therefore runs the script in every build that lacks the grade, and again whenever the script or one of the kit files below is newer than its outputs.
+Nothing it writes is committed.
 
-- the slow corner ``slow_1p08V_125C_aged``, which is the kit's slow_1p08V_125C Liberty for the standard cells and the SRAM with every delay arc 7% longer, on data and clock, beyond the on-chip variation derate,
-- a maximum transition of 0.9 ns in that Liberty wherever the library allows more,
-- the transition limits for the constraints, 0.9 ns on data nets and 0.45 ns on clock nets,
-- the clock-trunk non-default rule, Metal4 and Metal5 at 0.40 um, twice their 0.20 um minimum width,
-- the current-density table at 70% of the technology LEF's limits.
+The script reads three files of the kit, under ``$PDK_ROOT/ihp-sg13g2/libs.ref``:
 
-The script fails on a kit file that it cannot parse.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-The constraints add 5% OCV derates and the clock uncertainties, 0.22 ns setup and 50 ps hold on ``clk``, and 0.6 ns setup and 50 ps hold on ``pclk``.
+   * - Kit file
+     - What is read
+   * - ``sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
+     - every timing arc's delay, transition and constraint tables, and the transition limits
+   * - ``sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib``
+     - the same for the SRAM
+   * - ``sg13g2_stdcell/lef/sg13g2_tech.lef``
+     - each routing layer's minimum width and spacing, and the DC current density of every routing layer and of every via between two routing layers
+
+It writes four files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 32 30
+
+   * - File
+     - Content
+     - Read by
+   * - ``sg13g2_stdcell_slow_1p08V_125C_aged.lib``, ``RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib``
+     - the slow corner ``slow_1p08V_125C_aged``
+     - synthesis, placement, the clock tree and repair, the slow timing views, the sign-off configurations, the flat timing and scan shift scripts
+   * - ``clock_trunk_ndr.tcl``
+     - the non-default rule ``clock_trunk``
+     - the clock tree step, and the clock-trunk report, which judges the widths against it
+   * - ``current_density.csv``
+     - each layer's limit and 70% of it
+     - the current-density check
+
+Each figure follows from the statement of work as below.
+
+- **Aging.**
+  Slow-corner cell delays must be 7% longer, on data and clock, beyond the on-chip variation derate.
+  The script multiplies every value of every cell_rise, cell_fall, rise_transition and fall_transition table of both libraries by 1.07.
+  Clock buffers and clock gates are cells of the same library, so the one factor covers the clock tree as well as the data paths.
+  Output transitions grow with the delays, so each following stage also sees the slower input edge.
+  The setup, hold, recovery and removal tables (rise_constraint and fall_constraint) are multiplied by the same factor, because a register's own checks come from the same aged transistors.
+  A value at or below zero is kept, so aging never makes a check easier.
+  Power, capacitance and the table indexes are left as the kit gives them.
+  The library and its operating conditions are renamed ``slow_1p08V_125C_aged``.
+- **On-chip variation on top.**
+  The 5% derates are in the constraints (``set_timing_derate -early 0.95`` and ``-late 1.05``) and act on the aged delays, so a late path at the slow corner takes 1.07 x 1.05 = 1.124 times the kit's delay.
+- **Transition limits.**
+  The kit's slow Liberty allows 2.507 ns on every standard-cell pin and 1 ns on the SRAM's data pins.
+  The script lowers every max_transition and default_max_transition above 0.9 ns to 0.9 ns.
+  The kit's tighter 0.595 ns on the SRAM's address, enable and mask inputs stays.
+  A Liberty limit belongs to a pin and cannot tell a clock net from a data net, so the clock limit is set in the constraints.
+  Each mode's SDC at both levels sets ``set_max_transition 0.9`` on the design and ``set_max_transition -clock_path 0.45`` on every clock, at every corner.
+- **Clock trunk rule.**
+  The trunks must run on Metal4 and Metal5 at twice the minimum width.
+  The technology LEF gives both layers a minimum width of 0.20 um and a spacing of 0.21 um, so the rule sets 0.40 um and 0.42 um on both.
+  The other layers keep their minimum width and spacing, because the trunk reaches them only at pins.
+  Under the LEF's spacing table a 0.40 um wire already blocks the neighbouring 0.48 um tracks, so the doubled spacing costs no track and halves the coupling to the nearest signal.
+  The clock tree step puts the rule on the trunk nets, from the core clock pin to each partition's clock pin and, inside the partition, down to the last branch before the leaf buffers.
+- **Current density.**
+  The grid's DC current density must stay within 70% of the technology LEF's limits.
+  The script takes the single DCCURRENTDENSITY AVERAGE value of each routing layer (mA/um of width) and each via layer (mA a cut) and writes 70% of it.
+  The resulting limits are in the table in Power grid.
+
+The script stops with the file, line and cause when it cannot parse a kit file.
+That covers a Liberty group or comment that does not close, text after the library group, a table without exactly one values attribute or with a value that is not a number, a table kind in a timing arc that it does not know, a linear delay model, a library or operating condition that does not name slow_1p08V_125C, and a library without default_max_transition or without delay and constraint tables.
+In the technology LEF it covers a file without routing layers, without Metal4 or Metal5, a routing layer without width or spacing, and a current density that is missing or given other than as one AVERAGE value.
+It also reads back each Liberty file that it has written.
+``tests/grade_truncated.sh`` gives it a Liberty file cut off inside a group and requires it to fail with a parse error. It runs in ``make fail-demos`` and in CI.
+
+The typical and fast corners use the kit's Liberty unchanged.
+The constraints add the clock uncertainties, 0.22 ns setup and 50 ps hold on ``clk``, and 0.6 ns setup and 50 ps hold on ``pclk``.
 Setup is checked at the slow corner with max RC.
 Hold is checked at the fast corner with min RC, and also at the slow corner, where the SRAM inputs need the most hold.
 

@@ -38,8 +38,8 @@ LEVELS = {
         "chains": 38,
         "pins": [(r"trunk_.*", "west", None), (r"seg\d_.*", "east", None),
                  (r"(apb_.*|clk|pclk|rst_n|presetn)", "north", None), (r"scan_.*", "south", None)],
-        "partitions": {"u_ring0": ("R0", "north", "west"), "u_ring1": ("R0", "north", "east"),
-                       "u_ring2": ("MX", "south", "west"), "u_ring3": ("MX", "south", "east")},
+        "partitions": {"u_ring0": ("MY", "north", "west"), "u_ring1": ("R0", "north", "east"),
+                       "u_ring2": ("R180", "south", "west"), "u_ring3": ("MX", "south", "east")},
     },
 }
 

@@ -67,8 +67,8 @@ foreach inst $partitions slot $::plan(partition_slots) {
 }
 
 # HOLDING BUFFERS
-# On the band's centre line with their pins facing south. R0 and MX keep the partition's x coordinates, so its
-# pin spans hold for both rows.
+# On the band's centre line with their pins facing south. The east partitions are R0 and MX, so their pin spans
+# count from their west edge in both rows.
 set trunk_pins [pin_span $partition_master {^(bc|mr|rr|sl|cfg)_}]
 set segment_pins [pin_span $partition_master {^seg_}]
 set center(east) [expr { $x(east) + ([lindex $trunk_pins 1] + [lindex $segment_pins 0]) / 2 }]
@@ -83,13 +83,10 @@ if { [llength $holding] != 2 } {
 set sram_width [ord::dbu_to_microns [[[lindex $holding 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $holding 0] getMaster] getHeight]]
 set sram_y [expr { round(($band_middle - $sram_height / 2) / $row_height) * $row_height }]
-# West: flush with the core's west edge, under the west partitions' trunk-side pins.
-# East: midway between the east partitions' trunk-side pins and their segment pins.
-# Middle: centred between the west partitions' trunk-side pins and the vertical channel.
+# West: flush with the core's west edge. East: midway between the east partitions' trunk-side pins and their
+# segment pins.
 set left(west) [expr { $core_west + $::plan(holding_halo) }]
 set left(east) [expr { $center(east) - $sram_width / 2 }]
-set center(middle) [expr { ($x(west) + [lindex $trunk_pins 1] + $x(east) - $channel) / 2 }]
-set left(middle) [expr { $center(middle) - $sram_width / 2 }]
 foreach inst $holding slot $::plan(holding_slots) {
   set sram_x [expr { ceil($left($slot) / 0.48) * 0.48 }]
   place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
@@ -97,6 +94,31 @@ foreach inst $holding slot $::plan(holding_slots) {
   utl::report "Macro placement: [$inst getName] $slot at x $sram_x y $sram_y"
 }
 utl::report "Macro placement: band $band_bottom to $band_top"
+
+# SHARED UNITS
+# The parser, the merge, the configuration bridge and the APB slave go in an inclusive region between the
+# holding buffers' keep-outs, over the band's full height. Unfenced, the merge and the parser of t13 spread over
+# x = 0 to 2,700 um, and their own nets added 300 to 660 wires to each cut of the band.
+if { $::plan(shared_region) } {
+  set region_west [expr { [ord::dbu_to_microns [[[lindex $holding 0] getBBox] xMax]] + $::plan(holding_halo) }]
+  set region_east [expr { [ord::dbu_to_microns [[[lindex $holding 1] getBBox] xMin]] - $::plan(holding_halo) }]
+  set region [odb::dbRegion_create $block shared_units]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $region_west] [ord::microns_to_dbu $band_bottom] \
+    [ord::microns_to_dbu $region_east] [ord::microns_to_dbu $band_top]
+  set group [odb::dbGroup_create $region shared_units]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach unit $::plan(shared_units) {
+      if { [string match "$unit/*" [$inst getName]] } {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  utl::report "Macro placement: $members cells of the shared units between x $region_west and $region_east"
+}
 
 # PLAIN CHANNELS
 # The global placer keeps logic out of the channels. The blockages are soft, so that port buffers and repair

@@ -1,19 +1,24 @@
 # PARTITIONS
 # Slots in instance order: u_ring0 north-west, u_ring1 north-east, u_ring2 south-west, u_ring3 south-east.
-# The north row is R0 and the south row MX, so every partition's pins face the band.
-set ::plan(partition_slots) {{west north R0} {east north R0} {west south MX} {east south MX}}
+# Every partition's pins face the band: the north row is R0 and the south row MX, and the west column is mirrored
+# (MY, R180) so that the west partitions' bus pins lie next to the vertical channel, beside the east partitions'.
+set ::plan(partition_slots) {{west north MY} {east north R0} {west south R180} {east south MX}}
 set ::plan(partition_halo) 4.0
 
 # HOLDING BUFFERS
-# Buffer 0 stands in the middle of the band's west half, between the west partitions' trunk-side pins and the
-# vertical channel; buffer 1 east of the east partitions' trunk-side pins, where only the segment streams pass.
-# Under the west partitions' pins (slot west) the buses of both west partitions had only the rows above and
-# below the buffer, and global routing overflowed by 17,559 there (t9); in the middle, 14,456 (t10).
-set ::plan(holding_slots) {middle east}
-if { [info exists ::env(HOLDING_SLOTS)] } {
-  set ::plan(holding_slots) $::env(HOLDING_SLOTS)
-}
+# One at each end of the band, where no partition has bus pins. With unmirrored partitions every place on the
+# centre line lay under or between bus pins, and global routing overflowed over whichever buffer stood there
+# (t3, t9, t10, t13).
+set ::plan(holding_slots) {west east}
 set ::plan(holding_halo) 10.0
+
+# SHARED UNITS
+# Units that reach all four partitions are held between the holding buffers, where every bus pin lies.
+set ::plan(shared_units) {u_parser u_merge u_config_bridge u_apb_slave}
+set ::plan(shared_region) 1
+if { [info exists ::env(SHARED_REGION)] } {
+  set ::plan(shared_region) $::env(SHARED_REGION)
+}
 
 # PINS
 set ::plan(pin_pitch) 0.96
