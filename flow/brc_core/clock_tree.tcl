@@ -1,3 +1,14 @@
+# SCAN MODE
+# scan_mode is held by case analysis in both modes, so repair leaves its net alone, and in t13 it reached the
+# clock gates, the reset bypasses and the four partitions through one unbuffered net (6.40 ns slew at slow aged),
+# and a gate behind it drove 25 loads. Repair runs once here with the port free, ahead of the tree, whose
+# legalization places the new buffers. In the global placement step the same repair stopped with EST-0104.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
+# TREE
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 

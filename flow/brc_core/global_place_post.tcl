@@ -127,3 +127,41 @@ foreach tie [$block getInsts] {
 utl::report "Macro ties: $split added"
 
 source [file dirname [info script]]/../common/global_place_post.tcl
+
+# SCAN INPUT BUFFERS
+# The top's own chains are stitched after the flow buffered the ports, so their inputs met the first flop
+# straight from the pin (scan_in[34], [35] and [37] in t13). Each gets a port buffer at its pin.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_in*} [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isBlock] && ![string match sg13g2_buf_* [$master getName]] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set name "scan_port_buffer_[regsub -all {[^0-9]} [$bterm getName] {}]"
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth]) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::report "Scan ports: $name on [$bterm getName]"
+}
+
