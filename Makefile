@@ -138,7 +138,7 @@ brc_core_VIEWS = $(addprefix BLOCK_,$(join LEF= SLOW_LIB= FAST_LIB= GDS=,$(abspa
 else
 RING_VIEW_FILES := $(ABSTRACT)/ring_engine.lef $(ABSTRACT)/ring_engine_slow.lib $(ABSTRACT)/ring_engine_fast.lib
 endif
-TOP_RTL := $(sort $(wildcard $(RTL_DIR)/brc_*.sv)) flow/brc_core/func.sdc $(RING_VIEW_FILES)
+TOP_RTL := $(sort $(wildcard $(RTL_DIR)/brc_*.sv)) flow/brc_core/func.sdc flow/brc_core/synth_canonicalize.tcl $(RING_VIEW_FILES)
 $(eval $(call level,ring_engine,$(RING_RTL),700))
 $(eval $(call level,brc_core,$(TOP_RTL),800))
 

@@ -340,7 +340,7 @@ module brc_trunk_parser (
     logic [2:0]  context_lane;
     logic [9:0]  context_first;
     logic [9:0]  context_last;
-    logic [7:0]  context_last_lanes;
+    logic [7:1]  context_last_lanes;  // lane 0 of the last beat always holds a byte
     logic        emit;
     logic        emit_last;
     logic [63:0] beat_data;
@@ -354,7 +354,8 @@ module brc_trunk_parser (
 
     always_comb begin
         beat_data = 64'({a_data, previous_word} >> (8 * 32'(context_lane)));
-        for (int lane = 0; lane < 8; lane++) begin
+        beat_lane_mask[7:0] = 8'hFF;
+        for (int lane = 1; lane < 8; lane++) begin
             beat_lane_mask[8*lane +: 8] = (emit_last && !context_last_lanes[lane]) ? 8'h00 : 8'hFF;
         end
         beat_data = beat_data & beat_lane_mask;
@@ -385,7 +386,7 @@ module brc_trunk_parser (
             context_lane <= data_start[2:0];
             context_first <= data_start[12:3] + 10'd1;
             context_last <= data_start[12:3] + 10'(({2'b00, header_length} + 13'd7) >> 3);
-            for (int lane = 0; lane < 8; lane++) begin
+            for (int lane = 1; lane < 8; lane++) begin
                 context_last_lanes[lane] <= (lane <= int'(last_beat_count));
             end
         end

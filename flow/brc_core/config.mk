@@ -14,6 +14,10 @@ export DESIGN_NICKNAME = brc_core
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/brc_*.sv))
 export SDC_FILE ?= $(FLOW_DIR)/func.sdc
 
+# SYNTHESIS
+# Register names that sign-off can pair with the RTL
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
+
 # FLOORPLAN
 # Two rows of two partitions around a band of top logic, with plain channels between them and at the die edges.
 PARTITION_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(BLOCK_LEF) 2>/dev/null)
