@@ -124,21 +124,51 @@ class Shapes:
             return None
         return max(box[across] - box[across - 2] for box in holding)
 
-    def via(self, layers, points):
-        """(cuts, name) of the via between the two layers at either node, or None."""
-        for point in points:
+    def holding(self, layer, point):
+        candidates = self.wires[layer].get((int(point[0] // BIN_UM), int(point[1] // BIN_UM)), [])
+        return [box for box in candidates if self.inside(point, box)]
+
+    @staticmethod
+    def touch(first, second):
+        return (first[0] - SNAP_UM <= second[2] and second[0] - SNAP_UM <= first[2]
+                and first[1] - SNAP_UM <= second[3] and second[1] - SNAP_UM <= first[3])
+
+    def via(self, lower, upper):
+        """(cuts, name, distance) of the via between the lower and the upper (layer, node), or None."""
+        layers = (lower[0], upper[0])
+        for point in (upper[1], lower[1]):
             for box, cuts, name in self.vias[layers].get((int(point[0] // BIN_UM), int(point[1] // BIN_UM)), []):
                 if self.inside(point, box):
-                    return cuts, name
-        return None
+                    return cuts, name, 0.0
+
+        # The solver puts its nodes at its own pitch along a shape, so the two nodes of a via can both lie
+        # beside it (up to a few um on the cell rails). Such a via joins the two shapes that hold the nodes.
+        below = self.holding(*lower)
+        above = self.holding(*upper)
+        if not below or not above:
+            return None
+        found = {}
+        for point in (lower[1], upper[1]):
+            column, row = int(point[0] // BIN_UM), int(point[1] // BIN_UM)
+            for near in [(column + x, row + y) for x in (-1, 0, 1) for y in (-1, 0, 1)]:
+                for box, cuts, name in self.vias[layers].get(near, []):
+                    if any(self.touch(box, shape) for shape in below) and any(self.touch(box, shape) for shape in above):
+                        middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                        distance = max(abs(middle[0] - node[0]) + abs(middle[1] - node[1]) for node in (lower[1], upper[1]))
+                        found[box] = (distance, cuts, name)
+        if not found:
+            return None
+        distance, cuts, name = min(found.values())
+        return cuts, name, distance
 
 
 # CHECK
 
 def judge_file(path, net, shapes, limits, order):
-    """(rows, [(share of the 70% limit, text)], misses)."""
+    """(rows, [(share of the 70% limit, text)], misses, [distance of each via that lies beside its nodes])."""
     results = []
     misses = []
+    beside = []
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
         header = next(reader, None)
@@ -173,11 +203,14 @@ def judge_file(path, net, shapes, limits, order):
                               and order.get(layers[0], -1) < order.get(name, -1) < order.get(layers[1], -1)]
                 if len(cut_layers) != 1:
                     raise MissingInput(f"{path}:{number}: no single cut layer with a limit between {layers[0]} and {layers[1]}")
-                found = shapes.via(layers, [end, start])
+                nodes = {start_layer: start, end_layer: end}
+                found = shapes.via((layers[0], nodes[layers[0]]), (layers[1], nodes[layers[1]]))
                 if found is None:
                     misses.append(f"{net} {layers[0]}-{layers[1]} via {where} matches no via of the net")
                     continue
-                cuts, name = found
+                cuts, name, distance = found
+                if distance > 0:
+                    beside.append(distance)
                 if cuts < 1:
                     misses.append(f"{net} via {name} {where} has no cut")
                     continue
@@ -187,7 +220,7 @@ def judge_file(path, net, shapes, limits, order):
             results.append((density / limit, text))
     if not count:
         raise MissingInput(f"{path} holds no segment")
-    return count, results, misses
+    return count, results, misses, beside
 
 
 def main():
@@ -216,9 +249,11 @@ def main():
         results, misses = [], []
         for net in supplies:
             path = folder / f"{file_name(net.getName())}.current.csv"
-            count, found, unplaced = judge_file(path, net.getName(), Shapes(block, net), limits, order)
+            count, found, unplaced, beside = judge_file(path, net.getName(), Shapes(block, net), limits, order)
             worst = max(found, default=(0.0, "none"))
-            print(f"  {net.getName()}: {count} segments and vias, worst {100 * worst[0]:.1f}% of the 70% limit")
+            print(f"  {net.getName()}: {count} segments and vias, {len(found)} matched, worst {100 * worst[0]:.1f}% of the 70% limit")
+            if beside:
+                print(f"    {len(beside)} vias tied to nodes beside them, at most {max(beside):.2f} um away")
             results += found
             misses += unplaced
     except MissingInput as error:

@@ -14,6 +14,7 @@ SPECIALNETS 1 ;
 - VDD ( PIN VDD ) + USE POWER
   + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 0 3780 ) ( 20000 3780 )
     NEW Metal2 1000 + SHAPE STRIPE ( 10000 0 ) ( 10000 20000 )
+    NEW Metal2 1000 + SHAPE STRIPE ( 5000 10000 ) ( 5000 20000 )
     NEW Metal1 0 + SHAPE STRIPE ( 10000 3780 ) Via1_XY ;
 END SPECIALNETS
 
