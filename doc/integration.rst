@@ -2,14 +2,145 @@
 brc_core integration notes
 ==========================
 
-brc_core is delivered as one hard block for the Merope-BRC chip.
+brc_core is one hard block of the Merope-BRC chip.
 It joins the gigabit trunk MAC on its west edge to the four 100BASE-TX segment adapters on its east edge, and is configured over an APB from the north.
-Inside are the four ``ring_engine`` partitions and 18 SRAM macros, in an outline of about 3,155 x 1,970 um.
-That outline is a first cut, which will be recomputed from the placed design and fixed at RTL freeze.
-The block has no pads, no clock generation and no analog parts.
+It holds the four ``ring_engine`` partitions and 18 SRAM macros.
+It has no pads, no clock generation and no analog parts, and one supply.
 
-Ports, budgets, drivers and loads are in the interface specification.
-The floorplan, the clock tree and the grade are in the specification.
+The design is not signed off.
+Both levels have been routed to GDS and run through ``signoff``, the partition in run r7 and the top in run t13 on r7's hand-off, and every miss is listed at the end of these notes.
+Figures below name the run that gave them.
+Ports, frame formats and registers are in the interface specification, and the floorplan, clocking and grade in the specification.
+
+
+Outline and placement
+=====================
+
+The block is a rectangle of 3,700.20 x 2,315.32 um (8.567 mm2, 1.598:1, run t13).
+Its rows fill the core area from (4.80, 3.78) to (3,695.40, 2,311.54).
+Two rows of two partitions, each 1,797.60 x 971.46 um (run r7), are separated by a band of top-level logic from y = 1,006.46 to 1,308.86 um.
+The channels between the partitions and along the edges are 35 um wide.
+
+The partitions' pin edges all face the band.
+The table below gives the placement of the floorplan scripts now in the repository, in which the west partitions are mirrored and the holding buffers stand at the band's two ends, and the placement of run t13, which had neither.
+Coordinates are lower-left corners in um from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 20 12 20
+
+   * - Instance
+     - Slot
+     - Orientation
+     - Lower-left corner
+     - t13 orientation
+     - t13 lower-left corner
+   * - ``u_ring0``
+     - north-west
+     - MY
+     - (35.04, 1,308.86)
+     - R0
+     - (35.04, 1,308.86)
+   * - ``u_ring1``
+     - north-east
+     - R0
+     - (1,867.68, 1,308.86)
+     - R0
+     - (1,867.68, 1,308.86)
+   * - ``u_ring2``
+     - south-west
+     - R180
+     - (35.04, 35.00)
+     - MX
+     - (35.04, 35.00)
+   * - ``u_ring3``
+     - south-east
+     - MX
+     - (1,867.68, 35.00)
+     - MX
+     - (1,867.68, 35.00)
+   * - holding buffer 0
+     - band, west end
+     - R0
+     - (15.36, 1,099.98)
+     - R0
+     - (936.90, 1,099.98)
+   * - holding buffer 1
+     - band, east end
+     - R0
+     - (2,733.12, 1,099.98)
+     - R0
+     - (2,734.02, 1,099.98)
+
+The holding buffers are ``u_holding_buffers/u_buffer0/u_macro`` and ``u_holding_buffers/u_buffer1/u_macro``.
+The block's own layout uses every routing layer from Metal1 to TopMetal2, and its LEF obstructs all of them over the whole outline.
+No chip wiring can pass over the block.
+
+
+Pins
+====
+
+Every signal pin is 0.2 x 0.8 um, on the die edge, at 0.96 um pitch, alternating between two layers.
+The positions are those of run t13, whose pin placement script is unchanged since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 16 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position (um)
+   * - west
+     - ``trunk_rx_*``
+     - 75
+     - Metal3, Metal5
+     - y = 1,232.3 to 1,303.7
+   * - west
+     - ``trunk_tx_*``
+     - 75
+     - Metal3, Metal5
+     - y = 1,011.8 to 1,082.8
+   * - east
+     - ``seg0_*``, ``seg1_*``
+     - 46
+     - Metal3, Metal5
+     - y = 1,246.6 to 1,289.4
+   * - east
+     - ``seg2_*``, ``seg3_*``
+     - 46
+     - Metal3, Metal5
+     - y = 1,025.6 to 1,068.9
+   * - north
+     - ``clk``
+     - 1
+     - Metal2
+     - x = 1,849.9
+   * - north
+     - ``apb_*``, ``pclk``, ``rst_n``, ``presetn``
+     - 84
+     - Metal2, Metal4
+     - x = 1,808.2 to 1,892.2
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 0 to 7 and 16 to 23 (``u_ring0``, ``u_ring2``)
+     - 32
+     - Metal2, Metal4
+     - x = 1.9 to 31.7
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` bits 32 to 37 (top level)
+     - 14
+     - Metal2, Metal4
+     - x = 1,843.7 to 1,856.2
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 8 to 15 and 24 to 31 (``u_ring1``, ``u_ring3``)
+     - 32
+     - Metal2, Metal4
+     - x = 3,668.2 to 3,697.9
+
+The trunk and segment pins sit where the band meets the edge, receive above transmit on the west edge and the north partitions' segments above the south ones on the east edge.
+The north pins come down to the band through the 35 um vertical channel, so the APB master and the clock and reset sources should be near the middle of the north edge.
+Each partition's scan pins lie in the edge channel beside it.
 
 
 Clocks and resets
@@ -17,116 +148,310 @@ Clocks and resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 14 22 18 46
 
    * - Pin
+     - ``func``
+     - ``shift``
      - What the block expects
    * - ``clk``
-     - 133 MHz (7.5 ns) in functional mode and 25 MHz in scan shift, from the chip's core clock tree
+     - 7.5 ns (133 MHz)
+     - 40 ns (25 MHz)
+     - the chip's core clock
    * - ``pclk``
-     - 50 MHz (20 ns) in functional mode and 25 MHz in scan shift, asynchronous to ``clk``
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - asynchronous to ``clk``
    * - ``rst_n``
-     - active low, asserted asynchronously for at least two ``clk`` cycles, released at any time
+     - active low
+     - held high
+     - asserted asynchronously for at least two ``clk`` cycles, released at any time
    * - ``presetn``
-     - active low, asserted asynchronously for at least two ``pclk`` cycles, released at any time
+     - active low
+     - held high
+     - asserted asynchronously for at least two ``pclk`` cycles, released at any time
 
-Both resets are synchronized inside the block, and they may be released in either order.
-The clock and reset pins are on the north edge, above the vertical channel in the middle of the block.
-The block's clock insertion delay is part of its Liberty views, and the chip's tree is balanced against it.
+Each reset has one two-flop synchronizer on its own clock inside the block, so both must see their clock running for their release to take effect.
+The two resets may be released in either order.
+The core reset reaches all four partitions and the top through the same synchronizer, so they leave reset in the same cycle.
 
-A core reset alone cuts any frame that the block is sending short, without ``tlast``.
-The segment adapters must therefore be reset with ``rst_n``, and the trunk MAC must drop the cut frame, as the interface specification requires.
+A core reset alone (``rst_n`` low, ``presetn`` high) stops the core and keeps the APB side answering:
+
+- While ``rst_n`` is low and for at least three ``clk`` cycles after it rises, ``trunk_rx_tready``, ``trunk_tx_tvalid``, every ``segn_tx_tvalid`` and every ``segn_rx_tready`` are low.
+- Frames in flight are lost, and a frame being sent on the trunk or a segment is cut short without ``tlast``.
+  The trunk MAC must drop a cut frame, and the segment adapters must be reset with ``rst_n``, so that no adapter appends the next sub-frame to an open one.
+- Every register returns to its reset value and the window tables clear.
+- An APB access in flight, or one that starts within the first few ``pclk`` cycles after the reset, ends with ``apb_pslverr`` and has no effect.
+- After the reset each ring holds its transmitter and discards every return for one watchdog period at its reset value, so that a sub-frame sent before the reset cannot be taken for a new one.
+
+An APB reset alone (``presetn`` low, ``rst_n`` high) resets only the APB slave and its side of the crossing:
+
+- ``apb_pready`` and ``apb_pslverr`` are low while ``presetn`` is low.
+- The core keeps running, with its registers and tables.
+  A write that the core had already taken completes intact, and one that it had not taken has no effect.
+- The APB side takes a new request 7 ``pclk`` cycles after ``presetn`` rises, and holds an access offered earlier with ``apb_pready`` low until then.
+
+The clock enters at the north edge and runs down the vertical channel to the band on Metal4, then along the band as a balanced trunk to the four partitions' clock pins, on Metal4 and Metal5 at 0.40 um.
+The block's insertion delay is in its Liberty views, and the chip's tree is balanced against it.
+In the views of run t13 the ``clk`` latency is 1.61 ns to the partitions' clock pins and up to 4.36 ns at the top's own registers at the slow aged corner (1.05 and 2.68 ns typical, 0.78 and 1.96 ns fast), and the ``pclk`` latency 0.50 to 0.59 ns at the slow aged corner.
 
 
-Neighbours and pin sides
-========================
+Port budgets
+============
+
+External delays are counted from the mean arrival of the port's clock at the block's own registers.
+The hand-off constraints give that reference as ``-reference_pin`` on one register near the mean at every corner.
+The minimum external delay is 0 ns on every port.
+Every input is driven by sg13g2_buf_4, and every functional output comes straight from a register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 30 30
+   :widths: 24 12 16 16 32
 
-   * - Edge
-     - Neighbour
-     - Ports
-     - Notes
-   * - west
-     - trunk MAC, next to the block
-     - ``trunk_rx_*``, ``trunk_tx_*``
-     - pins at the middle of the edge, where the band of top logic meets it
-   * - east
-     - segment adapters 0 to 3, by the pads
-     - ``segn_tx_*``, ``segn_rx_*``
-     - pins at the middle of the edge
-   * - north
-     - APB master, clock and reset sources
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``
-     - pins spread along the edge and brought to the middle
-   * - south
-     - test controller
-     - ``scan_*``
-     -
+   * - Ports
+     - Clock
+     - ``func``, in and out
+     - ``shift``, in and out
+     - Load
+   * - ``trunk_*``
+     - ``clk``
+     - 2.7 ns
+     - 2.7 ns
+     - 15 fF
+   * - ``segn_*``
+     - ``clk``
+     - 4.1 ns
+     - 4.1 ns
+     - 25 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 9.0 ns
+     - 9.0 ns
+     - 25 fF
+   * - ``scan_en``, ``scan_in`` and ``scan_out`` bits 0 to 36
+     - ``clk``
+     - 2.5 ns
+     - 2.5 ns
+     - 15 fF
+   * - ``scan_in`` and ``scan_out`` bit 37
+     - ``pclk``
+     - 2.5 ns
+     - 2.5 ns
+     - 15 fF
 
-The neighbours must meet the external delays that the block's constraints assume, which are in the interface specification.
-Frames carry their FCS on all ports, and the MAC and the adapters neither strip nor add one.
-Every stream may have gaps within a frame, so an adapter that must send a frame without a pause on the wire has to buffer it first.
-An adapter reports a receive error on ``tuser`` with the frame's last byte.
-Each ring must bring a sub-frame back within the age limits of the interface specification (Return acceptance), or not at all.
+In ``func`` the raw resets are bounded to 7.5 ns with no hold check, because each only clears its synchronizer.
+``scan_en`` has five ``clk`` periods for setup in ``func``, because it changes only between shift and capture.
+``scan_mode`` is a static pin: 0 in ``func`` and 1 in ``shift``.
+The APB and ``clk`` domains cross only inside the block, through two-flop synchronizers with held data, bounded to 7.5 ns.
 
 
-Supply
-======
+Supply and IR drop
+==================
 
 The block has one supply, VDD and VSS at 1.20 V nominal, for the standard cells and the SRAMs alike.
-Its supply pins are the TopMetal2 straps that run west to east across the whole block, and the chip grid joins them at the block's west and east edges.
-Because the block uses all routing layers up to TopMetal2, no chip wiring can pass over it.
+The SRAMs' VDD!, VDDARRAY! and VSS! pins join VDD and VSS inside the block.
+The supply pins are TopMetal2 straps 5.0 um wide that run west to east from x = 4.8 to 3,695.0 um, one pair every 75.6 um (run t13: 33 VDD shapes and 31 VSS shapes).
+TopMetal2 is the kit's top layer and the block uses it, so the chip grid joins the straps at their west and east ends.
+Inside the block the TopMetal2 straps feed the band's grid and the partitions' TopMetal1 supply pins.
 
-The static IR drop budget of 3% per rail is measured from these pins and is shared between the block's two levels.
-The chip's drop up to the pins is outside it.
+The static IR drop limit of 3% per rail is shared between the block's two levels, because their drops add.
+It is measured from the block's supply pins, and the chip's drop up to the pins comes on top.
+The figures are static, with the power of the bench's workload run and ideal supplies at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 20 22
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``ring_engine``
+     - 2.0% (24 mV)
+     - 0.12% (1.47 mV)
+     - 0.11% (1.35 mV)
+     - sign-off of r7
+   * - ``brc_core``, own grid
+     - 1.0% (12 mV)
+     - 0.35% (4.21 mV)
+     - 0.38% (4.59 mV)
+     - sign-off of t13
+   * - both
+     - 3.0% (36 mV)
+     - 0.47%
+     - 0.50%
+     -
+
+DC current density in the grid stays within 70% of the technology LEF's limits: 43.7% at worst in the partition (r7) and 67.5% at worst in the top (t13).
+The top's check still fails, because 201 entries of the sign-off's current files match no shape of the top's database.
+
+Power at the typical corner with the workload's activity is 55.88 mW for one partition (sign-off of r7) and 262.22 mW for the whole block, the four partitions included (sign-off of t13).
+The slow aged corner has not been measured.
 
 
-Grade and SRAM timing
-=====================
+Scan
+====
 
-The block is signed off on the derated long-life grade described in the specification.
-Its slow corner is ``slow_1p08V_125C_aged``, which is the kit's slow_1p08V_125C Liberty derated by the grade script.
-Chip-level timing with the block's views must use the same grade for the chip's own cells, from the same grade script.
+``scan_mode`` high opens every clock gate and hands ``rst_n`` and ``presetn`` straight to the flops, so that the tester controls the resets.
+It must be low in functional use.
+``scan_en`` high shifts the chains and low captures.
+Both clocks shift at 25 MHz, and ``rst_n`` and ``presetn`` are held high while the chains shift and capture.
 
-The SRAM timing in all views rests on the kit's Liberty for RM_IHPSG13_1P_256x64_c2_bm_bist, derated by the grade at the slow corner.
-We characterise no SRAM of our own, and any figure that depends on the SRAMs is an estimate on that Liberty.
-The kit's fast SRAM view is at 1.32 V and -55 C while the fast corner of the standard cells is at -40 C, and we use that view at the fast corner.
+The block has 38 chains with 24,121 scan flops (run t13 with r7, scan shift simulation through the routed netlists).
+Every flop is on a chain except those of the reset and crossing synchronizers and the reset stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Level
+     - Clock
+     - Flops
+   * - 8n to 8n+7, n = 0 to 3
+     - ``u_ringn``
+     - ``clk``
+     - 648 each
+   * - 32 to 35
+     - top level
+     - ``clk``
+     - 661 each
+   * - 36
+     - top level
+     - ``clk``
+     - 657
+   * - 37
+     - top level
+     - ``pclk``
+     - 84
+
+A load of the longest chain takes 661 shift cycles, 26.4 us at 25 MHz.
+The chains are stitched by the flow after placement, and their order is in the netlist.
+The hand-off has no scan DEF or test protocol file.
+
+
+Grade and views
+===============
+
+The block is timed on the derated long-life grade of the specification (Derated grade).
+Its slow corner ``slow_1p08V_125C_aged`` is the kit's slow_1p08V_125C Liberty with every delay, transition and constraint table 7% longer and transition limits of 0.9 ns, written by ``scripts/grade.py`` from the installed kit.
+Chip-level timing with the block's views must use the same grade for the chip's own cells, from the same script and kit.
+
+- The grade's aging is carried by the ``*_slow_1p08V_125C_aged.lib`` timing views of both levels, which are written on the aged Liberty.
+- The transition limits (0.9 ns on data, 0.45 ns on clocks), the 5% OCV derates and the clock uncertainties are carried by the SDC of each mode.
+- The slow corner's parasitics are at max RC and the fast corner's at min RC.
+- The typical and fast views rest on the kit's Liberty unchanged.
+  The kit has no fast SRAM view at -40 C, so the fast corner uses its 1.32 V, -55 C view.
+
+The SRAM timing in every view comes from the kit's Liberty for RM_IHPSG13_1P_256x64_c2_bm_bist, aged by the grade at the slow corner.
+We characterise no SRAM of our own, so every figure that depends on the SRAMs is an estimate on that Liberty.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds each level through routing where needed and writes these views under build/handoff/.
+``make handoff`` builds both levels through routing where needed (``ring-handoff``, ``top-handoff``) and writes their views into build/handoff/, or the folder that ``HANDOFF_DIR`` names.
+``make signoff`` builds them as its last step.
+The target ends by listing every view with its size and SHA-256 checksum, writes the checksums to ``views.sha256`` in the same folder, and fails when a view is missing or empty.
+The views are build outputs and are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 12 40 48
 
    * - View
-     - Files
+     - Files, for LEVEL ``ring_engine`` and ``brc_core``
      - Content
    * - GDS
-     - ``brc_core.gds``
-     - the block with the partitions and SRAMs merged in
+     - ``LEVEL.gds``
+     - the routed layout; the top's holds the partitions and the SRAMs
    * - LEF
-     - ``brc_core.lef``
-     - abstract with outline, pins and obstructions on all layers
-   * - Liberty
-     - ``brc_core_slow_1p08V_125C_aged.lib``, ``brc_core_typ_1p20V_25C.lib``, ``brc_core_fast_1p32V_m40C.lib``
-     - timing model for each corner, each written in a session with that corner alone
+     - ``LEVEL.lef``
+     - abstract with the outline, the pins, the supply straps, and every used layer obstructed
    * - Netlist
-     - ``brc_core.v``, ``ring_engine.v``
-     - routed netlists of both levels, scan included
+     - ``LEVEL.v``
+     - the final gate-level netlist with the scan chains, without physical-only cells
    * - SPEF
-     - ``brc_core_CORNER.spef``, ``ring_engine_CORNER.spef``
-     - extracted parasitics of both levels for each corner
+     - ``LEVEL_slow_1p08V_125C_aged.spef``, ``LEVEL_typ_1p20V_25C.spef``, ``LEVEL_fast_1p32V_m40C.spef``
+     - the level's own nets; the top's treats the partitions as macros
+   * - Liberty
+     - ``LEVEL_slow_1p08V_125C_aged.lib``, ``LEVEL_typ_1p20V_25C.lib``, ``LEVEL_fast_1p32V_m40C.lib``
+     - timing model of the level in ``func`` for each corner
    * - SDC
-     - ``brc_core_func.sdc``, ``brc_core_shift.sdc``
-     - the block's constraints for each mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode
 
-For scan, the block has 38 chains that shift at 25 MHz with ``scan_mode`` high.
-``scan_mode`` must be low in functional use.
-The chain map is in the interface specification.
+The kit's extraction rules hold one nominal model.
+Each corner's SPEF is therefore the nominal extraction with every capacitance scaled by 1.12 at the slow corner (max RC), 1.0 at the typical corner and 0.88 at the fast corner (min RC), the spread at which the sign-off times the corners.
+Wire and via resistances stay nominal.
+
+Each timing model is written in an OpenROAD session with only its corner's Liberty and SPEF loaded, from the level's ``func`` constraints with propagated clocks.
+The top's models take the partition's model of the same corner.
+
+The SDC files are the project's constraints as they read on the routed design, written back by the timer in plain SDC.
+They need no project script, and each port delay names its reference register pin, chosen with all three corners loaded.
+Read on the hand-off netlist and parasitics at the slow aged corner, they give the same worst setup slack as the project's own constraints: -7.444 ns for the partition and -1.678 ns for the top (views of r7 and t13).
+
+A test of the views on runs r7 and t13 (``make handoff-views HANDOFF_DIR=build/handoff_test RING_VARIANT=r7 VARIANT=t13 RING_VIEWS=handoff``) wrote all 22 views in under two minutes at three jobs.
+The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB, each timing model about 0.32 MB and each SDC about 0.18 MB.
+
+
+Known misses
+============
+
+These are the misses in signoff/pending from the whole sign-off runs of r7 and t13 and the project's own checks.
+Until they are closed the block is delivered from its best routed databases, r7 and t13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Item
+     - Figure and cause
+     - Run
+   * - partition setup and hold
+     - setup -7.444 ns at slow aged (2,489 of 16,131 endpoints), -0.395 ns typical; hold -0.250 ns at slow aged, -0.159 ns fast; recovery -0.373 ns on the ``rst_n`` tree; no repair after routing
+     - r7
+   * - partition slew and capacitance
+     - 1,984 pins over the slew limit at slow aged (worst 4.65 ns against 0.9 ns), 118 over capacitance
+     - r7
+   * - partition antenna
+     - 214 nets over the ratio (worst 226.65 against 200)
+     - r7
+   * - partition clock trunk
+     - 472 misses on 289 trunk nets: Metal2 and Metal3 escapes longer than the 3 um pin allowance, and 21 TopMetal1 segments across the SRAM column
+     - r7
+   * - top routing, DRC and LVS
+     - 9,671 router violations after eight passes, over holding buffer 0; DRC errors at the router's shorts; LVS 10 shorts and 74 faults where top wires touch the partitions' inner Metal5
+     - t13
+   * - top setup and hold
+     - setup -1.678 ns at slow aged (``u_merge``), hold -0.087 ns at fast (``rr_data`` into the merge), recovery -0.138 ns; shift setup -0.765 ns (``scan_en`` into the APB request registers)
+     - t13
+   * - top slew and fanout
+     - 1,785 pins over the slew limit at slow aged (worst the unbuffered ``scan_mode`` net, 6.40 ns), one fanout of 25
+     - t13
+   * - top antenna
+     - 177 nets over the ratio
+     - t13
+   * - top equivalence
+     - 410 of 3,331 register next states and ``apb_pready`` not proved equal to the RTL; cause not traced
+     - t13
+   * - top clock trunk
+     - 153 misses in 12 of 15 trunk nets
+     - t13
+   * - top current density
+     - 201 entries of the sign-off's current files match no shape of the database
+     - t13
+   * - top congestion
+     - global route overflow 12,449, most of it the merge's and parser's own nets along the band
+     - t13
+   * - flat timing
+     - setup -7.444 ns at slow aged (inside the partition); hold -0.274 ns slow aged, -0.158 ns fast; shift setup -0.523 ns
+     - t13 with r7
+   * - partition size
+     - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
+     - r6, r7
+
+The partition's sign-off run says FAIL, so the top's check of its levels is open as well.
+The run table and a record of each run are in runs/.
