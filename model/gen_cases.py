@@ -437,6 +437,7 @@ def run_lanes():
     tables[0].append((0x21C, 4))
     tables[0].append((0x3000 + 1470, 4))
     tables[1].append((0x3000 + 1478, 4))
+    tables[0].append((0x6000 + 1445, 1))
     script.preamble(tables)
     script.mode(segment_ready=85, return_gap=20)
     # several pieces of one ring in one trunk word, at every alignment
@@ -491,6 +492,14 @@ def run_lanes():
         for item in range(7):
             datagrams.append((model.LRD, item, 0x3000 + 1470 - 51, bytes(52), item))
         script.frame(frame_of(datagrams), actions={0: model.HOLD})
+        script.drain()
+    # the longest receive backpressure: a held return whose zero mask entries are written after its end, and
+    # right behind it a return whose first byte lies in entry 45 and whose working counter spans entries 46
+    # and 47, so that two entries wait behind the long fill
+    for command in (model.LRD, model.LRW, model.LWR):
+        script.frame(frame_of([(command, 0x40, 0x100, random_bytes(generator, 6), 0x41)], pad_to=1514),
+                     actions={0: model.HOLD})
+        script.frame(frame_of([(command, 0x42, 0x6000, random_bytes(generator, 1477), 0x43)]))
         script.drain()
     script.counters()
     script.end()
@@ -799,6 +808,13 @@ def run_core_reset():
     script.drain()
     script.read(ring_base(0) + RING_STATUS, 0x9, 0xF)
     script.counters()
+    # core resets that end as an APB access reaches the port in the first clk cycle after them
+    script.step(3)
+    script.core.core_reset()
+    script.counters()
+    for ring in range(model.RINGS):
+        script.read(ring_base(ring) + RING_WATCHDOG, WATCHDOG_RESET, 0xFFFFFF)
+    script.read(TOP_ID, REGISTER_ID)
     script.end()
     return script
 

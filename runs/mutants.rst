@@ -221,3 +221,70 @@ Weaknesses found on the way, not yet mended:
   make the check strict.
 - The interface gives no limit on how long ``segn_rx_tready`` may stay low in operation. A stated limit
   would make the ``rx_ready`` survivor testable and would let an adapter size its FIFO.
+
+Both weaknesses mended
+----------------------
+
+The bench now checks both cases strictly. The case files were regenerated with ``model/gen_cases.py``; only
+``core_reset.hex`` and ``lanes.hex`` changed.
+
+- Access in the first ``clk`` cycle after a core reset: the core_reset run ends with a new step (step 3). It gives
+  12 core resets, of 2 ``clk`` cycles (the specification's minimum) and of 8. Each is released at the ``clk``
+  falling edge that puts a ``pclk`` rising edge 1.25, 3.75 or 6.25 ns into the first ``clk`` cycle after
+  ``rst_n`` rises, and at that edge an APB access is in its access phase, or in its setup phase. Writes go to a
+  WATCHDOG register and reads to ID. Each access must end with ``apb_pslverr``, a read must return 0, and the
+  WATCHDOG must still read 0x8000 twenty ``pclk`` cycles later. A monitor records the rise of ``rst_n``, the
+  first cycle after it and the edge at which the access was sampled, and fails the run if the access missed
+  that cycle.
+- ``segn_rx_tready``: the interface now gives a limit of 120 ``clk`` cycles outside a core reset, derived from
+  the receiver's mask writes. The bench counts the low cycles of every ring in every run, from the cycle after
+  each release on, fails above the limit, and notes the longest low time of each run. The lanes run has a new
+  case (frames 83 to 88): a held return whose zero mask entries are written after its end, with a return right
+  behind it whose windowed byte lies in entry 45 and whose working counter spans entries 46 and 47, so that two
+  entries wait behind the fill.
+
+Longest ``segn_rx_tready`` low time outside a core reset, rings 0 to 3, ``tb/run_bench.sh`` on the working tree
+of commit ``2064df8``:
+
+============== =============== ================
+run            cycles          case
+============== =============== ================
+lanes          68/19/4/4       new held-return case
+datagrams      27/4/4/4
+others         4 or 5          the release after reset
+============== =============== ================
+
+Each change was seen to fail on a hand-made copy of the RTL (``BENCH_RTL``), and the bench of commit
+``2064df8`` was run on the same copies:
+
+===================================================== ================= ==============================
+copy                                                  bench of 2064df8  new bench
+===================================================== ================= ==============================
+configuration bridge armed without the request low    core_reset        core_reset fails: ``APB read
+                                                      passes            408: 00550000, expected
+                                                                        00008000``
+APB slave ignores the core-reset flag when idle       core_reset fails  core_reset fails (step 1)
+APB slave clears the flag without ``core_alive``      core_reset        core_reset passes
+                                                      passes
+APB slave ``request`` stuck at 0 in the flag          core_reset,       the same
+                                                      apb_reset and
+                                                      registers pass
+receiver mask writer at half rate                     not run           lanes fails: ``seg0_rx_tready
+                                                                        low for more than 120
+                                                                        cycles``, longest 160
+receiver ``rx_ready`` only with an empty queue        lanes and         lanes and watchdog pass,
+                                                      watchdog pass     longest 48 and 33 cycles
+===================================================== ================= ==============================
+
+The two that survive the step end within the time the specification leaves open. Without ``core_alive`` the
+flag clears one ``pclk`` edge after the core leaves reset, still after the aligned access has ended.
+The ``rx_ready`` survivor stays. Lowering ``tready`` with one entry waiting stops the return earlier, so less
+work piles up behind it, and its longest low time (48 cycles) lies below the 68 that the design itself reaches.
+So the limit does not make it testable, as was hoped above, but it does catch a receiver that writes its masks
+too slowly.
+
+``signoff run signoff/brc_core.toml --only lock,design,bench,mutants -j 2`` on the same working tree, whose RTL
+also held uncommitted changes to ``brc_core.sv`` (the APB reset) and ``brc_merge.sv``: bench 14 of 14 items
+(56 s), mutants 29 of 30 caught in all (bar 26) and 17 of 20 in control (bar 14), 1,009 s. The survivors are
+``first_data``, ``end_pending``, ``item_valid`` in ``u_ring2`` and the APB slave's ``request`` in the flag,
+each with its reason above. The ``rx_ready`` mutant was not in this draw. The ``ring_engine`` draw was not run.

@@ -34,6 +34,7 @@ module brc_core_tb;
     localparam int SLAVE_WINDOWS = 32;
     localparam int HOLD_CYCLES = 32'h8000;
     localparam int APB_LIMIT = 64;
+    localparam int RECEIVE_READY_LOW_LIMIT = 120;
     localparam logic [31:0] REGISTER_ID = 32'h4252_4301;
 
     // PORTS
@@ -940,6 +941,28 @@ module brc_core_tb;
         end
     endtask
 
+    // RECEIVE BACKPRESSURE
+    // Outside a core reset segn_rx_tready may stay low for RECEIVE_READY_LOW_LIMIT cycles at most, the
+    // cycles after a release included.
+    int receive_ready_low [4] = '{0, 0, 0, 0};
+    int receive_ready_low_max [4] = '{0, 0, 0, 0};
+
+    task automatic check_receive_ready();
+        for (int ring = 0; ring < 4; ring++) begin
+            if (reset_active || seg_rx_tready[ring]) begin
+                receive_ready_low[ring] = 0;
+            end else begin
+                receive_ready_low[ring]++;
+                if (receive_ready_low[ring] > receive_ready_low_max[ring]) begin
+                    receive_ready_low_max[ring] = receive_ready_low[ring];
+                end
+                if (receive_ready_low[ring] == RECEIVE_READY_LOW_LIMIT + 1) begin
+                    fail($sformatf("seg%0d_rx_tready low for more than %0d cycles", ring, RECEIVE_READY_LOW_LIMIT));
+                end
+            end
+        end
+    endtask
+
     // CLOCK DOMAIN ENGINE
     always begin
         @(negedge clk);
@@ -970,6 +993,7 @@ module brc_core_tb;
         #0.1;
         if (judging) begin
             check_reset_ports();
+            check_receive_ready();
             sample_input();
             sample_output();
             for (int ring = 0; ring < 4; ring++) begin
@@ -1352,6 +1376,139 @@ module brc_core_tb;
         apb_write(12'h608, 32'h0002_0000, 1'b0);
     endtask
 
+    // FIRST CLK CYCLE AFTER A CORE RESET
+    // rst_n is released at a clk falling edge, so the first cycle after the reset runs from the next rising
+    // edge for one period. The monitor records where the aligned access really fell.
+    real rst_rise_time = -1.0;
+    real first_cycle_start = -1.0;
+    bit  alignment_armed = 0;
+    real setup_edge = -1.0;
+    real access_edge = -1.0;
+
+    always @(posedge rst_n) begin
+        rst_rise_time = $realtime;
+        first_cycle_start = -1.0;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b1 && rst_rise_time >= 0.0 && first_cycle_start < 0.0) begin
+            first_cycle_start = $realtime;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (alignment_armed && apb_psel && !apb_penable && setup_edge < 0.0) begin
+            setup_edge = $realtime;
+        end
+        if (alignment_armed && apb_psel && apb_penable && access_edge < 0.0) begin
+            access_edge = $realtime;
+        end
+    end
+
+    // The pclk rising edge after now whose place in the first clk cycle after a release comes closest to the
+    // given fraction of the period. Rising edges of pclk fall at 10 + 20j ns and falling edges of clk at
+    // whole periods.
+    function automatic real aligned_edge(real now, real earliest, real fraction);
+        real best;
+        real best_score;
+        best = -1.0;
+        best_score = 2.0;
+        for (int step = 0; step < 32; step++) begin
+            real edge_time;
+            real release_time;
+            real score;
+            edge_time = 10.0 + 20.0 * ($floor((now + earliest) / 20.0) + step);
+            release_time = $floor((edge_time - period_ns / 2.0) / period_ns) * period_ns;
+            score = (edge_time - release_time - period_ns / 2.0) / period_ns - fraction;
+            score = score < 0.0 ? -score : score;
+            if (score < best_score) begin
+                best = edge_time;
+                best_score = score;
+            end
+        end
+        return best;
+    endfunction
+
+    // A core reset of the given length in clk cycles, released so that the APB access's setup phase
+    // (lead 1) or access phase (lead 0) is sampled at a pclk edge inside the first clk cycle after it.
+    task automatic aligned_reset_access(int length, real fraction, bit lead, bit write, logic [11:0] address,
+                                        logic [31:0] data);
+        real edge_time;
+        real release_time;
+        real reset_time;
+        real apb_time;
+        real now;
+        real sampled;
+        logic [31:0] rdata;
+        bit error;
+        now = $realtime;
+        edge_time = aligned_edge(now, 60.0 + (length + 2) * period_ns, fraction);
+        release_time = $floor((edge_time - period_ns / 2.0) / period_ns) * period_ns;
+        // the request is set half a cycle before the falling edge that asserts the reset
+        reset_time = release_time - length * period_ns - period_ns / 2.0;
+        apb_time = edge_time - (lead ? 10.0 : 30.0) + 0.05;
+        setup_edge = -1.0;
+        access_edge = -1.0;
+        alignment_armed = 1'b1;
+        fork
+            begin
+                #(reset_time - now);
+                reset_request = length;
+            end
+            begin
+                #(apb_time - now);
+                apb_start_now = 1'b1;
+                apb_access(write, address, data, rdata, error);
+            end
+        join
+        alignment_armed = 1'b0;
+        sampled = lead ? setup_edge : access_edge;
+        if (first_cycle_start < 0.0 || sampled < first_cycle_start || sampled >= first_cycle_start + period_ns) begin
+            fail($sformatf("aligned APB %s phase at %0.2f ns missed the first clk cycle after rst_n rose (%0.2f ns)",
+                           lead ? "setup" : "access", sampled, first_cycle_start));
+            return;
+        end
+        note($sformatf("core reset of %0d cycles, APB %s with its %s phase %0.2f ns into the first clk cycle: PSLVERR %0d",
+                       length, write ? "write" : "read", lead ? "setup" : "access", sampled - first_cycle_start,
+                       error));
+        if (!error) begin
+            fail($sformatf("APB %s %h in the first clk cycle after rst_n rose answered without PSLVERR",
+                           write ? "write" : "read", address));
+        end
+        if (!write && rdata != 32'h0) begin
+            fail($sformatf("APB read %h in the first clk cycle after rst_n rose returned %h, expected 0", address,
+                           rdata));
+        end
+    endtask
+
+    // Core resets of the shortest allowed length and longer, each ending as an APB access reaches the port
+    // early, midway and late in the first clk cycle after it. Each write targets a WATCHDOG register, which
+    // must keep its reset value.
+    task automatic step_first_cycle_access();
+        real fractions [3] = '{0.15, 0.5, 0.85};
+        int lengths [2] = '{2, 8};
+        int number;
+        number = 0;
+        foreach (lengths[length_index]) begin
+            foreach (fractions[fraction_index]) begin
+                for (int lead = 0; lead < 2; lead++) begin
+                    logic [11:0] address;
+                    bit write;
+                    write = ((fraction_index + lead) % 2) == 0;
+                    address = write ? 12'h408 + 12'(12'h200 * (number % 4)) : 12'h000;
+                    aligned_reset_access(lengths[length_index], fractions[fraction_index], lead[0], write, address,
+                                         32'h0055_0000 + 32'(number));
+                    // the core-reset flag clears a few pclk cycles after the reset has ended
+                    repeat (20) @(negedge pclk);
+                    if (write) begin
+                        apb_check(address, 32'h0000_8000, 32'h00FF_FFFF, 1'b0);
+                    end
+                    number++;
+                end
+            end
+        end
+    endtask
+
     // a core reset of three cycles while an APB read waits in the crossing
     task automatic step_short_reset();
         logic [31:0] rdata;
@@ -1379,6 +1536,8 @@ module brc_core_tb;
             step_core_reset();
         end else if (test_name == "core_reset" && number == 2) begin
             step_short_reset();
+        end else if (test_name == "core_reset" && number == 3) begin
+            step_first_cycle_access();
         end else if (test_name == "apb_reset" && number == 1) begin
             step_apb_reset();
         end else begin
@@ -1387,6 +1546,9 @@ module brc_core_tb;
     endtask
 
     task automatic finish_run();
+        note($sformatf("longest segn_rx_tready low outside a core reset %0d/%0d/%0d/%0d cycles",
+                       receive_ready_low_max[0], receive_ready_low_max[1], receive_ready_low_max[2],
+                       receive_ready_low_max[3]));
         if (test_name == "workload") begin
             $display("FIGURE parser_frame_cycles %0d", parser_cycles_max);
             $display("FIGURE merge_frame_cycles %0d", merge_cycles_max);

@@ -1,9 +1,10 @@
-// Four-state simulation of brc_core that fails on any unknown control output once its reset has ended.
+// Four-state simulation of brc_core that fails on any unknown control output in reset, before the first clock edge or after reset.
 `timescale 1ns/1ps
 module four_state_tb;
 
     localparam real CLOCK_PERIOD = 7.5;
     localparam real APB_PERIOD = 20.0;
+    localparam real START_TIME = 40.0;
     localparam int CORE_CYCLES = 400;
     localparam int CORE_RESET_CYCLES = 6;
     localparam int APB_RESET_CYCLES = 4;
@@ -127,13 +128,16 @@ module four_state_tb;
     );
 
     // CLOCKS
+    // Both clocks stand still until START_TIME, so that the outputs are seen in reset before any clock edge.
     initial begin
         clk = 1'b0;
+        #(START_TIME);
         forever #(CLOCK_PERIOD / 2) clk = ~clk;
     end
 
     initial begin
         pclk = 1'b0;
+        #(START_TIME);
         forever #(APB_PERIOD / 2) pclk = ~pclk;
     end
 
@@ -166,6 +170,9 @@ module four_state_tb;
     int unknown_count = 0;
     int core_edges = 0;
     int apb_edges = 0;
+    int core_reset_edges = 0;
+    int apb_reset_edges = 0;
+    int start_samples = 0;
 
     task automatic report_unknown(string name, logic [31:0] value);
         unknown_count++;
@@ -178,38 +185,75 @@ module four_state_tb;
         end
     endtask
 
-    // A release between two edges makes the next edge the first one checked
+    task automatic check_core_outputs(string when);
+        check_bit({"trunk_rx_tready", when}, trunk_rx_tready);
+        check_bit({"trunk_tx_tvalid", when}, trunk_tx_tvalid);
+        check_bit({"trunk_tx_tlast", when}, trunk_tx_tlast);
+        check_bit({"seg0_tx_tvalid", when}, seg0_tx_tvalid);
+        check_bit({"seg0_tx_tlast", when}, seg0_tx_tlast);
+        check_bit({"seg0_rx_tready", when}, seg0_rx_tready);
+        check_bit({"seg1_tx_tvalid", when}, seg1_tx_tvalid);
+        check_bit({"seg1_tx_tlast", when}, seg1_tx_tlast);
+        check_bit({"seg1_rx_tready", when}, seg1_rx_tready);
+        check_bit({"seg2_tx_tvalid", when}, seg2_tx_tvalid);
+        check_bit({"seg2_tx_tlast", when}, seg2_tx_tlast);
+        check_bit({"seg2_rx_tready", when}, seg2_rx_tready);
+        check_bit({"seg3_tx_tvalid", when}, seg3_tx_tvalid);
+        check_bit({"seg3_tx_tlast", when}, seg3_tx_tlast);
+        check_bit({"seg3_rx_tready", when}, seg3_rx_tready);
+        if (trunk_tx_tvalid === 1'b1 && $isunknown(trunk_tx_tkeep)) begin
+            report_unknown({"trunk_tx_tkeep with trunk_tx_tvalid", when}, 32'(trunk_tx_tkeep));
+        end
+    endtask
+
+    task automatic check_apb_outputs(string when);
+        check_bit({"apb_pready", when}, apb_pready);
+        check_bit({"apb_pslverr", when}, apb_pslverr);
+        if (apb_pready === 1'b1 && $isunknown(apb_prdata)) begin
+            report_unknown({"apb_prdata with apb_pready", when}, apb_prdata);
+        end
+    endtask
+
+    // START-UP
+    // Both resets are low from time zero. Until the first clock edge only the asynchronous resets can
+    // have set the outputs.
+    initial begin
+        #0.5;
+        while ($realtime < START_TIME) begin
+            if (presetn !== 1'b0 || rst_n !== 1'b0) begin
+                unknown_count++;
+                $display("FOUR STATE ERROR %0t: a reset rose before the first clock edge", $realtime);
+            end
+            start_samples++;
+            check_core_outputs(" before the first clock edge");
+            check_apb_outputs(" before the first clock edge");
+            #1.0;
+        end
+    end
+
+    // IN RESET AND AFTER
+    // Every edge is checked from the first one on, in reset and after it. A release between two edges
+    // makes the next edge the first one checked out of reset.
     always @(clk) begin
-        if (rst_n === 1'b1) begin
-            core_edges++;
-            check_bit("trunk_rx_tready", trunk_rx_tready);
-            check_bit("trunk_tx_tvalid", trunk_tx_tvalid);
-            check_bit("trunk_tx_tlast", trunk_tx_tlast);
-            check_bit("seg0_tx_tvalid", seg0_tx_tvalid);
-            check_bit("seg0_tx_tlast", seg0_tx_tlast);
-            check_bit("seg0_rx_tready", seg0_rx_tready);
-            check_bit("seg1_tx_tvalid", seg1_tx_tvalid);
-            check_bit("seg1_tx_tlast", seg1_tx_tlast);
-            check_bit("seg1_rx_tready", seg1_rx_tready);
-            check_bit("seg2_tx_tvalid", seg2_tx_tvalid);
-            check_bit("seg2_tx_tlast", seg2_tx_tlast);
-            check_bit("seg2_rx_tready", seg2_rx_tready);
-            check_bit("seg3_tx_tvalid", seg3_tx_tvalid);
-            check_bit("seg3_tx_tlast", seg3_tx_tlast);
-            check_bit("seg3_rx_tready", seg3_rx_tready);
-            if (trunk_tx_tvalid === 1'b1 && $isunknown(trunk_tx_tkeep)) begin
-                report_unknown("trunk_tx_tkeep with trunk_tx_tvalid", 32'(trunk_tx_tkeep));
+        if ($realtime >= START_TIME) begin
+            if (rst_n === 1'b1) begin
+                core_edges++;
+                check_core_outputs("");
+            end else begin
+                core_reset_edges++;
+                check_core_outputs(" in reset");
             end
         end
     end
 
     always @(pclk) begin
-        if (presetn === 1'b1) begin
-            apb_edges++;
-            check_bit("apb_pready", apb_pready);
-            check_bit("apb_pslverr", apb_pslverr);
-            if (apb_pready === 1'b1 && $isunknown(apb_prdata)) begin
-                report_unknown("apb_prdata with apb_pready", apb_prdata);
+        if ($realtime >= START_TIME) begin
+            if (presetn === 1'b1) begin
+                apb_edges++;
+                check_apb_outputs("");
+            end else begin
+                apb_reset_edges++;
+                check_apb_outputs(" in reset");
             end
         end
     end
@@ -312,7 +356,7 @@ module four_state_tb;
 
     // A stalled sequence ends the run as a failure
     initial begin
-        #(4 * CORE_CYCLES * CLOCK_PERIOD);
+        #(START_TIME + 4 * CORE_CYCLES * CLOCK_PERIOD);
         $display("FOUR STATE ERROR %0t: time-out", $realtime);
         $display("FOUR STATE FAIL: time-out");
         $finish;
@@ -341,8 +385,13 @@ module four_state_tb;
         while (core_edges < 2 * CORE_CYCLES) begin
             @(posedge clk);
         end
-        $display("- trunk output beats %0d, core edges checked %0d, APB edges checked %0d", output_beats,
-                 core_edges, apb_edges);
+        $display("- start-up samples before the first clock edge %0d", start_samples);
+        $display("- trunk output beats %0d, core edges checked %0d in reset and %0d after, APB edges checked %0d in reset and %0d after",
+                 output_beats, core_reset_edges, core_edges, apb_reset_edges, apb_edges);
+        if (start_samples == 0 || core_reset_edges == 0 || apb_reset_edges == 0) begin
+            unknown_count++;
+            $display("FOUR STATE ERROR %0t: a check window was never reached", $realtime);
+        end
         if (unknown_count == 0) begin
             $display("FOUR STATE PASS");
         end else begin

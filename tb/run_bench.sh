@@ -41,7 +41,7 @@ if [ ${#rtl_files[@]} -eq 0 ]; then
     exit 2
 fi
 
-verilator --binary --timing --assert -j 3 --timescale 1ns/1ps +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j "${BENCH_JOBS:-3}" --timescale 1ns/1ps +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
     --top-module brc_core_tb -Mdir "$object_dir" -o brc_core_tb \
     "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$build/sg13g2_slgcp_1.v" "${rtl_files[@]}" tb/brc_core_tb.sv > "$build/verilator.log" 2>&1 || {
