@@ -511,10 +511,22 @@ Flow control and backpressure
        An adapter that holds ``tready`` low for good therefore stops the core once both slots are taken.
    * - ``segn_rx_tready``
      - Low during a core reset and for at least three ``clk`` cycles after ``rst_n`` rises.
-       It may also be low for short times in operation.
+       Outside a core reset it is never low for more than 120 consecutive ``clk`` cycles, the cycles after ``rst_n`` rises included.
        A return is not dropped for lack of room.
    * - ``apb_pready``
      - Low while an access crosses to the core, and while ``presetn`` is low.
+
+The limit on ``segn_rx_tready`` comes from the receiver's mask writes.
+For each return with a live tag the ring writes the mask entries from 0 up to the entry of the trunk frame's last word (see Mask entries under Partition ports), at most 48 for a 1,518-byte frame, one a cycle into the slot's transmit buffer.
+Only the transmitter's reads of that buffer go first, one word for every 8 bytes sent, because the merge reads a slot only after every ring has finished with it.
+The partition lowers ``seg_rx_tready`` when a second entry waits and raises it when one is left, so at that point it owes at most the rest of one return's entries and those of the next return ahead of its last waiting entry:
+
+- 48 + 47 entry writes, and at most 5 cycles in which an entry leaves without a write,
+- at most 16 transmitter reads in the time these take,
+- 3 cycles from the writer's count to the port's ``tready``.
+
+That adds up to 119 cycles.
+An adapter that delivers a return at the 100BASE-TX rate (one byte every 10.6 ``clk`` cycles) therefore needs room for 12 bytes.
 
 
 Register map
@@ -764,6 +776,7 @@ Resets
 Core reset alone
 ----------------
 
+The core enters reset as soon as ``rst_n`` falls, without a ``clk`` edge, and leaves it on the third ``clk`` edge after ``rst_n`` rises.
 While ``rst_n`` is low, and for at least three ``clk`` cycles after it rises:
 
 - ``trunk_rx_tready``, ``trunk_tx_tvalid``, all ``segn_tx_tvalid`` and all ``segn_rx_tready`` are low,
@@ -780,6 +793,8 @@ The trunk MAC must drop a cut output frame in the same way.
 APB reset alone
 ---------------
 
+The APB side enters reset as soon as ``presetn`` falls, without a ``pclk`` edge, and this holds from power-up.
+It leaves reset on the second ``pclk`` edge after ``presetn`` rises.
 While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and the APB side and its request are reset.
 The core keeps running, and keeps its registers and tables.
 
@@ -813,8 +828,9 @@ The first cycle after a reset is the one that begins at the first edge of that r
      - Ends with ``apb_pslverr`` and no effect, as described above.
    * - ``presetn``
      - APB
-     - Held with ``apb_pready`` low, because the APB side takes a new request only 7 ``pclk`` cycles after ``presetn`` rises.
-       It is then performed normally.
+     - Held with ``apb_pready`` low, because the APB side takes a new request only on the tenth ``pclk`` edge after ``presetn`` rises, 7 cycles after it leaves reset.
+       Those cycles let the acknowledge of an access that the core took before the reset finish.
+       The access is then performed normally.
 
 
 Requests that meet

@@ -221,10 +221,10 @@ Both are counted in ``clk`` edges after the launching register in the top (edge 
      - Lane select and each lane's counter sum with its carry out
      - merge
    * - 6
-     - Carry from the lane below, byte alignment and CRC state
+     - Carry from the lane below and byte alignment
      - merge
    * - 7
-     - FCS insertion and output selection
+     - CRC state, FCS insertion and output selection
      - merge
    * - 8
      - Trunk output register
@@ -233,6 +233,9 @@ Both are counted in ``clk`` edges after the launching register in the top (edge 
 Edges 1 and 4 each cross the band in one cycle, over up to about 1.6 mm between the middle of the band and the far end of a partition's bus pins.
 The header path has no spare edge.
 The merge path has one. The first placement found the lane select and the 64-bit CRC in one cycle 6 ns short, so they now have a register between them and the path takes 8 of its 9 edges.
+The routed top t13 then found the carry, the byte alignment and the CRC of edge 6 still 1.7 ns short at the slow aged corner, so the aligned word is registered at edge 6 and the CRC moves to edge 7, inside the same 8 edges.
+The CRC is split by linearity into a term of the held state and a term of the aligned word, and a frame's first word swaps the state's term for a constant of its shift.
+The FCS word takes its FCS bytes from the CRC computed in its own cycle, and the word after it takes the rest from the held state.
 Both latencies are checked by assertions in the RTL, which all bench runs exercise.
 
 The partition boundary is registered on both sides.
@@ -665,14 +668,28 @@ A core reset sets a flag on the APB side asynchronously, which makes each access
 Resets
 ------
 
+Each clock domain has its own reset.
+Both are asserted at once, without a clock edge, and released on their own clock.
+
 - ``rst_n`` goes through one reset synchronizer (``brc_reset_sync`` on ``clk``).
   Its output drives the ``rst_n`` of each partition and, in the top, one more reset stage of the same form.
   Each partition has the same single stage on its ``rst_n`` input.
-  The release of the synchronized reset is timed to each stage as a recovery path, so all four engines and the top leave reset in the same cycle.
-- ``presetn`` goes through one reset synchronizer on ``pclk``.
-- Control flops use an asynchronous active-low reset from their local stage.
+  The input of each stage also asserts the stage's output directly, through an AND gate.
+  The release of the synchronized reset is timed to each stage as a recovery path, so all four engines and the top leave reset in the same cycle, on the third ``clk`` edge after ``rst_n`` rises.
+- ``presetn`` goes through one reset synchronizer on ``pclk``, and ``presetn`` also asserts the synchronizer's output directly, through an AND gate.
+  The APB side leaves reset on the second ``pclk`` edge after ``presetn`` rises.
+- Control flops use an asynchronous active-low reset from their local stage or, on the APB side, from the synchronizer's gated output.
   Data-path registers that need no reset (SRAM read data, pipeline data, the crossing's address and data) have none.
 - ``scan_mode`` bypasses the reset synchronizers and stages, so that the tester controls the resets directly.
+
+A core reset alone returns every flop with a reset in the top and the four partitions to its reset value, clears the window tables and drops the frames in flight.
+It also sets a flag on the APB side asynchronously, so that each APB access ends with an error and no effect until the core is out of reset and the request has been withdrawn.
+An APB reset alone clears only the APB side and its request, and the core keeps running with its registers and tables.
+The port behaviour of each reset is specified in the port and register description (Resets).
+
+The direct paths matter in a simulation whose registers start at random values, where a synchronizer or stage that starts high is cleared only at its first clock edge.
+On the APB side the domain is then in reset from time zero while ``presetn`` is low.
+In the ``clk`` domain the synchronizer has no such path, so its output, and with it the core reset, can stay released in such a simulation until the first ``clk`` edge.
 
 
 Power grid

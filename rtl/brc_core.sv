@@ -79,6 +79,7 @@ module brc_core (
     logic core_reset_sync_n;
     logic core_reset_stage;
     logic core_reset_n;
+    logic apb_reset_sync_n;
     logic apb_reset_n;
 
     brc_reset_sync u_core_reset_sync (
@@ -106,8 +107,12 @@ module brc_core (
         .clk       (pclk),
         .rst_in_n  (presetn),
         .scan_mode (scan_mode),
-        .rst_out_n (apb_reset_n)
+        .rst_out_n (apb_reset_sync_n)
     );
+
+    // presetn also asserts the APB reset directly, as rst_n does in every ring engine: the synchronizer may
+    // start up high and, in a two-state simulation, is cleared only at its first pclk edge.
+    assign apb_reset_n = apb_reset_sync_n & presetn;
 
     // BROADCAST, MERGE READ AND SLOT STATUS
     logic         bc_frame_valid;

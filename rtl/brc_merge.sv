@@ -299,14 +299,11 @@ module brc_merge (
         end
     end
 
-    // FCS (edge 6)
-    // The CRC runs over the frame shifted up by enough zero bytes that its last byte ends a word;
-    // the start value is the standard one rolled back over those zero bytes.
-    logic [31:0] crc_state;
-    logic [31:0] crc_start;
-    logic [31:0] crc_next;
+    // BYTE ALIGNMENT (edge 6)
+    // The CRC runs over the frame shifted up by enough zero bytes that its last byte ends a word.
     logic [63:0] m6_data;
     logic [63:0] shifted;
+    logic [63:0] m6_shifted;
 
     // The shift is decoded a stage early, so each byte lane is a plain AND-OR of eight bytes
     logic [7:0] take_current;
@@ -335,31 +332,6 @@ module brc_merge (
         end
     end
 
-    always_comb begin
-        case (control[5].shift)
-            3'd1: crc_start = 32'hF095_8FD9;
-            3'd2: crc_start = 32'h9A1C_9D90;
-            3'd3: crc_start = 32'hA32E_2681;
-            3'd4: crc_start = 32'h9226_F562;
-            3'd5: crc_start = 32'hF47B_F9CC;
-            3'd6: crc_start = 32'hAF4C_9D16;
-            3'd7: crc_start = 32'h4686_5AA9;
-            default: crc_start = 32'hFFFF_FFFF;
-        endcase
-    end
-
-    brc_crc32_word u_crc (
-        .state_in  (control[5].first ? crc_start : crc_state),
-        .data      (shifted),
-        .state_out (crc_next)
-    );
-
-    always_ff @(posedge clk) begin
-        if (control_valid[5] && control[5].crc_include) begin
-            crc_state <= crc_next;
-        end
-    end
-
     // The word before stays here through gaps in the issue, for the shift of the next word
     always_ff @(posedge clk) begin
         if (control_valid[5]) begin
@@ -367,14 +339,67 @@ module brc_merge (
         end
     end
 
+    // The aligned word is registered ahead of the CRC, because the carry add, the alignment and the CRC's XOR
+    // trees together are too long for one cycle at the slow aged corner.
+    always_ff @(posedge clk) begin
+        if (control_valid[5]) begin
+            m6_shifted <= shifted;
+        end
+    end
+
+    // CRC (edge 7)
+    // The state's term and the word's term get their own XOR trees, and a frame's first word swaps the state's
+    // term for a constant, so that its select stays off the trees. The constant is the standard start value
+    // advanced over 8 - shift zero bytes.
+    logic [31:0] crc_state;
+    logic [31:0] state_term;
+    logic [31:0] start_term;
+    logic [31:0] data_term;
+    logic [31:0] crc_next;
+
+    always_comb begin
+        case (control[6].shift)
+            3'd1: start_term = 32'h6293_2081;
+            3'd2: start_term = 32'h4E3D_5E5C;
+            3'd3: start_term = 32'h39DD_08E2;
+            3'd4: start_term = 32'hDEBB_20E3;
+            3'd5: start_term = 32'h00BE_26ED;
+            3'd6: start_term = 32'hBE26_ED00;
+            3'd7: start_term = 32'h2DFD_1072;
+            default: start_term = 32'h9ADD_2096;
+        endcase
+    end
+
+    brc_crc32_word u_crc_state (
+        .state_in  (crc_state),
+        .data      (64'd0),
+        .state_out (state_term)
+    );
+
+    brc_crc32_word u_crc_data (
+        .state_in  (32'd0),
+        .data      (m6_shifted),
+        .state_out (data_term)
+    );
+
+    assign crc_next = data_term ^ (control[6].first ? start_term : state_term);
+
+    always_ff @(posedge clk) begin
+        if (control_valid[6] && control[6].crc_include) begin
+            crc_state <= crc_next;
+        end
+    end
+
     // OUTPUT SELECTION (edge 7)
-    // While the FCS word and the word after it are here, crc_state holds the CRC up to the FCS word:
-    // the word behind them either does not count or starts the next frame on the following edge.
-    logic [31:0] fcs;
+    // The FCS word takes its FCS bytes from the CRC computed in the same cycle. The word after it takes the rest
+    // from crc_state, which by then holds the CRC up to the FCS word, because no later word of the frame counts.
+    logic [31:0] fcs_current;
+    logic [31:0] fcs_held;
     logic [63:0] output_data;
     logic [63:0] m7_data;
 
-    assign fcs = ~crc_state;
+    assign fcs_current = ~crc_next;
+    assign fcs_held = ~crc_state;
 
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
@@ -382,10 +407,10 @@ module brc_merge (
             position = 4'(lane) + 4'(control[6].shift);
             output_data[8*lane +: 8] = m6_data[8*lane +: 8];
             if (control[6].fcs_word && (position >= 4'd8) && (position < 4'd12)) begin
-                output_data[8*lane +: 8] = fcs[8*position[1:0] +: 8];
+                output_data[8*lane +: 8] = fcs_current[8*position[1:0] +: 8];
             end
             if (control[6].fcs_next && (position < 4'd4)) begin
-                output_data[8*lane +: 8] = fcs[8*position[1:0] +: 8];
+                output_data[8*lane +: 8] = fcs_held[8*position[1:0] +: 8];
             end
             if (!control[6].keep[lane]) begin
                 output_data[8*lane +: 8] = 8'h00;
@@ -424,8 +449,8 @@ module brc_merge (
 
     assign in_reset = !reset_n;
 
-    // Edge 0 issue, 3 holding buffer data, 4 merge input, 5 lane select and counter sums, 6 carry and FCS,
-    // 7 output selection, 8 output register; the queue adds nothing when empty.
+    // Edge 0 issue, 3 holding buffer data, 4 merge input, 5 lane select and counter sums, 6 carry and byte
+    // alignment, 7 CRC and output selection, 8 output register; the queue adds nothing when empty.
     read_reaches_queue_in_seven_edges: assert property (@(posedge clk) disable iff (in_reset)
         control_valid[7] == $past(mr_valid, 7));
 

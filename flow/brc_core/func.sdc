@@ -102,7 +102,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # RESETS
-# rst_n and presetn only clear their reset synchronizers, whose release is timed inside the clock domain,
-# so the raw resets are bounded to one core period and have no hold check.
+# rst_n clears the core's reset synchronizer, and presetn clears the APB one and asserts the APB reset at once.
+# Every release is timed inside its clock domain, so the raw resets are bounded to one core period and have no
+# hold check.
 set_max_delay 7.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
