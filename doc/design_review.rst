@@ -292,7 +292,9 @@ No flow was run for this review.
      - Fence the parser and the merge between the pin columns, fence the slices, top registers and read registers to the band's ends, and raise the placement density to what the fence needs (about 0.60 at synthesized area; the Metal3 overflow seen earlier at 0.60 has to be checked again).
        Count the cuts again from a placement run's route guides with each unit's own wires included.
        If a cut is still over, combine each pair of rings' return words near their pins, which takes one spare merge edge and about 130 wires off x = 1,500 and x = 2,200.
-     - top placement run (extents of ``u_parser`` and ``u_merge``), top global route run (wires per cut from the guides, as in t13)
+     - Runs t14 to t16: still open.
+       The merge spreads over x = 900 to 2,900 um and its own nets reach 516 at x = 2,200 um (t14).
+       The region stopped global placement with GPL-0301 (t15), and density 0.60 with routability-driven placement made the cuts worse (t16).
    * - F2
      - The cut at x = 1,850 counts no configuration nets.
        The 42 shared ``cfg_`` nets have pins at x = 1,237 to 1,326 um (west partitions) and 2,375 to 2,463 um (east partitions), so each crosses x = 1,850 wherever the bridge sits.
@@ -301,7 +303,7 @@ No flow was run for this review.
        The total at x = 1,850 is 820, not 698, and it is the worst cut before the units' own wires.
      - medium
      - Correct the table (configuration 112, holding buffer 0 138 and holding buffer 1 10 at x = 1,850) and judge the band by x = 1,850, at 82% of the tracks before the units' own wires.
-     - top global route run
+     - Table corrected. Cut counts from the placed database of t14 (runs/brc_core_t14.rst)
    * - F3
      - The chapters that depend on the floorplan still describe the unmirrored one.
        The clock chapter puts each partition's clock pin 762.5 um from its west side, with 780 um branches on Metal5 and 930 um in all.

@@ -22,55 +22,42 @@ Two rows of two partitions, each 1,797.60 x 971.46 um (run r7), are separated by
 The channels between the partitions and along the edges are 35 um wide.
 
 The partitions' pin edges all face the band.
-The table below gives the placement of the floorplan scripts now in the repository, in which the west partitions are mirrored and the holding buffers stand at the band's two ends, and the placement of run t13, which had neither.
+The table below gives the placement of runs t14 to t17, in which the west partitions are mirrored and the holding buffers stand at the band's two ends.
+The routed top on record (t13) was built before this change and does not have it.
 Coordinates are lower-left corners in um from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 12 20 12 20
+   :widths: 25 25 20 30
 
    * - Instance
      - Slot
      - Orientation
      - Lower-left corner
-     - t13 orientation
-     - t13 lower-left corner
    * - ``u_ring0``
      - north-west
      - MY
      - (35.04, 1,308.86)
-     - R0
-     - (35.04, 1,308.86)
    * - ``u_ring1``
      - north-east
-     - R0
-     - (1,867.68, 1,308.86)
      - R0
      - (1,867.68, 1,308.86)
    * - ``u_ring2``
      - south-west
      - R180
      - (35.04, 35.00)
-     - MX
-     - (35.04, 35.00)
    * - ``u_ring3``
      - south-east
-     - MX
-     - (1,867.68, 35.00)
      - MX
      - (1,867.68, 35.00)
    * - holding buffer 0
      - band, west end
      - R0
-     - (15.36, 1,099.98)
-     - R0
-     - (936.90, 1,099.98)
+     - (14.88, 1,099.98)
    * - holding buffer 1
      - band, east end
      - R0
-     - (2,733.12, 1,099.98)
-     - R0
-     - (2,734.02, 1,099.98)
+     - (2,733.60, 1,099.98)
 
 The holding buffers are ``u_holding_buffers/u_buffer0/u_macro`` and ``u_holding_buffers/u_buffer1/u_macro``.
 The block's own layout uses every routing layer from Metal1 to TopMetal2, and its LEF obstructs all of them over the whole outline.

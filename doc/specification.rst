@@ -466,11 +466,11 @@ The west partitions are mirrored, so that the bus pins of all four partitions li
    * - Holding buffer 0
      - band, west end
      - R0
-     - (15.36, 1,099.98)
+     - (14.88, 1,099.98)
    * - Holding buffer 1
      - band, east end, west of the east partitions' segment pins
      - R0
-     - (2,733.12, 1,099.98)
+     - (2,733.60, 1,099.98)
 
 - The band runs from y = 1,006.46 to y = 1,308.86 um.
   All four partitions have their pin edge on the band: the north row is R0 or MY, the south row MX or R180.
@@ -499,7 +499,7 @@ The table counts those nets at five cuts, with the parser placed at about x = 1,
 A bus of pins spread over the pin column is counted in proportion to the pins on the far side of the cut.
 Nets inside one unit are not counted, so the parser and the merge have to stay compact.
 Synthesized, the merge with its output queue is about 0.16 mm2, the parser about 0.10 mm2 and the bridge and APB slave 0.02 mm2, which at the placement density of 0.52 take about 1,730 um of the band.
-They are therefore held in an inclusive placement region between the holding buffers' keep-outs (x = 810 to 2,724 um), and the counts are checked on each run's global route guides.
+An inclusive placement region between the holding buffers' keep-outs (x = 810 to 2,724 um) was tried to hold them there (run t15), but the global placer stopped on it with GPL-0301, counting 423,655 um2 of fixed cells in a region that holds none, so the units are placed without a region and the counts are checked on each run's placement and global route.
 
 .. list-table::
    :header-rows: 1

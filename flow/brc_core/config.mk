@@ -40,10 +40,18 @@ export SCAN_CHAINS = clk:5 pclk:1
 export PLACE_DENSITY = 0.52
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The APB logic is drawn up the vertical channel towards its pins, and the legalizer's default window of 100
+# rows found no site for one APB flop there (DPL-0036 in t14).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 1000}
+
 # Read registers at the holding buffers' pins, and ties beside the macro pins they hold
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # ROUTING
+# Slew, capacitance, setup and hold are repaired on the global route's parasitics. Without it t14 kept
+# -1.087 ns and a hold miss of -0.446 ns from the global route to the routed database.
+export GLOBAL_ROUTE_REPAIR = 1
+
 # Antenna diodes beside the partitions' inputs and the gates they drive, placed ahead of global routing
 export BLOCK_ANTENNA_TCL = $(FLOW_DIR)/block_antenna.tcl
 

@@ -95,31 +95,6 @@ foreach inst $holding slot $::plan(holding_slots) {
 }
 utl::report "Macro placement: band $band_bottom to $band_top"
 
-# SHARED UNITS
-# The parser, the merge, the configuration bridge and the APB slave go in an inclusive region between the
-# holding buffers' keep-outs, over the band's full height. Unfenced, the merge and the parser of t13 spread over
-# x = 0 to 2,700 um, and their own nets added 300 to 660 wires to each cut of the band.
-if { $::plan(shared_region) } {
-  set region_west [expr { [ord::dbu_to_microns [[[lindex $holding 0] getBBox] xMax]] + $::plan(holding_halo) }]
-  set region_east [expr { [ord::dbu_to_microns [[[lindex $holding 1] getBBox] xMin]] - $::plan(holding_halo) }]
-  set region [odb::dbRegion_create $block shared_units]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $region_west] [ord::microns_to_dbu $band_bottom] \
-    [ord::microns_to_dbu $region_east] [ord::microns_to_dbu $band_top]
-  set group [odb::dbGroup_create $region shared_units]
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach unit $::plan(shared_units) {
-      if { [string match "$unit/*" [$inst getName]] } {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  utl::report "Macro placement: $members cells of the shared units between x $region_west and $region_east"
-}
-
 # PLAIN CHANNELS
 # The global placer keeps logic out of the channels. The blockages are soft, so that port buffers and repair
 # buffers on the APB, clock and scan nets that cross the channels can still be legalized there.

@@ -12,13 +12,5 @@ set ::plan(partition_halo) 4.0
 set ::plan(holding_slots) {west east}
 set ::plan(holding_halo) 10.0
 
-# SHARED UNITS
-# Units that reach all four partitions are held between the holding buffers, where every bus pin lies.
-set ::plan(shared_units) {u_parser u_merge u_config_bridge u_apb_slave}
-set ::plan(shared_region) 1
-if { [info exists ::env(SHARED_REGION)] } {
-  set ::plan(shared_region) $::env(SHARED_REGION)
-}
-
 # PINS
 set ::plan(pin_pitch) 0.96
