@@ -475,8 +475,11 @@ The west partitions are mirrored, so that the bus pins of all four partitions li
 - The band runs from y = 1,006.46 to y = 1,308.86 um.
   All four partitions have their pin edge on the band: the north row is R0 or MY, the south row MX or R180.
   Mirroring about the vertical axis moves a west partition's SRAM column and its bus pins to its east side, next to the vertical channel.
-- Each partition has its four SRAMs in one column on its west side (east side when mirrored), with their pins facing the band.
-  A return buffer is nearest the pin edge.
+- Each partition has its four SRAMs in one column on its west side (east side when mirrored).
+  The two buffers of a role face each other across a channel of 128.52 um: slot 0 is mirrored (MX) with its pins on top, and slot 1 stands above it in R0 with its pins below.
+  The return pair stands above the channel along the pin edge, and the transmit pair at the partition's north edge.
+  Each pair's channel holds only that pair's read registers, slot selects and input stage registers, placed under their pins after global placement, so that no net runs between two channels.
+  Metal4 is obstructed over each SRAM, so nets that cross the column use TopMetal1.
 - All partition pins are on the band-facing edge.
   The trunk-side buses (``bc_``, ``mr_``, ``rr_``, ``sl_``, ``cfg_``, 383 pins) lie under the SRAM column, at x = 14 to 790 um of the partition, and the segment streams at x = 1,727 to 1,748 um.
   On Metal2 and Metal4 at 0.48 um pitch, 825 um offer about 1,700 tracks for each layer.

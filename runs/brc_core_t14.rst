@@ -90,6 +90,37 @@ counted the partitions as overflowed (82% of its tiles) and inflated the cells b
 x = 2,200 to 2,900 um (table above), and the tree step stopped in legalization (DPL-0036 on three APB repair
 buffers in the vertical channel). Both settings stay as they were.
 
+t17: the committed RTL, repair at global route
+----------------------------------------------
+
+t17 is t14's flow on the committed RTL (``e5f588c``: the merge's split CRC, the APB reset from power-up, the
+synthesis hook for register names) with repair on the global route's parasitics (``GLOBAL_ROUTE_REPAIR = 1``:
+slew and capacitance, then setup and hold, each followed by legalization and an incremental route). Up to the
+first global route it repeats t14 figure for figure (placement -0.097 ns, 477 hold cells at the tree, overflow
+7,222), so the draft merge in t14's netlist was the committed one in effect.
+
+::
+
+    [INFO RSZ-0038] Inserted 136 buffers in 174 nets.
+    [INFO RSZ-0094] Found 262 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 356 endpoints with hold violations.
+    worst slack max -0.764
+    worst slack min -0.091
+
+==================================== ========== ==========
+figure at global route                before     after repair
+==================================== ========== ==========
+WNS (ns)                              -3.333     -0.764
+hold (ns)                             -0.446     -0.091
+overflow                              7,222      not reported
+==================================== ========== ==========
+
+The flow's own report right after global routing reads -3.333 ns, while a separate session on t14's saved
+database and guides read -1.087 ns on the same figures; the cause of the difference was not traced. About 30
+pins stay up to 0.02 ns over the 0.9 ns slew limit, most in the merge's CRC. The incremental routes did not
+write their congestion reports, so the overflow after repair is not known.
+
 What was not run
 ----------------
 

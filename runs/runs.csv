@@ -29,3 +29,18 @@ r7,ring_engine,r6 rebuilt from the committed files (14 threads),6 final without 
 t11,brc_core,t10 on the hand-off of r6 with diodes and the band grid through Metal2 stripes,5_1 global route,,,,-1.693,,-0.206,15315,stopped,brc_core_t11.rst,old reset; detailed route 18039 after pass 2
 t13,brc_core,t11 with the reset fix on r7's hand-off; tree legalized with a wider window,5_1 global route,,,,-1.408,,-0.175,12449,not run,brc_core_t11.rst,719 hold cells; 1732 diodes
 t13,brc_core,t11 with the reset fix on r7's hand-off; tree legalized with a wider window,6 final (signoff),,515320,,-1.678,,-0.087,,9671 router violations,brc_core_t11.rst,eight router passes; shorts over holding buffer 0
+r8,ring_engine,r7's RTL; SRAM pairs facing one channel (90.72 um); timing-driven placement; repair at global route,3_6 repair,,,,-0.120,,,,not run,ring_engine_r8.rst,pair channel cells only half moved (repeaters counted as levels)
+r8,ring_engine,r7's RTL; SRAM pairs facing one channel (90.72 um); timing-driven placement; repair at global route,5_1 global route (repaired),,,,-0.570,,-0.039,378,not run,ring_engine_r8.rst,before repair -2.119 and hold -0.549
+r9,ring_engine,r8 with the pair cells moved whole; 105.84 um pair channels,3_6 repair,,,,+0.016,,,,not run,ring_engine_r8.rst,after the tree +0.011 and hold +0.050
+r9,ring_engine,r8 with the pair cells moved whole; 105.84 um pair channels,5_1 global route (repaired),,,,-0.058,,-0.298,1498,not run,ring_engine_r8.rst,before repair -1.455; overflow at the transmit pair's east end
+r10,ring_engine,r9 with 128.52 um pair channels,3_6 repair,,1026372,60,+0.003,,,,not run,ring_engine_r8.rst,after the tree +0.059 and hold +0.051
+r10,ring_engine,r9 with 128.52 um pair channels,5_1 global route (repaired),,,,-0.275,,-0.009,531,not run,ring_engine_r8.rst,before repair -2.449; 325 buffers for 193 slew violations
+t14,brc_core,west partitions mirrored; holding buffers at the band's ends; scan port buffers; scan_mode repaired,3_6 repair,,,,-0.097,,,,not run,brc_core_t14.rst,synthesized from the work tree of 14:27 (draft merge change)
+t14,brc_core,west partitions mirrored; holding buffers at the band's ends; scan port buffers; scan_mode repaired,5_1 global route (no repair),,,,-1.087,,-0.446,7222,not run,brc_core_t14.rst,overflow at the parser and the merge; none over the holding buffers
+t15,brc_core,t14 with the shared units in an inclusive region,3_3 global placement,,,,,,,,not run,brc_core_t14.rst,stopped: GPL-0301 (region utilization 235.8%)
+t16,brc_core,t14 at density 0.60 with routability-driven placement,4_1 clock tree,,,,0.000,,,,not run,brc_core_t14.rst,placement WNS 0.000; cuts worse; tree legalization stopped (DPL-0036)
+r10,ring_engine,r9 with 128.52 um pair channels,5_2 detailed route (stopped),,,,,,,,867 router violations after pass 13,ring_engine_r8.rst,stopped after 1 h 44 min at 7 threads; shorts with the SRAM's Metal4 supply pins over return buffer 0
+r11,ring_engine,r10 with Metal4 taken from global routing over the SRAMs,5_1 global route (repaired),,,,-0.275,,-0.009,531,not run,ring_engine_r8.rst,no effect; change withdrawn
+r12,ring_engine,r10 with the designed clock trunk entering each pair channel from the east,5_1 global route (repaired),,,,-0.311,,+0.050,466,not run,ring_engine_r8.rst,before repair -2.691 and hold +0.025; one trunk net on TopMetal1 over an SRAM
+r13,ring_engine,r12 rebuilt from the files (designed trunk in the configuration),5_1 global route (repaired),,,,-0.311,,+0.050,466,not run,ring_engine_r8.rst,same as r12 in every stage; 13 minutes from synthesis
+t17,brc_core,t14 on the committed RTL (e5f588c) with repair at global route,5_1 global route (repaired),,,,-0.764,,-0.091,7222,not run,brc_core_t14.rst,overflow before repair; before repair -3.333 and hold -0.446

@@ -28,6 +28,8 @@ LEVELS = {
     "ring_engine": {
         "top_layer": "TopMetal1",
         "srams": 4,
+        # slot 0 of each role mirrored, so that both SRAMs of a role face the channel between them
+        "sram_orientation": [(r"g_slot\\?\[0", "MX"), (r"g_slot\\?\[1", "R0")],
         "chains": 8,
         # edge in the partition's own frame, and where along it
         "pins": [(r"(bc|mr|rr|sl|cfg)_.*", "south", "column"), (r"seg_.*", "south", "east_half")],
@@ -140,8 +142,14 @@ def check_macros(block, level, report):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     srams = [inst for inst in macros if inst.getMaster().getName() == SRAM]
     report.item("srams", len(srams) == target["srams"], f"{len(srams)} placed (plan: {target['srams']})")
-    turned = [f"{inst.getName()} {inst.getOrient()}" for inst in srams if inst.getOrient() != "R0"]
-    report.item("sram_orientation", not turned, "all R0, pins facing south" if not turned else ", ".join(turned))
+    plan = target.get("sram_orientation", [(r".*", "R0")])
+    turned = []
+    for inst in srams:
+        wanted = next((orient for pattern, orient in plan if re.search(pattern, inst.getName())), None)
+        if inst.getOrient() != wanted:
+            turned.append(f"{inst.getName()} {inst.getOrient()} (plan: {wanted})")
+    report.item("sram_orientation", not turned, "as planned: " + ", ".join(sorted({o for _, o in plan}))
+                if not turned else ", ".join(turned))
 
     unplaced = [inst.getName() for inst in macros if not inst.isPlaced()]
     report.item("macros_placed", not unplaced, f"{len(macros)} macros" if not unplaced else "unplaced: " + ", ".join(unplaced))

@@ -55,13 +55,17 @@ foreach entry $srams {
   lappend halo_top $top
 }
 
-# Channel k lies below SRAM k and holds its read registers; its sinks reach up to that SRAM's clock pin.
+# A channel lies below each SRAM; its sinks reach up to that SRAM's clock pin. Where two SRAMs stand halo to
+# halo there is no channel between them, and the clock pins of a pair facing one channel both belong to it.
 set channels {}
 set sram_top $core_bottom
 set floor $core_bottom
+set minimum_channel [expr { 4 * $row_height }]
 foreach entry $srams bottom $halo_bottom top $halo_top {
   set sram_bottom [ord::dbu_to_microns [[[lindex $entry 1] getBBox] yMin]]
-  lappend channels [list [expr { ($floor + $bottom) / 2 }] $sram_top $sram_bottom]
+  if { $bottom - $floor >= $minimum_channel } {
+    lappend channels [list [expr { ($floor + $bottom) / 2 }] $sram_top $sram_bottom]
+  }
   set sram_top [ord::dbu_to_microns [[[lindex $entry 1] getBBox] yMax]]
   set floor $top
 }

@@ -13,6 +13,33 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
+# REPAIR
+# A level may repair on the global route's parasitics (GLOBAL_ROUTE_REPAIR=1): slew and capacitance, then
+# setup and hold, each legalized and followed by an incremental route of the nets it changed. The incremental
+# route keeps what overflow it cannot remove, as the first route does.
+if { [env_var_equals GLOBAL_ROUTE_REPAIR 1] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  estimate_parasitics -global_routing
+
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+  check_placement -verbose
+}
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -15,6 +15,17 @@ export SCAN_CHAINS = clk:8
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+# Each SRAM pair's registers and slot selects go into the channel between its pins
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# CLOCK TREE
+# The designed trunk enters each channel from a spine east of the column instead of crossing the SRAMs.
+export CLOCK_TRUNK_TCL = $(COMMON)/clock_trunk.tcl
+
+# ROUTING
+# Slew, capacitance, setup and hold are repaired on the global route's parasitics.
+export GLOBAL_ROUTE_REPAIR = 1
 
 # REPORTS
 export REPORT_GROUPS = broadcast bc_* merge_read {mr_* rr_*} slot sl_* config cfg_* segment {seg_tx_* seg_rx_*}

@@ -23,31 +23,77 @@ foreach role $::plan(sram_order) {
 }
 
 # COLUMN
-# The bottom SRAM leaves a channel for the partition pins and the read registers; the others share the rest
-# of the height equally, and the top one ends at the core's north edge.
+# The pairs stand at the column's north end, the transmit pair against the core's north edge. The channel
+# along the pin edge takes the rest of the height, for the port registers and the logic that reaches the pins.
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
-set spare [expr { $core_top - $core_bottom - 4 * $sram_height - $::plan(sram_bottom_channel) }]
-set channel [expr { floor($spare / 3 / $row_height) * $row_height }]
-set y [expr { $core_bottom + $::plan(sram_bottom_channel) }]
+set pairs [expr { [llength $srams] / 2 }]
+set pair_height [expr { 2 * $sram_height + $::plan(sram_pair_channel) }]
+set spare [expr { $core_top - $core_bottom - $pairs * $pair_height - ($pairs - 1) * $::plan(sram_pair_gap) }]
+set bottom_channel [expr { floor($spare / $row_height) * $row_height }]
+set y [expr { $core_bottom + $bottom_channel }]
+set index 0
 foreach inst $srams {
-  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation R0
-  utl::report "Macro placement: [$inst getName] at ($core_left, $y) R0"
-  set y [expr { $y + $sram_height + $channel }]
+  set orientation [expr { $index % 2 == 0 ? "MX" : "R0" }]
+  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation $orientation
+  utl::report "Macro placement: [$inst getName] at ($core_left, $y) $orientation"
+  if { $index % 2 == 0 } {
+    set y [expr { $y + $sram_height + $::plan(sram_pair_channel) }]
+  } else {
+    set y [expr { $y + $sram_height + $::plan(sram_pair_gap) }]
+  }
+  incr index
 }
-utl::report "Macro placement: channels of $channel um between SRAMs"
+utl::report "Macro placement: channel of $bottom_channel um along the pin edge, $::plan(sram_pair_channel) um in each pair"
 
 # HALOS
-# A deeper halo on the pin side keeps the bottom-edge pins reachable; the east halo is the column's routing channel.
+# A deeper halo on the pin side keeps the pins reachable; the east halo is the column's routing channel.
 foreach inst $srams {
   set box [$inst getBBox]
   set x0 [ord::dbu_to_microns [$box xMin]]
   set y0 [ord::dbu_to_microns [$box yMin]]
   set x1 [ord::dbu_to_microns [$box xMax]]
   set y1 [ord::dbu_to_microns [$box yMax]]
-  set blockage [odb::dbBlockage_create $block \
+  if { [$inst getOrient] == "MX" } {
+    set below $::plan(sram_halo_side)
+    set above $::plan(sram_halo_pins)
+  } else {
+    set below $::plan(sram_halo_pins)
+    set above $::plan(sram_halo_side)
+  }
+  odb::dbBlockage_create $block \
     [ord::microns_to_dbu $x0] \
-    [ord::microns_to_dbu [expr { $y0 - $::plan(sram_halo_pins) }]] \
+    [ord::microns_to_dbu [expr { $y0 - $below }]] \
     [ord::microns_to_dbu [expr { $x1 + $::plan(sram_halo_east) }]] \
-    [ord::microns_to_dbu [expr { $y1 + $::plan(sram_halo_side) }]]]
+    [ord::microns_to_dbu [expr { min($y1 + $above, $core_top) }]]
+}
+
+# PAIR CHANNELS
+# Soft blockages keep the global placer out of the channel between a pair; the placement step then puts the
+# pair's own registers and slot selects there (flow/ring_engine/global_place_post.tcl). Logic that served two
+# channels ran round the column's east end (r7).
+foreach {lower upper} $srams {
+  set x0 [ord::dbu_to_microns [[$lower getBBox] xMin]]
+  set x1 [expr { [ord::dbu_to_microns [[$lower getBBox] xMax]] + $::plan(sram_halo_east) }]
+  set y0 [expr { [ord::dbu_to_microns [[$lower getBBox] yMax]] + $::plan(sram_halo_pins) }]
+  set y1 [expr { [ord::dbu_to_microns [[$upper getBBox] yMin]] - $::plan(sram_halo_pins) }]
+  set channel [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $channel setSoft
+  utl::report "Macro placement: pair channel from y $y0 to $y1 kept for the pair's own cells"
+}
+
+# METAL4 OVER THE SRAMS
+# The SRAM blocks Metal4 only under its supply stripes, so global routing sent nets across the column on Metal4
+# between them and the detailed router was left with shorts against the supply pins (r10, 867 violations after
+# pass 13). Metal4 is obstructed over each SRAM, short of its pin edge, so crossings use TopMetal1.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst $srams {
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu 1.0]
+  if { [$inst getOrient] == "MX" } {
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [expr { [$box yMax] - $margin }]
+  } else {
+    odb::dbObstruction_create $block $metal4 [$box xMin] [expr { [$box yMin] + $margin }] [$box xMax] [$box yMax]
+  }
 }

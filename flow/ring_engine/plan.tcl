@@ -1,7 +1,9 @@
-# SRAM column on the west side, in placement order from the band-facing (south) edge. Every SRAM is R0, so its pins
-# face south into the channel below it, and the return buffers come first.
+# SRAM column on the west side, in placement order from the band-facing (south) edge, the return buffers first.
+# The two buffers of a role face one channel: slot 0 is mirrored (MX) with its pins on top, slot 1 above it
+# is R0 with its pins below, so the slot select and read registers of both sit between their pins.
 set ::plan(sram_order) {return transmit}
-set ::plan(sram_bottom_channel) 132.30
+set ::plan(sram_pair_channel) 128.52
+set ::plan(sram_pair_gap) 7.56
 set ::plan(sram_halo_pins) 8.0
 set ::plan(sram_halo_side) 4.0
 set ::plan(sram_halo_east) 40.0
