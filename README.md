@@ -8,24 +8,28 @@ two holding buffers, the merge unit and an APB register port. The partition `rin
 sub-frame assembly, segment transmit and receive, round-trip watchdog) is hardened once and placed four times.
 Timing is designed on a derated long-life grade (slow corner 7% slower, 0.9 ns transition limit).
 
-![brc_core after routing](runs/brc_core_t13_route.png)
+![brc_core after placement](runs/brc_core_t14_place.png)
 
-The picture is the core after detailed routing in run t13, Metal3 and above, with the clock nets highlighted. The four partitions stand in two rows. The top's logic fills the band between them, with holding buffer 0 in the west half of the band and holding buffer 1 at its east end.
+The picture is the core after placement in run t14, coloured by cell density: four partitions in two rows,
+the west ones mirrored so that every partition's bus pins lie near the die's centre, and the top's logic in the
+band between them with a holding buffer at each end.
 
 ## Status
 
-The design is **not signed off**. Both levels have been routed to GDS and run through a whole `signoff` in both
-modes and every corner: the partition in run r7 (a rebuild of r6 with the same result) and the top in run t13.
-The top's detailed routing stopped after eight passes with 9,671 violations, most of them over holding buffer 0,
-so its DRC, LVS and routing checks are open. Every miss stands in `signoff/pending` with its figure, and runs/
-has a record of each run.
+The design is **not signed off**. The routed databases on record are partition r7 and top t13, both routed to
+GDS and run through a whole `signoff` in both modes and every corner. Since then the floorplans of both levels
+have changed and been taken to global routing only: the top in t14 to t17 (west partitions mirrored, holding
+buffers at the band's ends) and the partition in r8 to r13 (SRAM pairs facing one channel, repair at global
+route). Neither new floorplan has been routed clean: the top's band still overflows at the merge and the
+parser, and the partition's one detailed route (r10) stopped at 867 violations. Every miss stands in
+`signoff/pending` with its figure, and runs/ has a record of each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns, WNS no worse than -0.375 ns at placement | +0.001 ns after placement; -7.444 ns routed and extracted, without repair after routing | ring_engine r6, r7 |
-| hold, partition | no miss at any corner | -0.250 ns at slow aged, -0.159 ns at fast, routed | ring_engine r7 |
-| core clock at the slow aged corner, top | as above | -0.400 ns after placement; -1.678 ns routed and extracted | brc_core t13 |
-| hold, top | no miss at any corner | -0.087 ns at fast, routed | brc_core t13 |
+| core clock at the slow aged corner, partition | 7.5 ns | -7.444 ns routed and extracted (r7); -0.311 ns at global route after repair, the current flow | ring_engine r7, r13 |
+| hold, partition | no miss at any corner | -0.250 ns at slow aged, -0.159 ns at fast, routed (r7); +0.050 ns at global route (r13) | ring_engine r7, r13 |
+| core clock at the slow aged corner, top | as above | -1.678 ns routed and extracted (t13); -0.764 ns at global route after repair, the current flow | brc_core t13, t17 |
+| hold, top | no miss at any corner | -0.087 ns at fast, routed (t13); -0.091 ns at global route (t17) | brc_core t13, t17 |
 | flat timing across both levels | no miss | setup -7.444 ns (inside the partition), hold -0.274 ns | brc_core t13 with r7, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
@@ -35,30 +39,32 @@ has a record of each run.
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
 | scan chains | none longer than 800 flops | 38; partition 8 of at most 648, top 6, the longest 661; shift simulation passes through both routed levels | ring_engine r7, brc_core t13 |
-| global route overflow | none | partition 171; top 12,449 | ring_engine r7, brc_core t13 |
-| detailed routing | no violations | partition 0; top 9,671 after eight passes | ring_engine r7, brc_core t13 |
+| global route overflow | none | partition 171 (r7), 466 (r13); top 12,449 (t13), 7,222 (t17) | ring_engine r7, r13, brc_core t13, t17 |
+| detailed routing | no violations | partition 0 (r7), 867 when stopped (r10); top 9,671 after eight passes (t13) | ring_engine r7, r10, brc_core t13 |
 | antenna | no net over the ratio | partition 214 nets, top 177 | signoff of r7 and t13 |
 | LVS, equivalence | pass | partition pass; top equivalence pass, LVS 10 shorts and 74 edge faults | signoff of r7 and t13 |
 | DRC | pass | partition pass (density not checked by the command); top fails at the router's shorts | signoff of r7 and t13 |
 | static IR drop | partition 2.0%, top 1.0% | partition 0.12% (VDD), 0.11% (VSS); top 0.35% (VDD), 0.38% (VSS) | signoff of r7 and t13 |
-| grid current density | at most 70% of the LEF limits | partition 43.7% at worst; top 67.5% at worst, with 201 entries that match no shape (fails) | r7, t13, scripts/check_current_density.py |
+| grid current density | at most 70% of the LEF limits | partition 43.7%, top 67.5% at worst, every entry matched to its shape | r7, t13, scripts/check_current_density.py |
 | clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | partition 472 misses on 289 trunk nets; top 153 misses in 12 of 15 | r7, t13, scripts/clock_trunk_report.py |
-| power | | partition 55.88 mW; top 262.22 mW | signoff of r7 and t13 |
-| bench runs | all pass | 10 of 10; gate-level runs pass at both levels | signoff bench, gatesim |
-| coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.5% branches | signoff coverage |
-| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff on `1fe0584`, runs/mutants.rst |
+| power, typical corner, activity of the workload run | | partition 55.88 mW; top 262.22 mW (225.0 mW of it in the partitions and SRAMs) | signoff of r7 and t13 |
+| bench runs | all pass | 10 of 10; gate-level runs pass at both levels (r7, t13) | signoff bench, gatesim |
+| coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.5% branches | signoff coverage on `1fe0584` |
+| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants with the bench of `9b17921` |
 | mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff on `1fe0584`, runs/mutants.rst |
 
-The partition figures come from the RTL of commit `25094f1`, which has not changed since; r7 was built with
-`make ring-handoff VARIANT=r7 NUM_CORES=14` and reproduced r6 exactly (see runs/ring_engine_r6.rst). The top
-figures come from the RTL of commit `9972bf8` and the flow of commit `f5c55b5` (run t13, runs/brc_core_t11.rst),
-built with `make top-handoff VARIANT=t13 RING_VARIANT=r7 RING_VIEWS=handoff NUM_CORES=12`. The mutant and
-coverage figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `1fe0584`.
+The partition figures of r7 come from the RTL of commit `25094f1`, which has not changed since, and the flow of
+commit `f5c55b5` (`make ring-handoff VARIANT=r7 NUM_CORES=14`, runs/ring_engine_r6.rst); r8 to r13 are in
+runs/ring_engine_r8.rst. The top figures of t13 come from the RTL of commit `9972bf8` and the flow of commit
+`f5c55b5` (runs/brc_core_t11.rst); t14 to t17 are in runs/brc_core_t14.rst, t17 on the RTL of `e5f588c`
+(`make top-grt VARIANT=t17 RING_VARIANT=r7 RING_VIEWS=handoff NUM_CORES=6`). The power figures are signoff's, from the bench's workload run (1,518-byte frames) at the typical corner;
+the slow aged corner has not been run.
 
 The RTL is frozen at commit `7fccbc0` (partition RTL unchanged since `25094f1`): from here on it changes only
-for a fault found by a test, a review or a report, each named in its commit. Coverage runs in CI. Changes
-since the freeze: the top's core reset (`rtl/brc_core.sv`, commit `9972bf8`), for a failure of the gate-level
-bench from a random start (runs/brc_core_t11.rst, Reset).
+for a fault found by a test, a review or a report, each named in its commit. Changes since the freeze: the
+top's core reset (`9972bf8`, a gate-level bench failure), the merge's split CRC and the APB reset from power-up
+(`e5f588c`, t13's timing report and the start-up gap of the APB domain), and the parser's constant last-lane
+bit (`4ed49c8`, the rtl check).
 
 ## Using it
 
@@ -79,6 +85,7 @@ partition and the synthesized top. Other targets:
 | `make model` | model-checks the slot and tag protocol with Rumur (outside CI, about 5 minutes) |
 | `make ring-place`, `ring-cts`, `ring-grt`, `ring-route`, `ring-final` | the partition through each stage, to GDS |
 | `make ring-handoff` | the partition's netlist, GDS, LEF, SPEF, SDC and one timing view for each corner, in build/ring_engine |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode) in build/handoff, listed with sizes and checksums |
 | `make top-place` ... `top-final`, `top-handoff` | the same for the top (`RING_VIEWS=handoff` builds it on the routed partition) |
 | `make report` | placement reports and layout pictures |
 | `make four-state`, `scan-shift-ring`, `scan-shift-top` | the four-state simulation and the scan shift simulations |
