@@ -15,19 +15,19 @@ same flow on the committed RTL of ``e5f588c``.
 t14: mirrored partitions, holding buffers at the ends
 ------------------------------------------------------
 
-==================================== ========== ==========
-figure                                t13        t14
-==================================== ========== ==========
-WNS after placement repair (ns)       -0.400     -0.097
-WNS after the tree, before repair     n/a        -4.157
-WNS after repair at the tree (ns)     -1.080     -1.251
-hold after repair at the tree (ns)    +0.051     +0.050
-hold cells added                      719        477
-overflow at global route              12,449     7,222
-overflow on Metal3 / Metal5           5,897 / 5,269   4,665 / 1,925
-WNS at global route (ns)              -1.408     -1.087
-hold at global route (ns)             -0.175     -0.446
-==================================== ========== ==========
+==================================== ================ ================
+figure                                t13              t14
+==================================== ================ ================
+WNS after placement repair (ns)       -0.400           -0.097
+WNS after the tree, before repair     n/a              -4.157
+WNS after repair at the tree (ns)     -1.080           -1.251
+hold after repair at the tree (ns)    +0.051           +0.050
+hold cells added                      719              477
+overflow at global route              12,449           7,222
+overflow on Metal3 / Metal5           5,897 / 5,269    4,665 / 1,925
+WNS at global route (ns)              -1.408           -1.087
+hold at global route (ns)             -0.175           -0.446
+==================================== ================ ================
 
 ::
 

@@ -167,16 +167,45 @@ r13 is r12 rebuilt from the files as they stand (``make ring-grt VARIANT=r13 NUM
 13 minutes to the end of global routing). It gave r12's figures in every stage: placement +0.003 ns, the same
 trunk taps and tree means, overflow 466, setup -0.311 ns and hold +0.050 ns after repair.
 
+r14: Metal4 obstructed over the SRAMs
+-------------------------------------
+
+r10's detailed route stood at 867 violations after pass 13, most of them Metal4 and Metal5 shorts against the
+SRAMs' Metal4 supply stripes: the SRAM obstructs Metal4 only under its stripes, and the router crossed the
+column on Metal4 between them. r14 is r13 with a Metal4 obstruction over each SRAM, 1 um short of its pin edge
+(``flow/ring_engine/macro_place.tcl``), from r13's synthesis and floorplan, at 12 threads. Global routing gave
+r13's figures exactly (overflow 466, -2.691 ns before repair, -0.311 ns and +0.050 ns after).
+
+========= ======== ======== ======== ======== ======== ======== ======== ========
+pass       0        1        2        9        10       11       12       13
+========= ======== ======== ======== ======== ======== ======== ======== ========
+r10        29,682   11,584   10,338
+r14        26,137   10,430   9,896    1,045    846      742      678      629
+========= ======== ======== ======== ======== ======== ======== ======== ========
+
+r10 was stopped at 867 violations, 1 h 44 min in. Passes count from 0, as the router's optimization
+iterations do. The violations by layer after pass 12:
+
+::
+
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5 To..a1 To..l1
+    Metal Spacing        4      0      2     13      0    257
+    Short                3      1     36    185      4    173
+
+The Metal4 shorts are gone, and the crossings moved to TopMetal1, where the partition's grid straps leave few
+tracks at a 2.28 um pitch: 430 of the 678 are TopMetal1 spacing and shorts. Each pass took 9 to 15 minutes and
+removed about 70 violations. The route was stopped after the pass that ended at 629, 1 h 35 min in, so
+that this record could land; no routed database was written. Next: keep nets from crossing the column at all, or give TopMetal1 room over it.
+
 What failed or went unchecked
 -----------------------------
 
-- The floorplan check (``scripts/check_floorplan.py``) asks for every SRAM in R0 with its pins facing south,
-  and the specification's floorplan section says so too; both still describe the old column. On r10's
-  repaired placement the check fails only on ``sram_orientation`` (slot 0 of each pair is MX).
+- The floorplan check (``scripts/check_floorplan.py``) and the specification now follow the pairs' orientations
+  (slot 0 MX, slot 1 R0); the check passes on r13's placement.
 - The scan chains join the pair channels' registers to the logic by location; one ``SCD`` pin missed hold by
   0.298 ns in r9 at global route and was not traced.
-- No run reached a routed database, so there is no routed or extracted figure for r8 to r12 and the hand-off
-  stays r7's. The detailed route of r10 was stopped at 867 violations.
+- No run reached a routed database, so there is no routed or extracted figure for r8 to r14 and the hand-off
+  stays r7's. The detailed routes of r10 and r14 were stopped at 867 and 629 violations.
 - Global route overflow is 466 to 531 against r7's 171, at the transmit pair's east end (x 700 to 800 um,
   y 650 to 900 um), where every net of the pair enters its channel.
 - About 30 slew misses come back after the incremental route at global route (worst 1.33 ns on ``rr_data``

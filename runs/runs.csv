@@ -44,3 +44,5 @@ r11,ring_engine,r10 with Metal4 taken from global routing over the SRAMs,5_1 glo
 r12,ring_engine,r10 with the designed clock trunk entering each pair channel from the east,5_1 global route (repaired),,,,-0.311,,+0.050,466,not run,ring_engine_r8.rst,before repair -2.691 and hold +0.025; one trunk net on TopMetal1 over an SRAM
 r13,ring_engine,r12 rebuilt from the files (designed trunk in the configuration),5_1 global route (repaired),,,,-0.311,,+0.050,466,not run,ring_engine_r8.rst,same as r12 in every stage; 13 minutes from synthesis
 t17,brc_core,t14 on the committed RTL (e5f588c) with repair at global route,5_1 global route (repaired),,,,-0.764,,-0.091,7222,not run,brc_core_t14.rst,overflow before repair; before repair -3.333 and hold -0.446
+r14,ring_engine,r13 with Metal4 obstructed over each SRAM (12 threads),5_1 global route (repaired),,,,-0.311,,+0.050,466,not run,ring_engine_r8.rst,same as r13
+r14,ring_engine,r13 with Metal4 obstructed over each SRAM (12 threads),5_2 detailed route (stopped),,,,,,,,629 router violations,ring_engine_r8.rst,after pass 13 (r10 867); 430 of 678 on TopMetal1 after pass 12
