@@ -21,7 +21,8 @@ GDS and run through a whole `signoff` in both modes and every corner. Since then
 have changed and been taken to global routing only: the top in t14 to t17 (west partitions mirrored, holding
 buffers at the band's ends) and the partition in r8 to r13 (SRAM pairs facing one channel, repair at global
 route). Neither new floorplan has been routed clean: the top's band still overflows at the merge and the
-parser, and the partition's one detailed route (r10) stopped at 867 violations. Every miss stands in
+parser, and the partition's detailed routes were stopped at 867 (r10) and 629 violations (r14, Metal4 obstructed
+over the SRAMs, with the violations moved to TopMetal1). Every miss stands in
 `signoff/pending` with its figure, and runs/ has a record of each run.
 
 | target | specification | measured | run |
@@ -40,7 +41,7 @@ parser, and the partition's one detailed route (r10) stopped at 867 violations. 
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
 | scan chains | none longer than 800 flops | 38; partition 8 of at most 648, top 6, the longest 661; shift simulation passes through both routed levels | ring_engine r7, brc_core t13 |
 | global route overflow | none | partition 171 (r7), 466 (r13); top 12,449 (t13), 7,222 (t17) | ring_engine r7, r13, brc_core t13, t17 |
-| detailed routing | no violations | partition 0 (r7), 867 when stopped (r10); top 9,671 after eight passes (t13) | ring_engine r7, r10, brc_core t13 |
+| detailed routing | no violations | partition 0 (r7), 629 when stopped (r14); top 9,671 after eight passes (t13) | ring_engine r7, r14, brc_core t13 |
 | antenna | no net over the ratio | partition 214 nets, top 177 | signoff of r7 and t13 |
 | LVS, equivalence | pass | partition pass; top equivalence pass, LVS 10 shorts and 74 edge faults | signoff of r7 and t13 |
 | DRC | pass | partition pass (density not checked by the command); top fails at the router's shorts | signoff of r7 and t13 |
@@ -55,7 +56,7 @@ parser, and the partition's one detailed route (r10) stopped at 867 violations. 
 
 The partition figures of r7 come from the RTL of commit `25094f1`, which has not changed since, and the flow of
 commit `f5c55b5` (`make ring-handoff VARIANT=r7 NUM_CORES=14`, runs/ring_engine_r6.rst); r8 to r13 are in
-runs/ring_engine_r8.rst. The top figures of t13 come from the RTL of commit `9972bf8` and the flow of commit
+runs/ring_engine_r8.rst with r14. The top figures of t13 come from the RTL of commit `9972bf8` and the flow of commit
 `f5c55b5` (runs/brc_core_t11.rst); t14 to t17 are in runs/brc_core_t14.rst, t17 on the RTL of `e5f588c`
 (`make top-grt VARIANT=t17 RING_VARIANT=r7 RING_VIEWS=handoff NUM_CORES=6`). The power figures are signoff's, from the bench's workload run (1,518-byte frames) at the typical corner;
 the slow aged corner has not been run.
