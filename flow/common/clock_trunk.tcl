@@ -452,3 +452,17 @@ utl::report [format "Clock trunk: target %.3f ns, stage %.3f ns, %d delay buffer
   $target $stage $delay_buffers $late_trees]
 utl::report [format "Clock trunk: tree means %.3f to %.3f ns at the slow corner" [tcl::mathfunc::min {*}$means] \
   [tcl::mathfunc::max {*}$means]]
+
+# NET NAMES
+# Each trunk buffer's output net was created under the buffer's own name. A Verilog module cannot hold a net and
+# an instance of one name (Yosys stopped reading r15's netlist), and the parasitics then named an instance's
+# pin where a node of the net was meant (STA-1652). Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] != "NULL" } {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::report "Clock trunk: $renamed nets renamed apart from their buffers"
