@@ -46,3 +46,9 @@ r13,ring_engine,r12 rebuilt from the files (designed trunk in the configuration)
 t17,brc_core,t14 on the committed RTL (e5f588c) with repair at global route,5_1 global route (repaired),,,,-0.764,,-0.091,7222,not run,brc_core_t14.rst,overflow before repair; before repair -3.333 and hold -0.446
 r14,ring_engine,r13 with Metal4 obstructed over each SRAM (12 threads),5_1 global route (repaired),,,,-0.311,,+0.050,466,not run,ring_engine_r8.rst,same as r13
 r14,ring_engine,r13 with Metal4 obstructed over each SRAM (12 threads),5_2 detailed route (stopped),,,,,,,,629 router violations,ring_engine_r8.rst,after pass 13 (r10 867); 430 of 678 on TopMetal1 after pass 12
+r15,ring_engine,r14 with TopMetal1 tracks at 3.28 um (8 threads),5_1 global route (repaired),,,,-0.231,,+0.053,1013,not run,ring_engine_r15.rst,before repair -2.263 and hold +0.026; TopMetal1 capacity now counted at its own pitch
+r15,ring_engine,r14 with TopMetal1 tracks at 3.28 um (8 threads),5_2 detailed route,,,,,,,,0 router violations after pass 17,ring_engine_r15.rst,1 h 06 min at 8 threads (r14 stopped at 629)
+r15,ring_engine,r14 with TopMetal1 tracks at 3.28 um (8 threads),5_4 repair after routing (stopped),,,,-0.511,-2.419,-0.001,,773 router violations in the antenna round,ring_engine_r15.rst,figures extracted before repair; repaired route left 33 clock nets broken (DRT-0206); stage stays off
+r15,ring_engine,r14 with TopMetal1 tracks at 3.28 um (8 threads),6 final without repair (signoff),45908,739528,64.5,-0.903,-26.56,+0.021,,0 router violations; signoff drc pass,ring_engine_r15.rst,trunk nets renamed apart from their buffers; signoff open on slack electrical antenna
+t18,brc_core,t17 on partition r15 (views from its tree) with TopMetal1 tracks at 3.28 um,5_1 global route (repaired),,,,-0.591,,-0.178,7061,not run,brc_core_t18.rst,before repair -3.719 and hold -0.485; at most 3 tracks over on any edge
+t18,brc_core,t17 on partition r15 (views from its tree) with TopMetal1 tracks at 3.28 um,5_2 detailed route (eight passes),,,,,,,,564 router violations,brc_core_t18.rst,43 min 50 s at 6 threads (t13 9671)

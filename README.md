@@ -8,28 +8,28 @@ two holding buffers, the merge unit and an APB register port. The partition `rin
 sub-frame assembly, segment transmit and receive, round-trip watchdog) is hardened once and placed four times.
 Timing is designed on a derated long-life grade (slow corner 7% slower, 0.9 ns transition limit).
 
-![brc_core after placement](runs/brc_core_t14_place.png)
+![brc_core routed](runs/brc_core_t18_route.png)
 
-The picture is the core after placement in run t14, coloured by cell density: four partitions in two rows,
-the west ones mirrored so that every partition's bus pins lie near the die's centre, and the top's logic in the
-band between them with a holding buffer at each end.
+The picture is the routed core of run t18: four partitions in two rows, the west ones mirrored so that every
+partition's bus pins lie near the die's centre, and the top's logic and wiring in the band between them with a
+holding buffer at each end.
 
 ## Status
 
-The design is **not signed off**. The routed databases on record are partition r7 and top t13, both routed to
-GDS and run through a whole `signoff` in both modes and every corner. Since then the floorplans of both levels
-have changed and been taken to global routing only: the top in t14 to t17 (west partitions mirrored, holding
-buffers at the band's ends) and the partition in r8 to r13 (SRAM pairs facing one channel, repair at global
-route). Neither new floorplan has been routed clean: the top's band still overflows at the merge and the
-parser, and the partition's detailed routes were stopped at 867 (r10) and 629 violations (r14, Metal4 obstructed
-over the SRAMs, with the violations moved to TopMetal1). Every miss stands in
-`signoff/pending` with its figure, and runs/ has a record of each run.
+The design is **not signed off**. The partition r15 (SRAM pairs facing one channel, TopMetal1 tracks at the
+layer's own pitch) routes with no violations, and its whole `signoff` run is SIGNOFF OPEN: setup at the slow
+aged corner (-0.903 ns), slew and fanout, and antennas are open; LVS, DRC, hold at every corner, IR drop,
+gate-level simulation and the rtl proof pass. The top t18, the mirrored floorplan built on r15, was routed for
+the first time with the router capped at eight passes and left 564 violations; its `signoff` run fails on
+routing, LVS at the partitions' edges, the APB reset crossing, timing and clocks. Every miss stands in
+`signoff/pending` with its figure, and runs/ has a record of each run (runs/ring_engine_r15.rst,
+runs/brc_core_t18.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns | -7.444 ns routed and extracted (r7); -0.311 ns at global route after repair, the current flow | ring_engine r7, r13 |
-| hold, partition | no miss at any corner | -0.250 ns at slow aged, -0.159 ns at fast, routed (r7); +0.050 ns at global route (r13) | ring_engine r7, r13 |
-| core clock at the slow aged corner, top | as above | -1.678 ns routed and extracted (t13); -0.764 ns at global route after repair, the current flow | brc_core t13, t17 |
+| core clock at the slow aged corner, partition | 7.5 ns | -0.903 ns routed and extracted, 148 of 16,131 endpoints (r15; r7 -7.444 ns) | signoff of ring_engine r15 |
+| hold, partition | no miss at any corner | met: +0.141 ns at slow aged, +0.060 ns typical, +0.021 ns fast (r15) | signoff of ring_engine r15 |
+| core clock at the slow aged corner, top | as above | -1.828 ns routed and extracted (t18, u_merge m6_shifted to m7_data); recovery -0.525 ns | signoff of brc_core t18 |
 | hold, top | no miss at any corner | -0.087 ns at fast, routed (t13); -0.091 ns at global route (t17) | brc_core t13, t17 |
 | flat timing across both levels | no miss | setup -7.444 ns (inside the partition), hold -0.274 ns | brc_core t13 with r7, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
@@ -40,14 +40,14 @@ over the SRAMs, with the violations moved to TopMetal1). Every miss stands in
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
 | scan chains | none longer than 800 flops | 38; partition 8 of at most 648, top 6, the longest 661; shift simulation passes through both routed levels | ring_engine r7, brc_core t13 |
-| global route overflow | none | partition 171 (r7), 466 (r13); top 12,449 (t13), 7,222 (t17) | ring_engine r7, r13, brc_core t13, t17 |
-| detailed routing | no violations | partition 0 (r7), 629 when stopped (r14); top 9,671 after eight passes (t13) | ring_engine r7, r14, brc_core t13 |
-| antenna | no net over the ratio | partition 214 nets, top 177 | signoff of r7 and t13 |
+| global route overflow | none | partition 1,013 (r15, TopMetal1 counted at its own pitch); top 7,061 (t18) | ring_engine r15, brc_core t18 |
+| detailed routing | no violations | partition 0 after 18 passes (r15); top 564 after the eight passes it is given (t18; t13 9,671) | ring_engine r15, brc_core t18 |
+| antenna | no net over the ratio | partition 235 nets, top 203 | signoff of r15 and t18 |
 | LVS, equivalence | pass | partition pass; top equivalence pass, LVS 10 shorts and 74 edge faults | signoff of r7 and t13 |
 | DRC | pass | partition pass (density not checked by the command); top fails at the router's shorts | signoff of r7 and t13 |
 | static IR drop | partition 2.0%, top 1.0% | partition 0.12% (VDD), 0.11% (VSS); top 0.35% (VDD), 0.38% (VSS) | signoff of r7 and t13 |
-| grid current density | at most 70% of the LEF limits | partition 43.7%, top 67.5% at worst, every entry matched to its shape | r7, t13, scripts/check_current_density.py |
-| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | partition 472 misses on 289 trunk nets; top 153 misses in 12 of 15 | r7, t13, scripts/clock_trunk_report.py |
+| grid current density | at most 70% of the LEF limits | partition 42.8% (r15), top 67.5% (t13) at worst, every entry matched to its shape | r15, t13, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | partition 508 misses in 134 of 233 trunk nets (r15); top 153 misses in 12 of 15 (t13) | r15, t13, scripts/clock_trunk_report.py |
 | power, typical corner, activity of the workload run | | partition 55.88 mW; top 262.22 mW (225.0 mW of it in the partitions and SRAMs) | signoff of r7 and t13 |
 | bench runs | all pass | 10 of 10; gate-level runs pass at both levels (r7, t13) | signoff bench, gatesim |
 | coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.5% branches | signoff coverage on `1fe0584` |
