@@ -8,7 +8,7 @@ It holds the four ``ring_engine`` partitions and 18 SRAM macros.
 It has no pads, no clock generation and no analog parts, and one supply.
 
 The design is not signed off.
-Both levels have been routed to GDS and run through ``signoff``, the partition in run r7 and the top in run t13 on r7's hand-off, and every miss is listed at the end of these notes.
+Both levels have been routed to GDS and run through ``signoff``: the partition in run r15, with no router violations, and the top in run t18 on r15's hand-off, with 564 router violations left; every miss is listed at the end of these notes.
 Figures below name the run that gave them.
 Ports, frame formats and registers are in the interface specification, and the floorplan, clocking and grade in the specification.
 
@@ -22,8 +22,7 @@ Two rows of two partitions, each 1,797.60 x 971.46 um (run r7), are separated by
 The channels between the partitions and along the edges are 35 um wide.
 
 The partitions' pin edges all face the band.
-The table below gives the placement of runs t14 to t17, in which the west partitions are mirrored and the holding buffers stand at the band's two ends.
-The routed top on record (t13) was built before this change and does not have it.
+The table below gives the placement of runs t14 to t18, in which the west partitions are mirrored and the holding buffers stand at the band's two ends; t18 is the routed top on record.
 Coordinates are lower-left corners in um from the die's lower-left corner.
 
 .. list-table::
@@ -256,9 +255,9 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - Run
    * - ``ring_engine``
      - 2.0% (24 mV)
-     - 0.12% (1.47 mV)
-     - 0.11% (1.35 mV)
-     - sign-off of r7
+     - 0.09% (1.08 mV)
+     - 0.08% (0.97 mV)
+     - sign-off of r15
    * - ``brc_core``, own grid
      - 1.0% (12 mV)
      - 0.35% (4.21 mV)
@@ -270,10 +269,10 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - 0.50%
      -
 
-DC current density in the grid stays within 70% of the technology LEF's limits: 43.7% at worst in the partition (r7) and 67.5% at worst in the top (t13).
-The top's check still fails, because 201 entries of the sign-off's current files match no shape of the top's database.
+DC current density in the grid stays within 70% of the technology LEF's limits: 42.8% at worst in the partition (r15) and 67.5% at worst in the top (t13).
+Every entry of sign-off's current files is matched to a shape of the database.
 
-Power at the typical corner with the workload's activity is 55.88 mW for one partition (sign-off of r7) and 262.22 mW for the whole block, the four partitions included (sign-off of t13).
+Power at the typical corner with the workload's activity is 59.43 mW for one partition (sign-off of r15; 32.10 mW of it in the clock network) and 262.22 mW for the whole block, the four partitions included (sign-off of t13).
 The slow aged corner has not been measured.
 
 
@@ -387,8 +386,8 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from the whole sign-off runs of r7 and t13 and the project's own checks.
-Until they are closed the block is delivered from its best routed databases, r7 and t13.
+These are the misses in signoff/pending from the whole sign-off runs of r15 and t18 and the project's own checks.
+Until they are closed the block is delivered from its best routed databases, r15 and t18.
 
 .. list-table::
    :header-rows: 1
@@ -397,48 +396,48 @@ Until they are closed the block is delivered from its best routed databases, r7 
    * - Item
      - Figure and cause
      - Run
-   * - partition setup and hold
-     - setup -7.444 ns at slow aged (2,489 of 16,131 endpoints), -0.395 ns typical; hold -0.250 ns at slow aged, -0.159 ns fast; recovery -0.373 ns on the ``rst_n`` tree; no repair after routing
-     - r7
-   * - partition slew and capacitance
-     - 1,984 pins over the slew limit at slow aged (worst 4.65 ns against 0.9 ns), 118 over capacitance
-     - r7
+   * - partition setup
+     - setup -0.903 ns at slow aged (148 of 16,131 endpoints, the slot phase register into the return stage data registers); hold met at every corner; no repair after routing, whose stage left clock nets broken in r15
+     - r15
+   * - partition slew and fanout
+     - 630 pins over the slew limit at slow aged (worst 2.179 ns against 0.9 ns), six trunk buffers with 16 loads against 8, ten ``scan_in`` ports with no buffer
+     - r15
    * - partition antenna
-     - 214 nets over the ratio (worst 226.65 against 200)
-     - r7
+     - 235 nets over the ratio (worst cumulative ratio 956.86 against 200)
+     - r15
    * - partition clock trunk
-     - 472 misses on 289 trunk nets: Metal2 and Metal3 escapes longer than the 3 um pin allowance, and 21 TopMetal1 segments across the SRAM column
-     - r7
+     - 508 misses in 134 of 233 trunk nets: TopMetal1 branches across the SRAM column, and Metal2 and Metal3 escapes longer than the 3 um pin allowance
+     - r15
    * - top routing, DRC and LVS
-     - 9,671 router violations after eight passes, over holding buffer 0; DRC errors at the router's shorts; LVS 10 shorts and 74 faults where top wires touch the partitions' inner Metal5
-     - t13
-   * - top setup and hold
-     - setup -1.678 ns at slow aged (``u_merge``), hold -0.087 ns at fast (``rr_data`` into the merge), recovery -0.138 ns; shift setup -0.765 ns (``scan_en`` into the APB request registers)
-     - t13
-   * - top slew and fanout
-     - 1,785 pins over the slew limit at slow aged (worst the unbuffered ``scan_mode`` net, 6.40 ns), one fanout of 25
-     - t13
+     - 564 router violations after the eight passes the top is given, at the east partitions' pins; LVS 291 faults where top wires in the vertical channel touch the partitions' inner Metal2, and 2 shorts; DRC: one of the kit's three decks was killed after 10,424 s (klayout exit -9, no output), so DRC is undecided
+     - t18
+   * - top setup, recovery and shift
+     - setup -1.828 ns at slow aged (``u_merge`` m6_shifted to m7_data), recovery -0.525 ns (core reset into ``u_top_registers``), shift setup -0.304 ns (``scan_en`` into the APB read data registers); hold met
+     - t18
+   * - top slew, capacitance and clocks
+     - 1,696 pins over the slew limit at slow aged, one over capacitance; port skew 0.772 ns against 0.5 ns at the output queue; clock slew 260.75 ps against 150 ps at typical
+     - t18
+   * - top APB reset crossing
+     - the raw ``presetn`` reaches every APB flop through the reset's AND gate; the core reset's structure (a stage register cleared by the synchronizer) is the fix
+     - t18
+   * - top partition view
+     - routed on the partition's early abstract from its clock tree, whose obstructions differ from the hand-off LEF's
+     - t18
    * - top antenna
-     - 177 nets over the ratio
-     - t13
-   * - top equivalence
-     - 410 of 3,331 register next states and ``apb_pready`` not proved equal to the RTL; cause not traced
-     - t13
+     - 203 nets over the ratio (worst ``seg2_rx_tdata[5]``, which crosses the die)
+     - t18
    * - top clock trunk
-     - 153 misses in 12 of 15 trunk nets
-     - t13
-   * - top current density
-     - 201 entries of the sign-off's current files match no shape of the database
+     - 153 misses in 12 of 15 trunk nets; not yet run on t18
      - t13
    * - top congestion
-     - global route overflow 12,449, most of it the merge's and parser's own nets along the band
-     - t13
+     - global route overflow 7,061, at most 3 tracks over on any edge, at the merge and the parser
+     - t18
    * - flat timing
-     - setup -7.444 ns at slow aged (inside the partition); hold -0.274 ns slow aged, -0.158 ns fast; shift setup -0.523 ns
+     - setup -7.444 ns at slow aged (inside the partition); hold -0.274 ns slow aged, -0.158 ns fast; shift setup -0.523 ns; not yet run on r15 and t18
      - t13 with r7
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
 
-The partition's sign-off run says FAIL, so the top's check of its levels is open as well.
+The partition's sign-off run is not SIGNOFF PASS, so the top's check of its levels is open as well.
 The run table and a record of each run are in runs/.

@@ -94,4 +94,47 @@ It routed 1,641 touched nets again, with the 564 violations left from pass 8, do
 (14,877, 2,841, 2,424, 459, 455, 420), and was stopped: the same stage had left 33 clock nets broken in
 partition r15, and the time was needed for the sign-off runs. The final stage ran on the route without repair.
 
-SIGNOFF_RESULT
+Sign-off
+--------
+
+``signoff run signoff/brc_core.toml --out build/signoff/brc_core -D flow_out=build/pd/results/ihp-sg13g2/brc_core/t18 -j 7``
+on r15's hand-off:
+
+::
+
+    OPEN  antenna      0 of 1 items passed, 62 s
+    OPEN  electrical   10 of 19 items passed, 101 s
+    OPEN  slack        33 of 36 items passed, 101 s
+            fail recovery/func/slow_1p08V_125C_aged: -0.52491 ns, u_core_reset_sync/stage2 to u_top_registers/access_rdata[27]
+            fail setup/func/slow_1p08V_125C_aged: -1.8275 ns, u_merge/m6_shifted[32] to u_merge/m7_data[44]; 379 of 11408
+            fail setup/shift/slow_1p08V_125C_aged: -0.30389 ns, scan_en to u_apb_slave/apb_prdata[28]/SCE
+    FAIL  crossings    10 of 11 items passed, 146 s
+            fail reset/rst_n: presetn to u_apb_slave.apb_prdata[0]: stage 1 of 2 ... must feed one flip-flop of its own clock
+    FAIL  macros       10 of 11 items passed, 214 s
+            fail lef/ring_engine: 6 differences from the LEF that the layout was made with
+    FAIL  clocks       13 of 16 items passed, 218 s
+            fail port_skew/func/slow_1p08V_125C_aged/clk: 0.77181 ns (at most 0.5)
+    OPEN  routing      4 of 17 items passed, 417 s
+    PASS  gatesim      20 of 20 items passed, 417 s
+    PASS  ir           2 of 2 items passed, 502 s
+    OPEN  lvs          9 of 12 items passed, 598 s
+            fail macro/ring_engine: 291 faults at the macro's edge: a wire touches its inner Metal2 at (1871.04, 2018.80) ...
+    FAIL  rtl          7 of 8 items passed, 607 s
+            fail pending/*: nothing fails under the pending row brc_core:rtl: remove the row
+    PASS  mutants      2 of 2 items passed, 1378 s
+    OPEN  drc          2 of 3 items passed, 10424 s
+            error run: klayout exited with -9: no output
+    SIGNOFF FAIL brc_core (not signed off): 19 passed; failed: rtl, crossings, macros, clocks; open: routing, antenna,
+    drc, lvs, slack, electrical, levels, record
+
+Hold is met at every corner (+0.007 ns at worst). The rtl proof now passes, so its pending row is removed. The
+APB reset of ``e5f588c`` (the AND of ``presetn`` and its synchronizer) fails the reset crossing scheme; one of
+the kit's DRC decks was killed after almost three hours, so the top's DRC is undecided. The own checks:
+scan shift passes (38 chains, 24,185 scan flops, longest 673), current density passes (48.6% at worst), the
+clock trunk report fails with 281 misses in 6 of 9 trunk nets, and flat timing with r15 gives -1.828 ns at slow
+aged and -0.139 ns in shift, with hold met in both modes at every corner.
+
+.. image:: brc_core_t18_route.png
+
+The picture is t18's final layout: the band's wiring between the four partitions, and top nets on TopMetal2
+over the east partitions near the vertical channel.

@@ -52,3 +52,4 @@ r15,ring_engine,r14 with TopMetal1 tracks at 3.28 um (8 threads),5_4 repair afte
 r15,ring_engine,r14 with TopMetal1 tracks at 3.28 um (8 threads),6 final without repair (signoff),45908,739528,64.5,-0.903,-26.56,+0.021,,0 router violations; signoff drc pass,ring_engine_r15.rst,trunk nets renamed apart from their buffers; signoff open on slack electrical antenna
 t18,brc_core,t17 on partition r15 (views from its tree) with TopMetal1 tracks at 3.28 um,5_1 global route (repaired),,,,-0.591,,-0.178,7061,not run,brc_core_t18.rst,before repair -3.719 and hold -0.485; at most 3 tracks over on any edge
 t18,brc_core,t17 on partition r15 (views from its tree) with TopMetal1 tracks at 3.28 um,5_2 detailed route (eight passes),,,,,,,,564 router violations,brc_core_t18.rst,43 min 50 s at 6 threads (t13 9671)
+t18,brc_core,t17 on partition r15 (views from its tree) with TopMetal1 tracks at 3.28 um,6 final on the hand-off of r15 (signoff),,,,-1.828,-153.5,+0.007,,564 router violations; drc undecided (deck killed),brc_core_t18.rst,signoff fails rtl row crossings macros clocks

@@ -30,8 +30,8 @@ runs/brc_core_t18.rst).
 | core clock at the slow aged corner, partition | 7.5 ns | -0.903 ns routed and extracted, 148 of 16,131 endpoints (r15; r7 -7.444 ns) | signoff of ring_engine r15 |
 | hold, partition | no miss at any corner | met: +0.141 ns at slow aged, +0.060 ns typical, +0.021 ns fast (r15) | signoff of ring_engine r15 |
 | core clock at the slow aged corner, top | as above | -1.828 ns routed and extracted (t18, u_merge m6_shifted to m7_data); recovery -0.525 ns | signoff of brc_core t18 |
-| hold, top | no miss at any corner | -0.087 ns at fast, routed (t13); -0.091 ns at global route (t17) | brc_core t13, t17 |
-| flat timing across both levels | no miss | setup -7.444 ns (inside the partition), hold -0.274 ns | brc_core t13 with r7, scripts/flat_timing.tcl |
+| hold, top | no miss at any corner | met at every corner, routed and extracted (t18) | signoff of brc_core t18 |
+| flat timing across both levels | no miss | setup -1.828 ns at slow aged, shift -0.139 ns; hold met in both modes at every corner (+0.007 ns at worst) | brc_core t18 with r15, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | windows per ring | 8 to 20, planned 16 | 8 | runs/sizing.rst |
@@ -39,17 +39,17 @@ runs/brc_core_t18.rst).
 | top cells of its own | about 13,000 | 19,419 (flow synthesis) | brc_core t13 |
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
-| scan chains | none longer than 800 flops | 38; partition 8 of at most 648, top 6, the longest 661; shift simulation passes through both routed levels | ring_engine r7, brc_core t13 |
+| scan chains | none longer than 800 flops | 38; partition 8 of at most 648, top 6, the longest 661; shift simulation passes through both routed levels | ring_engine r15, brc_core t18 |
 | global route overflow | none | partition 1,013 (r15, TopMetal1 counted at its own pitch); top 7,061 (t18) | ring_engine r15, brc_core t18 |
 | detailed routing | no violations | partition 0 after 18 passes (r15); top 564 after the eight passes it is given (t18; t13 9,671) | ring_engine r15, brc_core t18 |
 | antenna | no net over the ratio | partition 235 nets, top 203 | signoff of r15 and t18 |
-| LVS, equivalence | pass | partition pass; top equivalence pass, LVS 10 shorts and 74 edge faults | signoff of r7 and t13 |
-| DRC | pass | partition pass (density not checked by the command); top fails at the router's shorts | signoff of r7 and t13 |
-| static IR drop | partition 2.0%, top 1.0% | partition 0.12% (VDD), 0.11% (VSS); top 0.35% (VDD), 0.38% (VSS) | signoff of r7 and t13 |
-| grid current density | at most 70% of the LEF limits | partition 42.8% (r15), top 67.5% (t13) at worst, every entry matched to its shape | r15, t13, scripts/check_current_density.py |
-| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | partition 508 misses in 134 of 233 trunk nets (r15); top 153 misses in 12 of 15 (t13) | r15, t13, scripts/clock_trunk_report.py |
-| power, typical corner, activity of the workload run | | partition 55.88 mW; top 262.22 mW (225.0 mW of it in the partitions and SRAMs) | signoff of r7 and t13 |
-| bench runs | all pass | 10 of 10; gate-level runs pass at both levels (r7, t13) | signoff bench, gatesim |
+| LVS, equivalence | pass | partition pass; top equivalence pass, LVS 291 faults at the partitions' edges in the vertical channel and 2 shorts | signoff of r15 and t18 |
+| DRC | pass | partition pass (density not checked by the command); top undecided: one deck killed after 10,424 s (t18) | signoff of r15 and t18 |
+| static IR drop | partition 2.0%, top 1.0% | partition 0.09% (VDD), 0.08% (VSS); top 0.33% (VDD), 0.29% (VSS) | signoff of r15 and t18 |
+| grid current density | at most 70% of the LEF limits | partition 42.8%, top 48.6% at worst, every entry matched to its shape | r15, t18, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | partition 508 misses in 134 of 233 trunk nets; top 281 misses in 6 of 9 | r15, t18, scripts/clock_trunk_report.py |
+| power, typical corner, activity of the workload run | | partition 59.43 mW (r15); top 262.22 mW with the partitions (t13); t18's 39.25 mW counts the partitions only through their Liberty views, an estimate | signoff of r15, t13, t18 |
+| bench runs | all pass | 10 of 10; gate-level runs pass at both levels (r15, t18) | signoff bench, gatesim |
 | coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.5% branches | signoff coverage on `1fe0584` |
 | mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants with the bench of `9b17921` |
 | mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff on `1fe0584`, runs/mutants.rst |
