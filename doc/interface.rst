@@ -794,7 +794,7 @@ APB reset alone
 ---------------
 
 The APB side enters reset as soon as ``presetn`` falls, without a ``pclk`` edge, and this holds from power-up.
-It leaves reset on the second ``pclk`` edge after ``presetn`` rises.
+It leaves reset on the third ``pclk`` edge after ``presetn`` rises.
 While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and the APB side and its request are reset.
 The core keeps running, and keeps its registers and tables.
 
@@ -828,7 +828,7 @@ The first cycle after a reset is the one that begins at the first edge of that r
      - Ends with ``apb_pslverr`` and no effect, as described above.
    * - ``presetn``
      - APB
-     - Held with ``apb_pready`` low, because the APB side takes a new request only on the tenth ``pclk`` edge after ``presetn`` rises, 7 cycles after it leaves reset.
+     - Held with ``apb_pready`` low, because the APB side takes a new request only on the eleventh ``pclk`` edge after ``presetn`` rises, 7 cycles after it leaves reset.
        Those cycles let the acknowledge of an access that the core took before the reset finish.
        The access is then performed normally.
 

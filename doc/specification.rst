@@ -103,7 +103,7 @@ Units of the top level
   The lowest-numbered ring that returned a byte provides it, and each ring's increment is added to the held counter, with the carry into the next word where a counter is split over two words.
   A bad frame releases its slot without output.
 - **Trunk transmit queue.**
-  It has nine entries and the port register, one credit for each of the ten words that can be in flight over the merge's 8 edges.
+  It has ten entries and the port register, one credit for each of the eleven words that can be in flight over the merge's 9 edges.
   When ``trunk_tx_tready`` is low the merge stops at its issue stage, and no stall wire has to cross the die.
   ``trunk_tx_tready`` only enables the port register's reload and a few pointer flops, so its 2.7 ns input budget leaves the rest of the cycle.
 - **APB slave and crossing.**
@@ -224,16 +224,21 @@ Both are counted in ``clk`` edges after the launching register in the top (edge 
      - Carry from the lane below and byte alignment
      - merge
    * - 7
-     - CRC state, FCS insertion and output selection
+     - CRC term of the aligned word
      - merge
    * - 8
+     - CRC state, FCS insertion and output selection
+     - merge
+   * - 9
      - Trunk output register
      - trunk port
 
 Edges 1 and 4 each cross the band in one cycle, over up to about 1.6 mm between the middle of the band and the far end of a partition's bus pins.
 The header path has no spare edge.
-The merge path has one. The first placement found the lane select and the 64-bit CRC in one cycle 6 ns short, so they now have a register between them and the path takes 8 of its 9 edges.
+The merge path had one. The first placement found the lane select and the 64-bit CRC in one cycle 6 ns short, so they now have a register between them and the path takes 8 of its 9 edges.
 The routed top t13 then found the carry, the byte alignment and the CRC of edge 6 still 1.7 ns short at the slow aged corner, so the aligned word is registered at edge 6 and the CRC moves to edge 7, inside the same 8 edges.
+The routed top t18 then found the aligned word's CRC term, the state's term and the FCS insertion of edge 7 1.8 ns short (``m6_shifted`` to ``m7_data``), so the word's term is registered at edge 7 and the state, the FCS insertion and the output selection move to edge 8.
+The path now takes all 9 edges and has no spare edge; the transmit queue grows to ten entries.
 The CRC is split by linearity into a term of the held state and a term of the aligned word, and a frame's first word swaps the state's term for a constant of its shift.
 The FCS word takes its FCS bytes from the CRC computed in its own cycle, and the word after it takes the rest from the held state.
 Both latencies are checked by assertions in the RTL, which all bench runs exercise.
@@ -603,7 +608,7 @@ Before the partitions were mirrored, the west bus pins lay at x = 49 to 824 um.
 The merge and the parser then spread over x = 0 to 2,700 um, and 1,000 to 1,300 routed wires crossed each cut between x = 700 and 2,400 um (run t13).
 
 Two further ways to cut the crossings were weighed and not taken.
-Combining each pair of rings' return words near their pins would take one of the merge path's two spare edges and about 130 fewer nets at x = 1,500 and x = 2,200, but it moves the lane selection and the counter addition of the merge into a new unit after RTL freeze.
+Combining each pair of rings' return words near their pins would have taken the merge path's spare edge, which the CRC term now takes, and about 130 fewer nets at x = 1,500 and x = 2,200, but it moves the lane selection and the counter addition of the merge into a new unit after RTL freeze.
 Keeping the top's own nets out of the partitions' area on TopMetal2 leaves those tracks to the power straps, and the count above does not use them.
 
 Pins
@@ -679,9 +684,10 @@ Both are asserted at once, without a clock edge, and released on their own clock
   Each partition has the same single stage on its ``rst_n`` input.
   The input of each stage also asserts the stage's output directly, through an AND gate.
   The release of the synchronized reset is timed to each stage as a recovery path, so all four engines and the top leave reset in the same cycle, on the third ``clk`` edge after ``rst_n`` rises.
-- ``presetn`` goes through one reset synchronizer on ``pclk``, and ``presetn`` also asserts the synchronizer's output directly, through an AND gate.
-  The APB side leaves reset on the second ``pclk`` edge after ``presetn`` rises.
-- Control flops use an asynchronous active-low reset from their local stage or, on the APB side, from the synchronizer's gated output.
+- ``presetn`` goes through one reset synchronizer on ``pclk`` and one more reset stage of the same form as the core's, whose input also asserts its output through an AND gate.
+  ``presetn`` reaches only the synchronizer, so it crosses into the APB flops through two ``pclk`` stages.
+  The APB side leaves reset on the third ``pclk`` edge after ``presetn`` rises.
+- Control flops use an asynchronous active-low reset from their local stage.
   Data-path registers that need no reset (SRAM read data, pipeline data, the crossing's address and data) have none.
 - ``scan_mode`` bypasses the reset synchronizers and stages, so that the tester controls the resets directly.
 

@@ -80,6 +80,7 @@ module brc_core (
     logic core_reset_stage;
     logic core_reset_n;
     logic apb_reset_sync_n;
+    logic apb_reset_stage;
     logic apb_reset_n;
 
     brc_reset_sync u_core_reset_sync (
@@ -110,9 +111,18 @@ module brc_core (
         .rst_out_n (apb_reset_sync_n)
     );
 
-    // presetn also asserts the APB reset directly, as rst_n does in every ring engine: the synchronizer may
-    // start up high and, in a two-state simulation, is cleared only at its first pclk edge.
-    assign apb_reset_n = apb_reset_sync_n & presetn;
+    // The APB reset is built as the core reset is: a single stage after the synchronizer, which also asserts
+    // it directly. presetn itself reaches only the synchronizer, so it crosses into the APB flops through two
+    // pclk stages.
+    always_ff @(posedge pclk or negedge apb_reset_sync_n) begin
+        if (!apb_reset_sync_n) begin
+            apb_reset_stage <= 1'b0;
+        end else begin
+            apb_reset_stage <= 1'b1;
+        end
+    end
+
+    assign apb_reset_n = scan_mode ? apb_reset_sync_n : apb_reset_stage & apb_reset_sync_n;
 
     // BROADCAST, MERGE READ AND SLOT STATUS
     logic         bc_frame_valid;

@@ -80,8 +80,8 @@ module brc_merge (
     logic [3:0]  current_ok;
     logic [2:0]  last_lanes;
 
-    control_t    control [8];
-    logic [7:0]  control_valid;
+    control_t    control [9];
+    logic [8:0]  control_valid;
 
     always_comb begin
         for (int ring = 0; ring < 4; ring++) begin
@@ -150,9 +150,9 @@ module brc_merge (
     // READ PIPELINE CONTROL
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            control_valid <= 8'd0;
+            control_valid <= 9'd0;
         end else begin
-            control_valid <= {control_valid[6:0], issue};
+            control_valid <= {control_valid[7:0], issue};
         end
     end
 
@@ -169,7 +169,7 @@ module brc_merge (
             control[0].keep <= (issue_word == frame_last_word) ? frame_keep : 8'hFF;
             control[0].ok <= frame_ok;
         end
-        for (int stage = 1; stage < 8; stage++) begin
+        for (int stage = 1; stage < 9; stage++) begin
             control[stage] <= control[stage-1];
         end
     end
@@ -347,18 +347,37 @@ module brc_merge (
         end
     end
 
-    // CRC (edge 7)
-    // The state's term and the word's term get their own XOR trees, and a frame's first word swaps the state's
-    // term for a constant, so that its select stays off the trees. The constant is the standard start value
-    // advanced over 8 - shift zero bytes.
+    // CRC DATA TERM (edge 7)
+    // The CRC is split by linearity into a term of the held state and a term of the aligned word. The word's
+    // term is registered here, because its XOR tree, the state's XOR and the FCS insertion together were 1.8 ns
+    // too long for one cycle at the slow aged corner in the routed top t18. The word itself waits beside it.
+    logic [31:0] data_term;
+    logic [31:0] m7_data_term;
+    logic [63:0] m7_word;
+
+    brc_crc32_word u_crc_data (
+        .state_in  (32'd0),
+        .data      (m6_shifted),
+        .state_out (data_term)
+    );
+
+    always_ff @(posedge clk) begin
+        if (control_valid[6]) begin
+            m7_data_term <= data_term;
+            m7_word <= m6_data;
+        end
+    end
+
+    // CRC STATE (edge 8)
+    // A frame's first word swaps the state's term for a constant, so that its select stays off the trees. The
+    // constant is the standard start value advanced over 8 - shift zero bytes.
     logic [31:0] crc_state;
     logic [31:0] state_term;
     logic [31:0] start_term;
-    logic [31:0] data_term;
     logic [31:0] crc_next;
 
     always_comb begin
-        case (control[6].shift)
+        case (control[7].shift)
             3'd1: start_term = 32'h6293_2081;
             3'd2: start_term = 32'h4E3D_5E5C;
             3'd3: start_term = 32'h39DD_08E2;
@@ -376,27 +395,21 @@ module brc_merge (
         .state_out (state_term)
     );
 
-    brc_crc32_word u_crc_data (
-        .state_in  (32'd0),
-        .data      (m6_shifted),
-        .state_out (data_term)
-    );
-
-    assign crc_next = data_term ^ (control[6].first ? start_term : state_term);
+    assign crc_next = m7_data_term ^ (control[7].first ? start_term : state_term);
 
     always_ff @(posedge clk) begin
-        if (control_valid[6] && control[6].crc_include) begin
+        if (control_valid[7] && control[7].crc_include) begin
             crc_state <= crc_next;
         end
     end
 
-    // OUTPUT SELECTION (edge 7)
+    // OUTPUT SELECTION (edge 8)
     // The FCS word takes its FCS bytes from the CRC computed in the same cycle. The word after it takes the rest
     // from crc_state, which by then holds the CRC up to the FCS word, because no later word of the frame counts.
     logic [31:0] fcs_current;
     logic [31:0] fcs_held;
     logic [63:0] output_data;
-    logic [63:0] m7_data;
+    logic [63:0] m8_data;
 
     assign fcs_current = ~crc_next;
     assign fcs_held = ~crc_state;
@@ -404,40 +417,40 @@ module brc_merge (
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
             logic [3:0] position;
-            position = 4'(lane) + 4'(control[6].shift);
-            output_data[8*lane +: 8] = m6_data[8*lane +: 8];
-            if (control[6].fcs_word && (position >= 4'd8) && (position < 4'd12)) begin
+            position = 4'(lane) + 4'(control[7].shift);
+            output_data[8*lane +: 8] = m7_word[8*lane +: 8];
+            if (control[7].fcs_word && (position >= 4'd8) && (position < 4'd12)) begin
                 output_data[8*lane +: 8] = fcs_current[8*position[1:0] +: 8];
             end
-            if (control[6].fcs_next && (position < 4'd4)) begin
+            if (control[7].fcs_next && (position < 4'd4)) begin
                 output_data[8*lane +: 8] = fcs_held[8*position[1:0] +: 8];
             end
-            if (!control[6].keep[lane]) begin
+            if (!control[7].keep[lane]) begin
                 output_data[8*lane +: 8] = 8'h00;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (control_valid[6]) begin
-            m7_data <= output_data;
+        if (control_valid[7]) begin
+            m8_data <= output_data;
         end
     end
 
-    // TRUNK OUTPUT QUEUE (edge 8 at its head)
-    // Nine entries and the port register give ten credits, one for each cycle that a read holds its credit
+    // TRUNK OUTPUT QUEUE (edge 9 at its head)
+    // Ten entries and the port register give eleven credits, one for each cycle that a read holds its credit
     // from issue to the pop, so the merge keeps one word a cycle with the neighbour always ready.
     brc_output_queue #(
         .WIDTH   (73),
-        .ENTRIES (9)
+        .ENTRIES (10)
     ) u_output_queue (
         .clk             (clk),
         .reset_n         (reset_n),
         .scan_mode       (scan_mode),
         .reserve         (issue),
         .space_available (space_available),
-        .push_valid      (control_valid[7]),
-        .push_data       ({control[7].last, control[7].keep, m7_data}),
+        .push_valid      (control_valid[8]),
+        .push_data       ({control[8].last, control[8].keep, m8_data}),
         .out_valid       (trunk_tx_tvalid),
         .out_data        ({trunk_tx_tlast, trunk_tx_tkeep, trunk_tx_tdata}),
         .out_ready       (trunk_tx_tready),
@@ -450,16 +463,17 @@ module brc_merge (
     assign in_reset = !reset_n;
 
     // Edge 0 issue, 3 holding buffer data, 4 merge input, 5 lane select and counter sums, 6 carry and byte
-    // alignment, 7 CRC and output selection, 8 output register; the queue adds nothing when empty.
-    read_reaches_queue_in_seven_edges: assert property (@(posedge clk) disable iff (in_reset)
-        control_valid[7] == $past(mr_valid, 7));
+    // alignment, 7 CRC data term, 8 CRC state and output selection, 9 output register; the queue adds nothing
+    // when empty.
+    read_reaches_queue_in_eight_edges: assert property (@(posedge clk) disable iff (in_reset)
+        control_valid[8] == $past(mr_valid, 8));
 
     logic lone_read;
 
-    assign lone_read = mr_valid && !trunk_tx_tvalid && (control_valid[7:1] == 7'd0);
+    assign lone_read = mr_valid && !trunk_tx_tvalid && (control_valid[8:1] == 8'd0);
 
-    read_reaches_output_register_in_eight_edges: assert property (@(posedge clk) disable iff (in_reset)
-        $past(lone_read, 8) |-> (trunk_tx_tvalid && (trunk_tx_tdata == $past(m7_data, 1))));
+    read_reaches_output_register_in_nine_edges: assert property (@(posedge clk) disable iff (in_reset)
+        $past(lone_read, 9) |-> (trunk_tx_tvalid && (trunk_tx_tdata == $past(m8_data, 1))));
 
     one_word_per_cycle_issue: assert property (@(posedge clk) disable iff (in_reset)
         (issuing && space_available) |=> (mr_valid && (mr_word == $past(issue_word))));
