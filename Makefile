@@ -85,10 +85,10 @@ $(1)_LATE = $(ORFS) FLOW_VARIANT=$($(1)_VARIANT) DESIGN_CONFIG=$(CURDIR)/flow/co
   VERILOG_FILES="$(abspath $(filter %.sv,$(2)))" CORNERS="slow fast" $$($(1)_VIEWS)
 $(eval $(call stamp,$($(1)_VARIANT)/$(1)/cts,flow/common/clock_tree.tcl flow/common/clock_trunk.tcl flow/common/late_stages.mk flow/$(1)/func.sdc \
   $(GRADE) $(wildcard flow/$(1)/clock_tree.tcl)))
-$(eval $(call stamp,$($(1)_VARIANT)/$(1)/grt,flow/common/global_route_pre.tcl flow/common/global_route.tcl \
+$(eval $(call stamp,$($(1)_VARIANT)/$(1)/grt,flow/common/global_route_pre.tcl flow/common/global_route.tcl flow/common/guides.tcl \
   $(wildcard flow/$(1)/global_route_pre.tcl flow/$(1)/block_antenna.tcl)))
 $(eval $(call stamp,$($(1)_VARIANT)/$(1)/route,flow/common/route_pre.tcl))
-$(eval $(call stamp,$($(1)_VARIANT)/$(1)/route_repair,flow/common/route_repair.tcl))
+$(eval $(call stamp,$($(1)_VARIANT)/$(1)/route_repair,flow/common/route_repair.tcl flow/common/guides.tcl))
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_6_place_repair_timing.odb $(STAMPS)/$($(1)_VARIANT)/$(1)/cts.sha
 	$$($(1)_LATE) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts

@@ -239,6 +239,7 @@ The merge path had one. The first placement found the lane select and the 64-bit
 The routed top t13 then found the carry, the byte alignment and the CRC of edge 6 still 1.7 ns short at the slow aged corner, so the aligned word is registered at edge 6 and the CRC moves to edge 7, inside the same 8 edges.
 The routed top t18 then found the aligned word's CRC term, the state's term and the FCS insertion of edge 7 1.8 ns short (``m6_shifted`` to ``m7_data``), so the word's term is registered at edge 7 and the state, the FCS insertion and the output selection move to edge 8.
 The path now takes all 9 edges and has no spare edge; the transmit queue grows to ten entries.
+At global route (t20) the state's XOR tree, the FCS insertion and the output selection were still 0.8 ns short, so the state's term (the state advanced over a word of zeros) is registered beside the state, computed from the next state, and edge 8 keeps one XOR ahead of the FCS insertion.
 The CRC is split by linearity into a term of the held state and a term of the aligned word, and a frame's first word swaps the state's term for a constant of its shift.
 The FCS word takes its FCS bytes from the CRC computed in its own cycle, and the word after it takes the rest from the held state.
 Both latencies are checked by assertions in the RTL, which all bench runs exercise.
@@ -906,6 +907,8 @@ The flow inserts the scan flops and stitches the chains between the scan ports, 
 
 Shift runs at 25 MHz on both clocks.
 Each chain holds flops of one clock only.
+``scan_en`` reaches the chains of both clocks, and the tester drives it with the clock of each, a third of the period ahead.
+The constraints time it against the clock of each register that it reaches, and not from one clock to the other.
 The plan had four chains in each partition for 2,500 to 3,000 scan flops.
 The synthesized partition has about 5,200, most of them in the clip unit's split window compare and in the assembler's and receiver's queues, so it has eight chains.
 The top's own logic has 3,240 ``clk`` flops, 40 more than four chains of 800 hold, so it has five ``clk`` chains.

@@ -370,9 +370,13 @@ module brc_merge (
 
     // CRC STATE (edge 8)
     // A frame's first word swaps the state's term for a constant, so that its select stays off the trees. The
-    // constant is the standard start value advanced over 8 - shift zero bytes.
+    // constant is the standard start value advanced over 8 - shift zero bytes. The state's term (the state
+    // advanced over one word of zeros) is registered beside the state itself, computed from the next state, so
+    // that the FCS insertion behind crc_next sees one XOR and no tree (t20 at global route: m7 to m8_data
+    // 0.8 ns short with the tree in the path).
     logic [31:0] crc_state;
     logic [31:0] state_term;
+    logic [31:0] next_state_term;
     logic [31:0] start_term;
     logic [31:0] crc_next;
 
@@ -389,17 +393,18 @@ module brc_merge (
         endcase
     end
 
-    brc_crc32_word u_crc_state (
-        .state_in  (crc_state),
-        .data      (64'd0),
-        .state_out (state_term)
-    );
-
     assign crc_next = m7_data_term ^ (control[7].first ? start_term : state_term);
+
+    brc_crc32_word u_crc_state (
+        .state_in  (crc_next),
+        .data      (64'd0),
+        .state_out (next_state_term)
+    );
 
     always_ff @(posedge clk) begin
         if (control_valid[7] && control[7].crc_include) begin
             crc_state <= crc_next;
+            state_term <= next_state_term;
         end
     end
 

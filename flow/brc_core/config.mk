@@ -55,10 +55,9 @@ export GLOBAL_ROUTE_REPAIR = 1
 # Antenna diodes beside the partitions' inputs and the gates they drive, placed ahead of global routing
 export BLOCK_ANTENNA_TCL = $(FLOW_DIR)/block_antenna.tcl
 
-# Detailed routing stops after eight passes. The band's global-route overflow (about 15,000) left 18,039
-# violations after pass 2 of t11, so the router is not expected to converge, and later passes would only
-# cost time before the layout can be streamed and judged.
-export DETAILED_ROUTE_END_ITERATION = 8
+# Detailed routing stops after 30 passes. Eight passes (the earlier cap, set when t11 left 18,039 violations
+# after pass 2) ended t18 at 564 violations and still falling.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # CLOCK TREE
 # The top's own tree step: the stock tree builder, legalized with a wider window

@@ -1,4 +1,51 @@
-# The top's step ahead of global routing: the common one, then antenna diodes at the partitions' edges
+# The top's step ahead of global routing: the partition's routing view, the common step, then antenna diodes at
+# the partitions' edges
+
+# PARTITION VIEW
+# The database holds the partition's abstract that the floorplan read, which may be an early one. Routing and
+# the layout follow the LEF that this stage is given (BLOCK_LEF, the routed partition's in a hand-off build):
+# the partition instances move to a master read from it, and the earlier abstract's library is dropped, so that
+# the top routes against the obstructions that the partition's layout has. With the same LEF it changes nothing.
+proc use_partition_lef { } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set old [$db findMaster ring_engine]
+  if { $old == "NULL" } {
+    utl::error FLW 970 "Partition view: no master ring_engine in the database"
+  }
+  set old_lib [$old getLib]
+  # The library takes the file's name, which must differ from the abstract's
+  set copy $::env(RESULTS_DIR)/ring_engine_routing.lef
+  file copy -force $::env(BLOCK_LEF) $copy
+  read_lef -library $copy
+  set new_lib [$db findLib ring_engine_routing]
+  if { $new_lib == "NULL" } {
+    utl::error FLW 971 "Partition view: $copy gave no library"
+  }
+  set new [$new_lib findMaster ring_engine]
+  if { $new == "NULL" } {
+    utl::error FLW 972 "Partition view: $::env(BLOCK_LEF) has no macro ring_engine"
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [$inst getMaster] == $old } {
+      if { ![$inst swapMaster $new] } {
+        utl::error FLW 973 "Partition view: [$inst getName] does not take the master of $::env(BLOCK_LEF)"
+      }
+      incr moved
+    }
+  }
+  if { $moved != 4 } {
+    utl::error FLW 974 "Partition view: $moved partition instances moved, 4 expected"
+  }
+  if { [llength [$old_lib getMasters]] != 1 } {
+    utl::error FLW 975 "Partition view: the library [$old_lib getName] holds more than the partition"
+  }
+  odb::dbLib_destroy $old_lib
+  utl::report "Partition view: 4 instances on the master of $::env(BLOCK_LEF)"
+}
+use_partition_lef
+
 source $::env(COMMON_GLOBAL_ROUTE_PRE_TCL)
 
 # The top's clock nets cross no SRAM, so they keep to the trunk layers of the grade.

@@ -453,6 +453,102 @@ utl::report [format "Clock trunk: target %.3f ns, stage %.3f ns, %d delay buffer
 utl::report [format "Clock trunk: tree means %.3f to %.3f ns at the slow corner" [tcl::mathfunc::min {*}$means] \
   [tcl::mathfunc::max {*}$means]]
 
+# TREE FANOUT
+# The tree builder's first buffer under a tap drove up to 16 buffers in r15 (six under channel 1), over the kit's
+# fanout limit of 8, which binds clock nets too. Such a buffer gets a twin of its own cell on the same input net,
+# and the twin takes the loads on one side of their median, along the axis in which they spread more. Both
+# drive the same kind of load from the same net, so their arrivals stay equal. The parent net gains a load and
+# is split in turn if it goes over the limit.
+set fanout_limit 8
+
+proc clock_net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc split_clock_net { block net } {
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  set inputs [lmap iterm [$inst getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $inputs] != 1 } {
+    utl::error FLW 976 "Clock fanout: [$inst getName] has [llength $inputs] inputs, one expected"
+  }
+  set input_net [[lindex $inputs 0] getNet]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [clock_net_loads $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set spread_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $spread_x >= $spread_y ? 1 : 2 }]
+  set loads [lsort -integer -index $axis $loads]
+  set moved [lrange $loads [expr { [llength $loads] / 2 }] end]
+
+  set base [$inst getName]_twin
+  set name $base
+  set index 0
+  while { [$block findInst $name] != "NULL" || [$block findNet ${name}_net] != "NULL" } {
+    incr index
+    set name $base$index
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  $twin_net setSigType CLOCK
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $twin_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$twin findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $input_net
+  [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+  $twin setPlacementStatus PLACED
+  return [list $input_net $twin_net]
+}
+
+set twins 0
+set pending [lmap net [$block getNets] { expr { [$net getSigType] == "CLOCK" ? $net : [continue] } }]
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [[[$driver getInst] getMaster] isSequential] || ![[[$driver getInst] getMaster] isCore] } {
+    continue
+  }
+  if { ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  if { [llength [clock_net_loads $net]] <= $fanout_limit } {
+    continue
+  }
+  lassign [split_clock_net $block $net] parent twin_net
+  incr twins
+  # Both halves and the parent are looked at again
+  lappend pending $net $twin_net $parent
+}
+if { $twins > 0 } {
+  global_connect
+  detailed_placement
+}
+utl::report "Clock trunk: $twins buffers split for the fanout limit of $fanout_limit"
+
 # NET NAMES
 # Each trunk buffer's output net was created under the buffer's own name. A Verilog module cannot hold a net and
 # an instance of one name (Yosys stopped reading r15's netlist), and the parasitics then named an instance's

@@ -40,6 +40,23 @@ if { [env_var_equals GLOBAL_ROUTE_REPAIR 1] } {
   check_placement -verbose
 }
 
+# ANTENNAS
+# Diodes go in on the global route, while the rows are still free of filler, and the detailed router then
+# routes them with everything else. After detailed routing the rows are full and the router's own repair finds
+# no site for a diode (DPL-0036, partition r6); without any repair, partition r15 routed with 235 nets over the
+# ratio and top t18 with 203. The incremental route of the repaired nets marks their guides congested where
+# overflow remains, and those are written again unmarked (flow/common/guides.tcl). Without -allow_congestion
+# the incremental route after the diodes kept ripping up nets near the partition's overflow and had not ended
+# after 25 minutes (r17).
+source [file join [file dirname [info script]] guides.tcl]
+repair_antennas -iterations 3 -ratio_margin 20 -allow_congestion
+utl::report "Antenna repair: [release_guides [ord::get_db_block]] guides released"
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

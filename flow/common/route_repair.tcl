@@ -127,29 +127,13 @@ detailed_route {*}$route_args
 # Checkpoint of the repaired, routed database before the antenna rounds
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair_routed.odb
 
-# repair_antennas reroutes the nets that get diodes and marks their guides congested wherever global routing
-# still has overflow, and the detailed router then stops on them (DRT-0352, r15), although the global route
-# before it was allowed that overflow. Those guides are written again unmarked, as -allow_congestion does.
-proc release_guides { block } {
-  set released 0
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      if { ![$guide isCongested] } { continue }
-      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-      $copy setIsJumper [$guide isJumper]
-      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-      odb::dbGuide_destroy $guide
-      incr released
-    }
-  }
-  puts "ROUTE_REPAIR guides_released $released"
-}
+source [file join [file dirname [info script]] guides.tcl]
 
 # Antennas: diodes go in while the rows are still free of filler, and the router repairs the nets that get them.
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) } {
   repair_antennas
-  release_guides $block
+  puts "ROUTE_REPAIR guides_released [release_guides $block]"
   detailed_route {*}$route_args
   incr antenna_rounds
 }
