@@ -104,6 +104,12 @@ module brc_core (
     // was already low at power-up (the bench from a random start then ran the top out of reset at edge 0).
     assign core_reset_n = scan_mode ? core_reset_sync_n : core_reset_stage & core_reset_sync_n;
 
+    // The stage alone releases the core reset: when the synchronizer's output rises, the stage is still low, so
+    // the AND holds the reset. The constraints rely on this and time the synchronizer's output only into the
+    // stage and the partitions.
+    core_reset_released_by_stage: assert property (@(posedge clk) disable iff (scan_mode)
+        $rose(core_reset_sync_n) |-> !core_reset_n);
+
     brc_reset_sync u_apb_reset_sync (
         .clk       (pclk),
         .rst_in_n  (presetn),

@@ -87,6 +87,11 @@ module ring_engine #(
     // only cleared at its first clock edge while rst_n is already low.
     assign reset_n = scan_mode ? rst_n : reset_stage & rst_n;
 
+    // The stage alone releases the reset: when rst_n rises, the stage is still low, so the AND holds the reset.
+    // The constraints rely on this and time rst_n only into the stage.
+    reset_released_by_stage: assert property (@(posedge clk) disable iff (scan_mode)
+        $rose(rst_n) |-> !reset_n);
+
     // INPUT REGISTERS
     logic        frame_valid;
     logic        frame_slot;

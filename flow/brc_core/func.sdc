@@ -117,3 +117,18 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # hold check.
 set_max_delay 7.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# CORE RESET RELEASE
+# The synchronized core reset reaches the top's flops through an AND with the core reset stage. The stage is
+# cleared while the synchronizer's output is low and sets one clock edge after it rises, so the AND stays low
+# when the synchronizer's output rises, and only the stage times the release. The RTL assertion
+# core_reset_released_by_stage (brc_core) checks in every bench run that the reset never releases in the cycle
+# in which the synchronizer's output rises. The synchronizer's output keeps its paths into the stage and into
+# the partitions' rst_n; its paths into every other core-clock register are false.
+set core_reset_source [get_cells u_core_reset_sync/stage2*]
+set core_stage_names [lmap cell [get_cells core_reset_stage*] { get_full_name $cell }]
+set core_released [lmap register [all_registers -clock clk] {
+    expr { [get_full_name $register] in $core_stage_names || [get_property $register ref_name] == "ring_engine" ? \
+        [continue] : $register }
+}]
+set_false_path -from $core_reset_source -to $core_released

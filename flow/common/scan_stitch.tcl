@@ -123,3 +123,64 @@ foreach chain $chains port $free_ports {
   utl::report "Scan: chain $port on $clock, [llength $flops] flops"
 }
 utl::report "Scan: removed $removed_ties tie cells"
+
+# PORT BUFFERS
+# The flow buffers ports before global placement, when a chain's ports still pass straight through and scan_en
+# drives nothing, so the stitched scan_in, scan_out and scan_en ports would meet flops directly (partition r16:
+# 10 ports with no buffer). Each gets a buffer at the port, which the legalizer places and later repair sizes.
+proc scan_port_buffer { block name } {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set core [$block getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  set buffer [odb::dbInst_create $block $master "scan_port_buffer_[$bterm getId]"]
+  set inner [odb::dbNet_create $block "scan_port_net_[$bterm getId]"]
+  if { [$bterm getIoType] == "INPUT" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    $bterm connect $inner
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc is_port_buffer { iterm } {
+  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![regexp {^scan_(in|out)\[\d+\]$|^scan_en$} $name] } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" || [llength [$net getITerms]] == 0 } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [$bterm getIoType] == "INPUT" } {
+    set buffered [expr { [llength $iterms] == 1 && [is_port_buffer [lindex $iterms 0]] }]
+  } else {
+    set driver [$net getFirstOutput]
+    set buffered [expr { $driver != "NULL" && [llength $iterms] == 1 && [is_port_buffer $driver] }]
+  }
+  if { !$buffered } {
+    scan_port_buffer $block $name
+    incr port_buffers
+  }
+}
+utl::report "Scan: $port_buffers port buffers"

@@ -43,6 +43,18 @@ set_input_delay {*}$core_side -max 2.0 $trunk_inputs
 set_input_delay {*}$core_side -min 0.0 $trunk_inputs
 set_input_delay {*}$core_side -max 2.0 [get_ports rst_n]
 set_input_delay {*}$core_side -min 0.0 [get_ports rst_n]
+
+# RESET RELEASE
+# rst_n reaches the partition's flops through an AND with the reset stage. The stage is cleared while rst_n is
+# low and sets one clock edge after rst_n rises, so the AND stays low when rst_n rises, and only the stage times
+# the release. The RTL assertion reset_released_by_stage (ring_engine) checks in every bench run that the
+# reset never releases in the cycle in which rst_n rises. rst_n keeps its paths into the stage; its paths into
+# every other register are false.
+set reset_stage_names [lmap cell [get_cells reset_stage*] { get_full_name $cell }]
+set reset_released [lmap register [all_registers] {
+    expr { [get_full_name $register] in $reset_stage_names ? [continue] : $register }
+}]
+set_false_path -from [get_ports rst_n] -to $reset_released
 set_output_delay {*}$core_side -max 2.0 $trunk_outputs
 set_output_delay {*}$core_side -min 0.0 $trunk_outputs
 
