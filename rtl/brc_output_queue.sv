@@ -27,8 +27,7 @@ module brc_output_queue #(
 
     logic [WIDTH-1:0]         storage [ENTRIES];
     logic [POINTER_WIDTH-1:0] write_pointer;
-    logic [ENTRIES-1:0]       read_select;
-    logic [WIDTH-1:0]         stored_head;
+    logic [POINTER_WIDTH-1:0] read_pointer;
     logic [COUNT_WIDTH-1:0]   storage_count;
     logic [COUNT_WIDTH-1:0]   credit_count;
     logic                     storage_empty;
@@ -84,14 +83,14 @@ module brc_output_queue #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             write_pointer <= '0;
-            read_select <= ENTRIES'(1);
+            read_pointer <= '0;
             storage_count <= '0;
         end else begin
             if (push_to_storage) begin
                 write_pointer <= (write_pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : write_pointer + POINTER_WIDTH'(1);
             end
             if (take_from_storage) begin
-                read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
+                read_pointer <= (read_pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : read_pointer + POINTER_WIDTH'(1);
             end
             storage_count <= storage_count + COUNT_WIDTH'(push_to_storage) - COUNT_WIDTH'(take_from_storage);
         end
@@ -99,18 +98,9 @@ module brc_output_queue #(
 
     // PORT REGISTER
     // The next head word is chosen from registers only, and the port register reloads whenever the head is
-    // free, so its load enable is head_free alone. The read side keeps a one-hot select rather than a pointer,
-    // so the entries' AND-OR needs no decoder (t21 at global route: the decoded pointer into the port register
-    // 0.5 ns short with ten entries).
-    always_comb begin
-        stored_head = '0;
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-            stored_head = stored_head | (storage[entry] & {WIDTH{read_select[entry]}});
-        end
-    end
-
+    // free, so its load enable is head_free alone.
     assign next_valid = !storage_empty || push_valid;
-    assign next_data = storage_empty ? push_data : stored_head;
+    assign next_data = storage_empty ? push_data : storage[read_pointer];
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -149,9 +139,6 @@ module brc_output_queue #(
 
     port_holds_while_not_ready: assert property (@(posedge clk) disable iff (in_reset)
         (out_valid && !out_ready) |=> (out_valid && (out_data == $past(out_data))));
-
-    read_select_one_hot: assert property (@(posedge clk) disable iff (in_reset)
-        $onehot(read_select));
 
     credits_cover_storage: assert property (@(posedge clk) disable iff (in_reset)
         credit_count <= COUNT_WIDTH'(CREDITS));
