@@ -85,7 +85,7 @@ $(1)_LATE = $(ORFS) FLOW_VARIANT=$($(1)_VARIANT) DESIGN_CONFIG=$(CURDIR)/flow/co
   VERILOG_FILES="$(abspath $(filter %.sv,$(2)))" CORNERS="slow fast" $$($(1)_VIEWS)
 $(eval $(call stamp,$($(1)_VARIANT)/$(1)/cts,flow/common/clock_tree.tcl flow/common/clock_trunk.tcl flow/common/late_stages.mk flow/$(1)/func.sdc \
   $(GRADE) $(wildcard flow/$(1)/clock_tree.tcl)))
-$(eval $(call stamp,$($(1)_VARIANT)/$(1)/grt,flow/common/global_route_pre.tcl flow/common/global_route.tcl flow/common/guides.tcl \
+$(eval $(call stamp,$($(1)_VARIANT)/$(1)/grt,flow/common/global_route_pre.tcl flow/common/global_route.tcl flow/common/guides.tcl flow/common/driver_buffers.tcl \
   $(wildcard flow/$(1)/global_route_pre.tcl flow/$(1)/block_antenna.tcl)))
 $(eval $(call stamp,$($(1)_VARIANT)/$(1)/route,flow/common/route_pre.tcl))
 $(eval $(call stamp,$($(1)_VARIANT)/$(1)/route_repair,flow/common/route_repair.tcl flow/common/guides.tcl))

@@ -34,6 +34,18 @@ if { [env_var_equals GLOBAL_ROUTE_REPAIR 1] } {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   estimate_parasitics -global_routing
+
+  # Nets that repair leaves over the slew limit get a buffer beside their driver (flow/common/driver_buffers.tcl)
+  source [file join [file dirname [info script]] driver_buffers.tcl]
+  set slow_nets [slow_driver_nets 0.0]
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set driver_buffers [buffer_drivers $slow_nets sg13g2_buf_8]
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_driver_buffers.rpt
+  estimate_parasitics -global_routing
+  utl::report "Driver buffers: $driver_buffers"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators
@@ -48,14 +60,17 @@ if { [env_var_equals GLOBAL_ROUTE_REPAIR 1] } {
 # overflow remains, and those are written again unmarked (flow/common/guides.tcl). Without -allow_congestion
 # the incremental route after the diodes kept ripping up nets near the partition's overflow and had not ended
 # after 25 minutes (r17).
+# A level may leave this out (GLOBAL_ROUTE_ANTENNA_REPAIR = 0, set in its step ahead of global routing).
 source [file join [file dirname [info script]] guides.tcl]
-repair_antennas -iterations 3 -ratio_margin 20 -allow_congestion
-utl::report "Antenna repair: [release_guides [ord::get_db_block]] guides released"
-check_placement -verbose
+if { ![env_var_equals GLOBAL_ROUTE_ANTENNA_REPAIR 0] } {
+  repair_antennas -iterations 3 -ratio_margin 20 -allow_congestion
+  utl::report "Antenna repair: [release_guides [ord::get_db_block]] guides released"
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
