@@ -26,10 +26,12 @@ $(GRADE) &: scripts/grade.py
 # the project's stage routes once and repair waits for the routed database.
 GLOBAL_ROUTE_ARGS := -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Repair on the routed database (ROUTE_REPAIR=1). It is off by default: on the partition (r7) its detailed route
-# of the repaired nets still had 774 violations after 14 passes, falling slowly, so the routed database goes to
-# the final stage unrepaired. Margins on the Liberty and SDC slew and capacitance limits (fractions in
-# percent), and the number of setup and hold passes.
+# Repair on the routed database (ROUTE_REPAIR=1). It is off by default. On the partition r16 (run r16e) its
+# repair and incremental route ended with no router violations, but the clk port's net no longer started from
+# its pin (ODB-0395, RCX-0114 at extraction; r16's own route extracts clean), and its first antenna round
+# (419 diodes) still had 577 violations after eight passes; the routed database goes to the final stage
+# unrepaired. Margins on the Liberty and SDC slew and capacitance limits (fractions in percent), and the number
+# of setup and hold passes.
 ROUTE_REPAIR ?= 0
 ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_ANTENNA_ROUNDS=3
 

@@ -288,3 +288,10 @@ also held uncommitted changes to ``brc_core.sv`` (the APB reset) and ``brc_merge
 (56 s), mutants 29 of 30 caught in all (bar 26) and 17 of 20 in control (bar 14), 1,009 s. The survivors are
 ``first_data``, ``end_pending``, ``item_valid`` in ``u_ring2`` and the APB slave's ``request`` in the flag,
 each with its reason above. The ``rx_ready`` mutant was not in this draw. The ``ring_engine`` draw was not run.
+
+``signoff run signoff/brc_core.toml --only lock,design,bench,mutants,coverage -j 4`` on the RTL of ``c8e85c7``
+(the merge's CRC term at edge 7, the APB reset stage): bench 14 of 14 items, coverage pass, mutants pass in
+555 s. The survivors are the same four: ``first_data`` in ``u_ring0`` (all), ``end_pending``,
+``item_valid`` in ``u_ring2`` and the APB slave's ``request`` in the flag (control), each with its reason above.
+The RTL changed again after this run (the CRC state's term registered, the reset-release assertions); the
+``ring_engine`` sign-off run of r16 caught its draw (mutants pass).

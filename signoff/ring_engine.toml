@@ -38,6 +38,13 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is the top's synchronized core reset, released on a clk edge; it reaches the flops through an AND with the reset stage, which is still low when rst_n rises, so only the stage's release is timed (func.sdc) and the RTL assertion reset_released_by_stage checks the AND in every bench run"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
