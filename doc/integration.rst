@@ -175,7 +175,7 @@ An APB reset alone (``presetn`` low, ``rst_n`` high) resets only the APB slave a
 - ``apb_pready`` and ``apb_pslverr`` are low while ``presetn`` is low.
 - The core keeps running, with its registers and tables.
   A write that the core had already taken completes intact, and one that it had not taken has no effect.
-- The APB side takes a new request 7 ``pclk`` cycles after ``presetn`` rises, and holds an access offered earlier with ``apb_pready`` low until then.
+- The APB side leaves reset on the third ``pclk`` edge after ``presetn`` rises and takes a new request on the eleventh, 7 cycles later, and holds an access offered earlier with ``apb_pready`` low until then.
 
 The clock enters at the north edge and runs down the vertical channel to the band on Metal4, then along the band as a balanced trunk to the four partitions' clock pins, on Metal4 and Metal5 at 0.40 um.
 The block's insertion delay is in its Liberty views, and the chip's tree is balanced against it.

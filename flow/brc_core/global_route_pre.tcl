@@ -14,8 +14,9 @@ proc use_partition_lef { } {
     utl::error FLW 970 "Partition view: no master ring_engine in the database"
   }
   set old_lib [$old getLib]
-  # The library takes the file's name, which must differ from the abstract's
-  set copy $::env(RESULTS_DIR)/ring_engine_routing.lef
+  # The library takes the file's name, which must differ from the abstract's. The copy stays out of the results
+  # folder: KLayout reads every LEF beside the final DEF, and a second ring_engine macro stops the GDS merge.
+  set copy $::env(OBJECTS_DIR)/ring_engine_routing.lef
   file copy -force $::env(BLOCK_LEF) $copy
   read_lef -library $copy
   set new_lib [$db findLib ring_engine_routing]

@@ -27,8 +27,8 @@ runs/brc_core_t18.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns | -0.903 ns routed and extracted, 148 of 16,131 endpoints (r15; r7 -7.444 ns) | signoff of ring_engine r15 |
-| hold, partition | no miss at any corner | met: +0.141 ns at slow aged, +0.060 ns typical, +0.021 ns fast (r15) | signoff of ring_engine r15 |
+| core clock at the slow aged corner, partition | 7.5 ns | -0.700 ns routed and extracted, 159 of 16,131 endpoints (r18; r15 -0.903 ns, r7 -7.444 ns) | signoff of ring_engine r18 |
+| hold, partition | no miss at any corner | met at every corner, +0.035 ns at worst (r18) | signoff of ring_engine r18 |
 | core clock at the slow aged corner, top | as above | -1.828 ns routed and extracted (t18, u_merge m6_shifted to m7_data); recovery -0.525 ns | signoff of brc_core t18 |
 | hold, top | no miss at any corner | met at every corner, routed and extracted (t18) | signoff of brc_core t18 |
 | flat timing across both levels | no miss | setup -1.828 ns at slow aged, shift -0.139 ns; hold met in both modes at every corner (+0.007 ns at worst) | brc_core t18 with r15, scripts/flat_timing.tcl |
