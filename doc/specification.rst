@@ -907,8 +907,6 @@ The flow inserts the scan flops and stitches the chains between the scan ports, 
 
 Shift runs at 25 MHz on both clocks.
 Each chain holds flops of one clock only.
-``scan_en`` reaches the chains of both clocks, and the tester drives it with the clock of each, a third of the period ahead.
-The constraints time it against the clock of each register that it reaches, and not from one clock to the other.
 The plan had four chains in each partition for 2,500 to 3,000 scan flops.
 The synthesized partition has about 5,200, most of them in the clip unit's split window compare and in the assembler's and receiver's queues, so it has eight chains.
 The top's own logic has 3,240 ``clk`` flops, 40 more than four chains of 800 hold, so it has five ``clk`` chains.

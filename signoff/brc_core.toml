@@ -99,12 +99,6 @@ modes = ["func"]
 reason = "the core reset sets the APB side's core-reset flag at once; the flag holds itself until the APB side clears it in pclk, and is read only through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["*u_core_reset_sync*stage2"]
-modes = ["func"]
-reason = "the synchronized core reset, released on a clk edge, reaches the top's flops through an AND with the core reset stage, which is still low when it rises, so only the stage's release is timed (func.sdc) and the RTL assertion core_reset_released_by_stage checks the AND in every bench run"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]

@@ -78,16 +78,6 @@ set_input_delay {*}$apb_side -min 0.0 $apb_inputs
 set_output_delay {*}$apb_side -max 9.0 $apb_outputs
 set_output_delay {*}$apb_side -min 0.0 $apb_outputs
 
-# scan_en, a third of the period, also against pclk: it feeds the chains of both clocks, and the tester drives
-# it with the clock of each. It is timed against the clock of each register that it reaches, never from one
-# clock to the other: a core-clock arrival at an APB register (or the reverse) is no path of the tester's.
-set_input_delay {*}$apb_side -max 2.5 -add_delay $scan_enable
-set_input_delay {*}$apb_side -min 0.0 -add_delay $scan_enable
-# Each false path below removes only the cross-clock arrival of scan_en; the same register keeps the path from
-# the enable's arrival against its own clock.
-set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk]
-
 # scan, chain 37 on the APB side
 set_input_delay {*}$apb_side -max 2.5 $apb_chain_input
 set_input_delay {*}$apb_side -min 0.0 $apb_chain_input
