@@ -8,7 +8,7 @@ It holds the four ``ring_engine`` partitions and 18 SRAM macros.
 It has no pads, no clock generation and no analog parts, and one supply.
 
 The design is not signed off.
-Both levels have been routed to GDS and run through ``signoff``: the partition in run r15, with no router violations, and the top in run t18 on r15's hand-off, with 564 router violations left; every miss is listed at the end of these notes.
+Both levels have been routed to GDS and run through ``signoff``: the partition in run r18, with no router violations, and the top in run t23 on r18's hand-off, with 571 router violations left; every miss is listed at the end of these notes.
 Figures below name the run that gave them.
 Ports, frame formats and registers are in the interface specification, and the floorplan, clocking and grade in the specification.
 
@@ -255,24 +255,24 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - Run
    * - ``ring_engine``
      - 2.0% (24 mV)
-     - 0.09% (1.08 mV)
-     - 0.08% (0.97 mV)
-     - sign-off of r15
+     - 0.094% (1.13 mV)
+     - 0.070% (0.84 mV)
+     - sign-off of r18
    * - ``brc_core``, own grid
      - 1.0% (12 mV)
-     - 0.35% (4.21 mV)
-     - 0.38% (4.59 mV)
-     - sign-off of t13
+     - 0.31% (3.68 mV)
+     - 0.30% (3.66 mV)
+     - sign-off of t23
    * - both
      - 3.0% (36 mV)
-     - 0.47%
-     - 0.50%
+     - 0.40%
+     - 0.37%
      -
 
-DC current density in the grid stays within 70% of the technology LEF's limits: 42.8% at worst in the partition (r15) and 67.5% at worst in the top (t13).
+DC current density in the grid stays within 70% of the technology LEF's limits: 37.6% at worst in the partition (r18) and 55.4% at worst in the top (t23).
 Every entry of sign-off's current files is matched to a shape of the database.
 
-Power at the typical corner with the workload's activity is 59.43 mW for one partition (sign-off of r15; 32.10 mW of it in the clock network) and 262.22 mW for the whole block, the four partitions included (sign-off of t13).
+Power at the typical corner with the workload's activity is 59.11 mW for one partition (sign-off of r18) and 278.01 mW for the whole block, each partition counted with its own run's 59.11 mW (sign-off of t23).
 The slow aged corner has not been measured.
 
 
@@ -386,8 +386,8 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from the whole sign-off runs of r15 and t18 and the project's own checks.
-Until they are closed the block is delivered from its best routed databases, r15 and t18.
+These are the misses in signoff/pending from the sign-off runs of r18 and t23 and the project's own checks.
+Until they are closed the block is delivered from its best routed databases, r18 and t23.
 
 .. list-table::
    :header-rows: 1
@@ -397,44 +397,41 @@ Until they are closed the block is delivered from its best routed databases, r15
      - Figure and cause
      - Run
    * - partition setup
-     - setup -0.903 ns at slow aged (148 of 16,131 endpoints, the slot phase register into the return stage data registers); hold met at every corner; no repair after routing, whose stage left clock nets broken in r15
-     - r15
-   * - partition slew and fanout
-     - 630 pins over the slew limit at slow aged (worst 2.179 ns against 0.9 ns), six trunk buffers with 16 loads against 8, ten ``scan_in`` ports with no buffer
-     - r15
+     - setup -0.700 ns at slow aged (159 of 16,131 endpoints, the slot phase register into the return stage data registers, whose selects drive nets across an SRAM); hold met at every corner; no repair after routing
+     - r18
+   * - partition slew
+     - 650 pins over the slew limit at slow aged (worst 1.752 ns against 0.9 ns), on the same stage data nets
+     - r18
    * - partition antenna
-     - 235 nets over the ratio (worst cumulative ratio 956.86 against 200)
-     - r15
+     - 38 nets over the ratio (worst 380.78 against 200), after diodes on the global route
+     - r18
+   * - partition reset crossing
+     - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
+     - r18
    * - partition clock trunk
-     - 508 misses in 134 of 233 trunk nets: TopMetal1 branches across the SRAM column, and Metal2 and Metal3 escapes longer than the 3 um pin allowance
-     - r15
+     - 499 misses in 138 of 240 trunk nets: Metal2 and Metal3 escapes a little over the 3 um pin allowance, and 6 TopMetal1 branches across the SRAM column
+     - r18
    * - top routing, DRC and LVS
-     - 564 router violations after the eight passes the top is given, at the east partitions' pins; LVS 291 faults where top wires in the vertical channel touch the partitions' inner Metal2, and 2 shorts; DRC: one of the kit's three decks was killed after 10,424 s (klayout exit -9, no output), so DRC is undecided
-     - t18
-   * - top setup, recovery and shift
-     - setup -1.828 ns at slow aged (``u_merge`` m6_shifted to m7_data), recovery -0.525 ns (core reset into ``u_top_registers``), shift setup -0.304 ns (``scan_en`` into the APB read data registers); hold met
-     - t18
-   * - top slew, capacitance and clocks
-     - 1,696 pins over the slew limit at slow aged, one over capacitance; port skew 0.772 ns against 0.5 ns at the output queue; clock slew 260.75 ps against 150 ps at typical
-     - t18
-   * - top APB reset crossing
-     - the raw ``presetn`` reaches every APB flop through the reset's AND gate; the core reset's structure (a stage register cleared by the synchronizer) is the fix
-     - t18
-   * - top partition view
-     - routed on the partition's early abstract from its clock tree, whose obstructions differ from the hand-off LEF's
-     - t18
+     - 571 router violations after the eight passes given, at the north-east partition's pins; LVS 75 faults where top wires touch the north partitions' inner Metal5 along the band edge, and 3 shorts; DRC: the kit's decks ran to the end in 28 minutes: 6 of 9 rule items over (M5.b 34, TM2.b 20, M4.b 3, M4.e 1, TM1.a 2, TM1.b 2), at the router's leftovers; density not checked by the command (t18: undecided)
+     - t23
+   * - top setup, recovery and hold
+     - setup -5.340 ns at slow aged with the committed constraints (``scan_en`` into the APB registers, left unrepaired because t23 was built while those paths were false; -2.722 ns in the output queue otherwise), recovery -0.240 ns, hold -0.041 ns slow aged, -0.128 ns fast
+     - t23
+   * - top slew and clocks
+     - 1,796 pins over the slew limit at slow aged; port skew 1.057 ns against 0.5 ns at the output queue's entries; clock slew 323.66 ps against 150 ps at typical
+     - t23
    * - top antenna
-     - 203 nets over the ratio (worst ``seg2_rx_tdata[5]``, which crosses the die)
-     - t18
+     - 226 nets over the ratio (worst ``cfg_rdata[4]``, 238.59); no antenna repair at the top
+     - t23
    * - top clock trunk
-     - 153 misses in 12 of 15 trunk nets; not yet run on t18
-     - t13
+     - 309 misses in 6 of 14 trunk nets, among them the nets into the partitions' clock pins on Metal2 and Metal3
+     - t23
    * - top congestion
-     - global route overflow 7,061, at most 3 tracks over on any edge, at the merge and the parser
-     - t18
+     - global route overflow 6,011, at most 6 tracks over on any edge, at the merge and the parser
+     - t23
    * - flat timing
-     - setup -7.444 ns at slow aged (inside the partition); hold -0.274 ns slow aged, -0.158 ns fast; shift setup -0.523 ns; not yet run on r15 and t18
-     - t13 with r7
+     - setup -5.247 ns at slow aged (the same ``scan_en`` paths), partition boundary in -0.84 ns, out -1.07 ns; hold -0.010 ns slow aged, -0.142 ns fast
+     - t23 with r18
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7

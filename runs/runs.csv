@@ -53,3 +53,14 @@ r15,ring_engine,r14 with TopMetal1 tracks at 3.28 um (8 threads),6 final without
 t18,brc_core,t17 on partition r15 (views from its tree) with TopMetal1 tracks at 3.28 um,5_1 global route (repaired),,,,-0.591,,-0.178,7061,not run,brc_core_t18.rst,before repair -3.719 and hold -0.485; at most 3 tracks over on any edge
 t18,brc_core,t17 on partition r15 (views from its tree) with TopMetal1 tracks at 3.28 um,5_2 detailed route (eight passes),,,,,,,,564 router violations,brc_core_t18.rst,43 min 50 s at 6 threads (t13 9671)
 t18,brc_core,t17 on partition r15 (views from its tree) with TopMetal1 tracks at 3.28 um,6 final on the hand-off of r15 (signoff),,,,-1.828,-153.5,+0.007,,564 router violations; drc undecided (deck killed),brc_core_t18.rst,signoff fails rtl row crossings macros clocks
+r16,ring_engine,r15 on a new build folder (committed flow of c28fc88; 8 threads),5_1 global route (repaired),,,,-0.391,,+0.052,1018,not run,ring_engine_r16.rst,before repair -2.340
+r16,ring_engine,r15 on a new build folder (committed flow of c28fc88; 8 threads),6 final without repair (signoff),,739790,,-0.768,-29.16,+0.033,,0 router violations; signoff drc pass,ring_engine_r16.rst,signoff open on slack electrical (572 slew; 6 fanout; 10 port buffers) antenna (226)
+r16e,ring_engine,r16's route through the repair stage (ROUTE_REPAIR=1),5_4 route repair,,,,-0.341,-3.829,+0.031,,0 router violations then 577 in the antenna round (stopped),ring_engine_r16.rst,clk port net detached from its pin after the stage's route
+r17,ring_engine,r16 with antenna diodes on the global route and the tree's fanout split (6 threads),5_1 global route (repaired),,,,-0.387,,+0.052,,not run,ring_engine_r16.rst,antenna 243 nets to 0 at global route; detailed route stopped at 58 violations
+r18,ring_engine,r17 with scan port buffers; reset release through the stage; driver buffers (6 threads),6 final without repair (signoff),,739930,,-0.700,-26.43,+0.035,,0 router violations after 14 passes; signoff drc pass,ring_engine_r16.rst,signoff open on slack electrical (650 slew) antenna (38); recorded in runs/signoff.csv
+t19,brc_core,merge CRC term at edge 7 and APB reset stage (c8e85c7) on r16's abstract,4 tree,,,,-0.902,,+0.049,,not run,brc_core_t19.rst,scan_en into the APB registers' scan enables
+t20,brc_core,t19 with scan_en timed against each chain's clock,5_1 global route on the abstract (repaired),,,,-0.819,,+0.014,5254,not run,brc_core_t19.rst,after the tree -0.033; antenna step hung and was stopped
+t21,brc_core,t20 with the CRC state's term registered (b13aaa3); routing on r16's hand-off LEF,5_1 global route (repaired),,,,-1.589,,-0.086,6061,not run,brc_core_t19.rst,detailed route 51445 then 12281 after two passes (stopped)
+t22,brc_core,t21 with reset release through the stage and a one-hot queue select,5_1 global route (repaired),,,,-0.767,,-0.046,12229,not run,brc_core_t19.rst,one-hot select doubled overflow at the queue; reverted
+t23,brc_core,t22 without the one-hot select on r18's abstract; routing on r16's hand-off LEF,5_1 global route (repaired),,,,-0.818,,+0.020,6011,not run,brc_core_t19.rst,before repair -4.329; 21 driver buffers
+t23,brc_core,t22 without the one-hot select on r18's abstract; routing on r16's hand-off LEF,6 final on the hand-off of r18 (signoff),,579990,,-2.722,-122.8,-0.128,,571 router violations after eight passes,brc_core_t19.rst,signoff fails constrained; open routing lvs slack clocks electrical antenna; crossings and macros pass

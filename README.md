@@ -16,22 +16,31 @@ holding buffer at each end.
 
 ## Status
 
-The design is **not signed off**. The partition r15 (SRAM pairs facing one channel, TopMetal1 tracks at the
-layer's own pitch) routes with no violations, and its whole `signoff` run is SIGNOFF OPEN: setup at the slow
-aged corner (-0.903 ns), slew and fanout, and antennas are open; LVS, DRC, hold at every corner, IR drop,
-gate-level simulation and the rtl proof pass. The top t18, the mirrored floorplan built on r15, was routed for
-the first time with the router capped at eight passes and left 564 violations; its `signoff` run fails on
-routing, LVS at the partitions' edges, the APB reset crossing, timing and clocks. Every miss stands in
-`signoff/pending` with its figure, and runs/ has a record of each run (runs/ring_engine_r15.rst,
-runs/brc_core_t18.rst).
+The design is **not signed off**. The partition r18 (r15's floorplan with antenna diodes on the global route,
+the tree's fanout kept to 8, buffered scan ports and the reset release timed through its stage) routes with no
+violations, and its whole `signoff` run is SIGNOFF OPEN: setup at the slow aged corner (-0.700 ns), slew at
+the return stage data selects and 38 antenna nets are open; LVS, DRC, hold at every corner, crossings, IR drop,
+gate-level simulation and the rtl proof pass. The top t23 (the merge's CRC over three edges, the APB reset
+built like the core reset, routed on the partition's LEF) was routed with the router given eight passes and
+left 571 violations; its `signoff` run passes crossings and macros and fails on routing, LVS at the partitions'
+band edge, DRC at the router's leftovers, timing, clocks and antennas. Its run read the scan-enable
+constraints of t20, which failed the constrained check and were taken out; with the committed constraints the
+top's setup is -5.340 ns on `scan_en` paths that t23's flow never repaired (runs/brc_core_t19.rst). The crossing
+check takes the partition's `rst_n` on its stated reason, without verifying it. Every miss stands in
+`signoff/pending` with its figure, and runs/ has a record of each run (runs/ring_engine_r16.rst for r16 to
+r18, runs/brc_core_t19.rst for t19 to t23).
+Both were built by `make` through routing and finished by the stage commands their records give (t23's route
+capped at eight passes on the command line, and finished on r18's LEF after routing on r16's); one `make
+signoff` from a clean checkout has not been run on this flow. The partition's reset stage is a scan flop, where
+the specification says reset stages are not (found in r18's chain report, not yet traced).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at the slow aged corner, partition | 7.5 ns | -0.700 ns routed and extracted, 159 of 16,131 endpoints (r18; r15 -0.903 ns, r7 -7.444 ns) | signoff of ring_engine r18 |
 | hold, partition | no miss at any corner | met at every corner, +0.035 ns at worst (r18) | signoff of ring_engine r18 |
-| core clock at the slow aged corner, top | as above | -1.828 ns routed and extracted (t18, u_merge m6_shifted to m7_data); recovery -0.525 ns | signoff of brc_core t18 |
-| hold, top | no miss at any corner | met at every corner, routed and extracted (t18) | signoff of brc_core t18 |
-| flat timing across both levels | no miss | setup -1.828 ns at slow aged, shift -0.139 ns; hold met in both modes at every corner (+0.007 ns at worst) | brc_core t18 with r15, scripts/flat_timing.tcl |
+| core clock at the slow aged corner, top | as above | -5.340 ns routed and extracted with the committed constraints (t23, `scan_en` into the APB registers; -2.722 ns, the output queue, under the constraints it was built with; t18 -1.828 ns in the merge's CRC); recovery -0.240 ns | signoff of brc_core t23 |
+| hold, top | no miss at any corner | -0.041 ns slow aged, -0.062 ns typical, -0.128 ns fast (t23; met in t18) | signoff of brc_core t23 |
+| flat timing across both levels | no miss | setup -5.247 ns at slow aged (the same `scan_en` paths); hold -0.010 ns slow aged, -0.142 ns fast | brc_core t23 with r18, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | windows per ring | 8 to 20, planned 16 | 8 | runs/sizing.rst |
@@ -39,17 +48,17 @@ runs/brc_core_t18.rst).
 | top cells of its own | about 13,000 | 19,419 (flow synthesis) | brc_core t13 |
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
-| scan chains | none longer than 800 flops | 38; partition 8 of at most 648, top 6, the longest 661; shift simulation passes through both routed levels | ring_engine r15, brc_core t18 |
-| global route overflow | none | partition 1,013 (r15, TopMetal1 counted at its own pitch); top 7,061 (t18) | ring_engine r15, brc_core t18 |
-| detailed routing | no violations | partition 0 after 18 passes (r15); top 564 after the eight passes it is given (t18; t13 9,671) | ring_engine r15, brc_core t18 |
-| antenna | no net over the ratio | partition 235 nets, top 203 | signoff of r15 and t18 |
-| LVS, equivalence | pass | partition pass; top equivalence pass, LVS 291 faults at the partitions' edges in the vertical channel and 2 shorts | signoff of r15 and t18 |
-| DRC | pass | partition pass (density not checked by the command); top undecided: one deck killed after 10,424 s (t18) | signoff of r15 and t18 |
-| static IR drop | partition 2.0%, top 1.0% | partition 0.09% (VDD), 0.08% (VSS); top 0.33% (VDD), 0.29% (VSS) | signoff of r15 and t18 |
-| grid current density | at most 70% of the LEF limits | partition 42.8%, top 48.6% at worst, every entry matched to its shape | r15, t18, scripts/check_current_density.py |
-| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | partition 508 misses in 134 of 233 trunk nets; top 281 misses in 6 of 9 | r15, t18, scripts/clock_trunk_report.py |
-| power, typical corner, activity of the workload run | | partition 59.43 mW (r15); top 262.22 mW with the partitions (t13); t18's 39.25 mW counts the partitions only through their Liberty views, an estimate | signoff of r15, t13, t18 |
-| bench runs | all pass | 10 of 10; gate-level runs pass at both levels (r15, t18) | signoff bench, gatesim |
+| scan chains | none longer than 800 flops | 38; partition 8 of 648, top 6, the longest 661; shift simulation passes through both routed levels | ring_engine r18, brc_core t23 |
+| global route overflow | none | partition 1,018 (r16; r18's figure not kept); top 6,011 (t23; t18 7,061) | ring_engine r16, brc_core t23 |
+| detailed routing | no violations | partition 0 after 14 passes (r18); top 571 after eight passes (t23; t18 564) | ring_engine r18, brc_core t23 |
+| antenna | no net over the ratio | partition 38 nets (r18, diodes on the global route; r15 235), top 226 (t23) | signoff of r18 and t23 |
+| LVS, equivalence | pass | partition pass; top equivalence pass, LVS 75 faults at the north partitions' band edge (Metal5) and 3 shorts (t23; t18 291 and 2) | signoff of r18 and t23 |
+| DRC | pass | partition pass (density not checked by the command); top 6 of 9 rule items over at the router's leftovers (t23, 28 minutes; t18 undecided) | signoff of r18 and t23 |
+| static IR drop | partition 2.0%, top 1.0% | partition 0.094% (r18); top 0.31% (t23) | signoff of r18 and t23 |
+| grid current density | at most 70% of the LEF limits | partition 37.6%, top 55.4% at worst, every entry matched to its shape | r18, t23, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | partition 499 misses in 138 of 240 trunk nets (r18); top 309 misses in 6 of 14 (t23) | r18, t23, scripts/clock_trunk_report.py |
+| power, typical corner, activity of the workload run | | partition 59.11 mW (r18); top 278.01 mW, each partition counted with its own run's 59.11 mW (t23) | signoff of r18 and t23 |
+| bench runs | all pass | 10 of 10; gate-level runs pass at both levels (r18, t23) | signoff bench, gatesim |
 | coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.5% branches | signoff coverage on `1fe0584` |
 | mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants with the bench of `9b17921` |
 | mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff on `1fe0584`, runs/mutants.rst |
@@ -65,7 +74,9 @@ The RTL is frozen at commit `7fccbc0` (partition RTL unchanged since `25094f1`):
 for a fault found by a test, a review or a report, each named in its commit. Changes since the freeze: the
 top's core reset (`9972bf8`, a gate-level bench failure), the merge's split CRC and the APB reset from power-up
 (`e5f588c`, t13's timing report and the start-up gap of the APB domain), and the parser's constant last-lane
-bit (`4ed49c8`, the rtl check).
+bit (`4ed49c8`, the rtl check). Since then: the merge's CRC term of the aligned word registered at edge 7,
+its state's term registered beside the state, and the APB reset stage (`c8e85c7`, `b13aaa3`; t18's timing
+report and crossing check), and the reset-release assertions (`2cda081`).
 
 ## Using it
 
