@@ -8,9 +8,9 @@ two holding buffers, the merge unit and an APB register port. The partition `rin
 sub-frame assembly, segment transmit and receive, round-trip watchdog) is hardened once and placed four times.
 Timing is designed on a derated long-life grade (slow corner 7% slower, 0.9 ns transition limit).
 
-![brc_core routed](runs/brc_core_t18_route.png)
+![brc_core routed](runs/brc_core_t23_route.png)
 
-The picture is the routed core of run t18: four partitions in two rows, the west ones mirrored so that every
+The picture is the routed core of run t23: four partitions in two rows, the west ones mirrored so that every
 partition's bus pins lie near the die's centre, and the top's logic and wiring in the band between them with a
 holding buffer at each end.
 
