@@ -189,8 +189,10 @@ RING_FILES := 1_2_yosys.v 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final
 $(addprefix $(RING_HANDOFF)/,$(RING_FILES)) &: $(ring_engine_RESULTS)/6_final.gds
 	mkdir -p $(RING_HANDOFF)
 	cp $(addprefix $(ring_engine_RESULTS)/,$(RING_FILES)) $(RING_HANDOFF)/
-$(RING_HANDOFF)/ring_engine.lef: $(RING_HANDOFF)/6_final.odb flow/common/abstract_lef.tcl
-	VIEW_ODB=$< VIEW_OUT=$@ openroad -no_init -exit flow/common/abstract_lef.tcl > $@.log 2>&1
+$(RING_HANDOFF)/ring_engine.lef: $(RING_HANDOFF)/6_final.odb flow/common/abstract_lef.tcl flow/common/abstract_pin_edge.py
+	VIEW_ODB=$< VIEW_OUT=$@.new openroad -no_init -exit flow/common/abstract_lef.tcl > $@.log 2>&1
+	VIEW_ODB=$< VIEW_OUT=$@.new openroad -python -no_splash -exit flow/common/abstract_pin_edge.py >> $@.log 2>&1
+	mv $@.new $@
 $(RING_HANDOFF)/ring_engine_%.lib: $(RING_HANDOFF)/6_final.odb $(RING_HANDOFF)/6_final.spef flow/common/timing_view.tcl \
   flow/ring_engine/func.sdc
 	VIEW_ODB=$< VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$(RING_HANDOFF)/6_final.spef VIEW_NAME=ring_engine_$* \

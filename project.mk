@@ -133,10 +133,12 @@ $(HANDOFF_DIR)/$(1).v: $(2)/6_final.v
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1).lef: $(2)/6_final.odb flow/common/abstract_lef.tcl
+$(HANDOFF_DIR)/$(1).lef: $(2)/6_final.odb flow/common/abstract_lef.tcl flow/common/abstract_pin_edge.py
 	mkdir -p $(HANDOFF_DIR)/logs
 	VIEW_ODB=$$< VIEW_OUT=$(HANDOFF_DIR)/logs/$(1).lef $(OPENROAD_VIEW) flow/common/abstract_lef.tcl \
 	  > $(HANDOFF_DIR)/logs/$(1).lef.log 2>&1
+	VIEW_ODB=$$< VIEW_OUT=$(HANDOFF_DIR)/logs/$(1).lef openroad -python -no_splash -exit flow/common/abstract_pin_edge.py \
+	  >> $(HANDOFF_DIR)/logs/$(1).lef.log 2>&1
 	mv $(HANDOFF_DIR)/logs/$(1).lef $$@
 
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)_$(corner).spef): $(HANDOFF_DIR)/$(1)_%.spef: $(2)/6_final.odb \
@@ -273,3 +275,4 @@ layout-fail-demos: $(GRADE)
 	tests/flat_timing_bad.sh
 	tests/current_density_bad.sh
 	tests/outline_bad.sh
+	tests/pin_edge_bad.sh
