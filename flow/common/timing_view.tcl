@@ -11,14 +11,14 @@ if { $::env(VIEW_SPEF) == "" } {
 }
 
 # CONSTRAINTS
-# write_timing_model counts the clock port's driving cell into every arc, so the view is written from a copy of
-# the SDC that drives every input but the clocks.
+# write_timing_model counts a port's driving cell into the arcs that start at it, and the top drives the pins
+# with its own cells, so the view is written from a copy of the SDC without set_driving_cell.
 set sdc [open $::env(PROJECT_SDC)]
 set text [read $sdc]
 close $sdc
-set edited [string map {"-pin X \[all_inputs\]" "-pin X \[all_inputs -no_clocks\]"} $text]
+set edited [regsub -all -line {^set_driving_cell .*$} $text ""]
 if { $edited == $text } {
-  utl::error FLW 950 "Timing view: no set_driving_cell on \[all_inputs\] in $::env(PROJECT_SDC)"
+  utl::error FLW 950 "Timing view: no set_driving_cell in $::env(PROJECT_SDC)"
 }
 set view_sdc $::env(VIEW_OUT).sdc
 set sdc [open $view_sdc w]
