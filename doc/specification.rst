@@ -492,6 +492,7 @@ The west partitions are mirrored, so that the bus pins of all four partitions li
   In die coordinates the west partitions' bus pins lie at x = 1,043 to 1,818 um and the east partitions' at x = 1,882 to 2,657 um.
   Inside the partition, Metal3 and Metal5 are obstructed along the pin edge up to 2.52 um, below the core's first row.
   The top reaches a pin from the layer above as well, and in t23 its via pads touched the partition's own Metal5 wires there (75 LVS faults at 0.42 um inside the north partitions).
+  The partition's abstract leaves the strip open on both layers, once a script has found no Metal3 or Metal5 shape of the layout inside it, so the top's router may place its via pads there.
   The west partitions' segment pins lie at x = 85 to 106 um, at the band's west end.
 - The two holding buffers lie on the band's centre line, pins facing south, at the band's two ends, where no partition has bus pins.
   Only the trunk streams, the west partitions' segment streams and the buffers' own nets pass over them.
@@ -663,6 +664,58 @@ Every branch is about 1,066 um long.
 The clock trunk, from the core clock pin to each partition's clock pin and inside the partition down to the last branch before the leaf buffers, is routed on Metal4 and Metal5 at 0.40 um (twice the minimum width) by a non-default rule.
 A script reports the layer and width of each trunk segment for each run.
 The top's tree is balanced against the partitions' clock latency from their timing views, and our flat timing script checks both levels together.
+
+Trunk pin access
+~~~~~~~~~~~~~~~~
+
+A trunk net has to leave the trunk layers or the rule's width only where it meets a pin.
+The clock-trunk report therefore passes a wire, via or patch off Metal4 and Metal5, or narrower than the rule, when all of it lies within 1.04 um of a pin of its net, and counts anything further out as a miss.
+The allowance is the longest reach that the layout rules force between a pin and the first point at which a 0.40 um wire can start on a Metal4 track.
+The partition's clock pin, as the top reaches it, sets the figure, and the buffers' own pins need 0.42 um of it.
+The report uses the one figure at both levels.
+
+The trunk buffers are ``sg13g2_buf_16``, the widest buffer of the kit.
+Our tracks on Metal1 to Metal5 start at 0 with pitches of 0.48 um in x and 0.42 um in y, and the site, the 3.78 um row (nine y pitches) and the core origin are on the same grid, so every cell has the same place relative to the tracks.
+Pin A is crossed by two Metal2 and Metal4 tracks and by one Metal3 track in either row orientation, and the Metal1 pad of Via1 fits inside the pin at both crossings.
+Via1, Via2 and Via3 therefore stack inside the pin, and the rule's wire leaves the top of the stack on the pin's own Metal4 track.
+Pin X offers eight such points at x = 1.92 to 2.88 um, so the input and output trunks of one buffer leave it at least 7.68 um apart, far more than the 0.82 um that two rule wires need between their centres.
+The smaller buffers and ``sg13g2_inv_1`` also have such a point inside each pin, in every orientation.
+What is left off the trunk layers is the minimum-area patch on Metal2 and Metal3.
+The via pad covers 0.145 um of its 0.72 um on one side of the via, so the patch reaches 0.575 um on the other, 0.42 um beyond the edge of pin A.
+
+Inside the partition the rule's wire starts on the clock pin itself.
+At the top the pin lies against the partition abstract's Metal4 blockage, which starts at the edge.
+A 0.40 um wire cannot enter the blockage beside the 0.20 um pin, so it ends at the rule's spacing outside the edge, and its centre line stops half its width further back.
+From there a wire of the layer's own width runs along the pin's track onto the pin.
+The point where the width changes lies on a Metal3 and Metal5 track, which can add up to one y pitch.
+On the present floorplan this point is 0.98 um from the edge of the north partitions and 0.70 um from the edge of the south partitions.
+
+.. list-table:: Reach of pin access (um)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure
+     - Value
+   * - Track pitch on Metal1 to Metal5, x and y
+     - 0.48, 0.42
+   * - Rule on Metal4, width and spacing
+     - 0.40, 0.42
+   * - Pin A of ``sg13g2_buf_16`` on Metal1, x and y in the cell (mirrored y in parentheses)
+     - 10.26 to 11.44, 1.52 to 1.85 (1.93 to 2.26)
+   * - Via stack on pin A, x and y in the cell (mirrored y in parentheses)
+     - 10.56 or 11.04, 1.68 (2.10)
+   * - Via1 pad on Metal1
+     - 0.29 x 0.21
+   * - Metal2 and Metal3 minimum area, as length at 0.20 um width
+     - 0.72
+   * - Patch beyond pin A, 0.72 − 0.145 − 0.16
+     - 0.42
+   * - Partition clock pin on Metal4
+     - 0.20 x 0.80
+   * - Centre line of the 0.40 um wire outside the partition edge, 0.42 + 0.20
+     - 0.62
+   * - Allowance, 0.62 + one y pitch
+     - 1.04
 
 APB clock and crossing
 ----------------------

@@ -21,7 +21,8 @@ CLOCK_PIN = "clk"
 # Every route leaves and enters a pin on a lower layer, and the router tapers a non-default rule back to the
 # layer's own width at a pin. So a wire, via or patch off the trunk layers or below the rule's width passes as
 # pin access when it lies within this distance of one pin of its net; anywhere else it fails.
-PIN_ACCESS_UM = 3.0
+# Derived in the specification's section Trunk pin access
+PIN_ACCESS_UM = 1.04
 
 # dbWireDecoder gives a patch's corners only through output arguments, which Python cannot pass. The wire's
 # own opcode stream holds them: the patch opcode carries the first delta and three operands follow it.
