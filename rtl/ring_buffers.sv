@@ -2,6 +2,7 @@
 module ring_buffers (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_mode,
 
     // merge reads, never delayed
     input  logic        merge_valid,
@@ -127,23 +128,47 @@ module ring_buffers (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (transmit_free) begin
-                if (tx_hit) begin
-                    transmit_stage_address <= tx_address;
-                end else if (mask_hit) begin
-                    transmit_stage_address <= mask_address;
-                    transmit_stage_data <= mask_data;
-                    transmit_stage_mask <= '1;
-                end else if (header_hit) begin
-                    transmit_stage_address <= header_address;
-                    transmit_stage_data <= header_data;
-                    transmit_stage_mask <= '1;
-                end else begin
-                    transmit_stage_address <= queue_address;
-                    transmit_stage_data <= queue_data;
-                    transmit_stage_mask <= queue_byte_mask;
-                end
+        // The stage loads through clock gates. As a load enable, transmit_free would select every stage bit,
+        // and it follows the merge request from the pins, which is the latest signal in the channel.
+        logic transmit_address_clock;
+        logic transmit_data_clock;
+
+        brc_clock_gate u_transmit_address_gate (
+            .clk       (clk),
+            .enable    (transmit_free),
+            .scan_mode (scan_mode),
+            .gated_clk (transmit_address_clock)
+        );
+
+        brc_clock_gate u_transmit_data_gate (
+            .clk       (clk),
+            .enable    (transmit_free & ~tx_hit),
+            .scan_mode (scan_mode),
+            .gated_clk (transmit_data_clock)
+        );
+
+        always_ff @(posedge transmit_address_clock) begin
+            if (tx_hit) begin
+                transmit_stage_address <= tx_address;
+            end else if (mask_hit) begin
+                transmit_stage_address <= mask_address;
+            end else if (header_hit) begin
+                transmit_stage_address <= header_address;
+            end else begin
+                transmit_stage_address <= queue_address;
+            end
+        end
+
+        always_ff @(posedge transmit_data_clock) begin
+            if (mask_hit) begin
+                transmit_stage_data <= mask_data;
+                transmit_stage_mask <= '1;
+            end else if (header_hit) begin
+                transmit_stage_data <= header_data;
+                transmit_stage_mask <= '1;
+            end else begin
+                transmit_stage_data <= queue_data;
+                transmit_stage_mask <= queue_byte_mask;
             end
         end
 
@@ -200,19 +225,40 @@ module ring_buffers (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (return_free) begin
-                if (piece_read_hit) begin
-                    return_stage_address <= piece_read_address;
-                end else if (data_hit) begin
-                    return_stage_address <= data_address;
-                    return_stage_data <= data_data;
-                    return_stage_mask <= data_byte_mask;
-                end else begin
-                    return_stage_address <= {2'b11, piece_write_number[6:1]};
-                    return_stage_data <= {10'b0, piece_write_value, 10'b0, piece_write_value};
-                    return_stage_mask <= piece_write_number[0] ? 8'hF0 : 8'h0F;
-                end
+        logic return_address_clock;
+        logic return_data_clock;
+
+        brc_clock_gate u_return_address_gate (
+            .clk       (clk),
+            .enable    (return_free),
+            .scan_mode (scan_mode),
+            .gated_clk (return_address_clock)
+        );
+
+        brc_clock_gate u_return_data_gate (
+            .clk       (clk),
+            .enable    (return_free & ~piece_read_hit),
+            .scan_mode (scan_mode),
+            .gated_clk (return_data_clock)
+        );
+
+        always_ff @(posedge return_address_clock) begin
+            if (piece_read_hit) begin
+                return_stage_address <= piece_read_address;
+            end else if (data_hit) begin
+                return_stage_address <= data_address;
+            end else begin
+                return_stage_address <= {2'b11, piece_write_number[6:1]};
+            end
+        end
+
+        always_ff @(posedge return_data_clock) begin
+            if (data_hit) begin
+                return_stage_data <= data_data;
+                return_stage_mask <= data_byte_mask;
+            end else begin
+                return_stage_data <= {10'b0, piece_write_value, 10'b0, piece_write_value};
+                return_stage_mask <= piece_write_number[0] ? 8'hF0 : 8'h0F;
             end
         end
 

@@ -542,6 +542,7 @@ module ring_engine #(
     ring_buffers u_buffers (
         .clk                (clk),
         .reset_n            (reset_n),
+        .scan_mode          (scan_mode),
         .merge_valid        (merge_valid),
         .merge_slot         (merge_slot),
         .merge_word         (merge_word),

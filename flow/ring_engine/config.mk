@@ -26,8 +26,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export CLOCK_TRUNK_TCL = $(COMMON)/clock_trunk.tcl
 
 # ROUTING
-# Slew, capacitance, setup and hold are repaired on the global route's parasitics.
+# Slew, capacitance, setup and hold are repaired on the global route's parasitics. Detailed routing made nets
+# longer than the global route said, so repair keeps a fifth of the slew and capacitance limits in hand: r20
+# had 45 pins over the slew limit after repair at global route, and 603 routed and extracted as sign-off does.
 export GLOBAL_ROUTE_REPAIR = 1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # REPORTS
 export REPORT_GROUPS = broadcast bc_* merge_read {mr_* rr_*} slot sl_* config cfg_* segment {seg_tx_* seg_rx_*}
