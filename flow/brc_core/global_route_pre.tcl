@@ -53,6 +53,15 @@ set ::env(GLOBAL_ROUTE_ANTENNA_REPAIR) 0
 
 source $::env(COMMON_GLOBAL_ROUTE_PRE_TCL)
 
+# The band takes thinner adjustments than the partition. The global router counts the partitions' area as
+# zero capacity but still routes there when the band is full, and 470 of the 567 violations that t24's router
+# left lay inside the partitions or against their obstructions, on those guides. Rerouted with these
+# adjustments, t24's global route went from 6,449 tracks of overflow to 162, and inside the partitions from
+# 2,300 to 134.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
+
 # The top's clock nets cross no SRAM, so they keep to the trunk layers of the grade.
 set_routing_layers -clock Metal4-Metal5
 source $::env(BLOCK_ANTENNA_TCL)
