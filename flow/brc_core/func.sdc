@@ -88,10 +88,21 @@ set_output_delay {*}$apb_side -min 0.0 $apb_chain_output
 # scan_en is low in functional operation and changes only between shift and capture, at the tester's 25 MHz
 # (40 ns, over five core periods). It is left free rather than held by case analysis, so that the flow times
 # the chains' shift paths and repairs their hold. Setup from the port gets five core periods, and hold stays at
-# the launching edge. Its paths into the pclk flops remain under the crossing bound below. The RTL assertion
-# scan_enable_low_in_function (brc_core) checks in every bench run that the enable is low in functional mode.
+# the launching edge. The RTL assertion scan_enable_low_in_function (brc_core) checks in every bench run that
+# the enable is low in functional mode.
 set_multicycle_path -setup 5 -from $scan_enable
 set_multicycle_path -hold 4 -from $scan_enable
+
+# scan_en reaches the scan enables of the APB chain within 7.5 ns with both clock trees counted, as between
+# clocks that leave the tester on one edge. The crossing bound counts the mean core clock latency in the port
+# arrival as path delay, which left about 1 ns to cross the die. The tester changes scan_en at most once in a
+# 40 ns cycle of both clocks and holds it low in functional mode (scan_enable_low_in_function), so this is
+# tighter than either mode needs. Hold stays cut as for the other crossings. The flops take their scan enables
+# only after synthesis, so the bound is set once they have them.
+set apb_scan_enables [get_pins -quiet -of_objects [all_registers -clock pclk -cells] -filter "lib_pin_name == SCE"]
+if {[llength $apb_scan_enables]} {
+    set_max_delay 7.5 -from $scan_enable -to $apb_scan_enables
+}
 
 # CROSSINGS
 # The APB request and acknowledge cross through two-flop synchronizers, and the held address, data and answer

@@ -86,6 +86,16 @@ set_input_delay {*}$apb_side -min 0.0 $apb_chain_input
 set_output_delay {*}$apb_side -max 2.5 $apb_chain_output
 set_output_delay {*}$apb_side -min 0.0 $apb_chain_output
 
+# SCAN ENABLE
+# scan_en reaches the scan enables of the APB chain within 7.5 ns with both clock trees counted, since both
+# clocks leave the tester on one edge. The crossing bound counts the mean core clock latency in the port
+# arrival as path delay, which left about 1 ns to cross the die. Hold stays cut as for the other crossings. The
+# flops take their scan enables only after synthesis, so the bound is set once they have them.
+set apb_scan_enables [get_pins -quiet -of_objects [all_registers -clock pclk -cells] -filter "lib_pin_name == SCE"]
+if {[llength $apb_scan_enables]} {
+    set_max_delay 7.5 -from $scan_enable -to $apb_scan_enables
+}
+
 # CROSSINGS
 # The APB request and acknowledge cross through two-flop synchronizers, and the held address, data and answer
 # are read only after the synchronized request or acknowledge. Their skew is bounded to one core period.
