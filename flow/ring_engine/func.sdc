@@ -49,12 +49,17 @@ set_input_delay {*}$core_side -min 0.0 [get_ports rst_n]
 # low and sets one clock edge after rst_n rises, so the AND stays low when rst_n rises, and only the stage times
 # the release. The RTL assertion reset_released_by_stage (ring_engine) checks in every bench run that the
 # reset never releases in the cycle in which rst_n rises. rst_n keeps its paths into the stage; its paths into
-# every other register are false.
+# every other register are false. The window registers' clock gates open while the reset is asserted, so rst_n
+# also reaches their enables through the AND, and those paths are false on the same grounds (r20's timing
+# view gave rst_n 3.15 ns of setup through them).
 set reset_stage_names [lmap cell [get_cells reset_stage*] { get_full_name $cell }]
 set reset_released [lmap register [all_registers] {
     expr { [get_full_name $register] in $reset_stage_names ? [continue] : $register }
 }]
 set_false_path -from [get_ports rst_n] -to $reset_released
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] \
+    -filter "lib_pin_name == GATE"]
+set_false_path -from [get_ports rst_n] -to $gate_enables
 set_output_delay {*}$core_side -max 2.0 $trunk_outputs
 set_output_delay {*}$core_side -min 0.0 $trunk_outputs
 
