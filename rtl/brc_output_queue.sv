@@ -24,10 +24,14 @@ module brc_output_queue #(
     localparam int POINTER_WIDTH = $clog2(ENTRIES);
     localparam int COUNT_WIDTH = $clog2(ENTRIES + 2);
     localparam int CREDITS = ENTRIES + 1;
+    localparam int LANE = 8;
+    localparam int LANES = (WIDTH + LANE - 1) / LANE;
 
     logic [WIDTH-1:0]         storage [ENTRIES];
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [POINTER_WIDTH-1:0] read_pointer_next;
+    (* keep *) logic [ENTRIES-1:0] lane_select [LANES];   // read_pointer one-hot, a copy for each byte lane
     logic [COUNT_WIDTH-1:0]   storage_count;
     logic [COUNT_WIDTH-1:0]   credit_count;
     logic                     storage_empty;
@@ -80,6 +84,8 @@ module brc_output_queue #(
         end
     endgenerate
 
+    assign read_pointer_next = (read_pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : read_pointer + POINTER_WIDTH'(1);
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             write_pointer <= '0;
@@ -90,9 +96,24 @@ module brc_output_queue #(
                 write_pointer <= (write_pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : write_pointer + POINTER_WIDTH'(1);
             end
             if (take_from_storage) begin
-                read_pointer <= (read_pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : read_pointer + POINTER_WIDTH'(1);
+                read_pointer <= read_pointer_next;
             end
             storage_count <= storage_count + COUNT_WIDTH'(push_to_storage) - COUNT_WIDTH'(take_from_storage);
+        end
+    end
+
+    // Each byte lane selects its head bits with a one-hot copy of read_pointer of its own, so that a select bit
+    // drives only the eight bits of its entry in the lane. One binary pointer for all 73 bits took 4.4 ns in its
+    // fanout tree (t26), and a binary copy for each lane still 4.2 ns (t27).
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                lane_select[lane] <= ENTRIES'(1);
+            end
+        end else if (take_from_storage) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                lane_select[lane] <= {lane_select[lane][ENTRIES-2:0], lane_select[lane][ENTRIES-1]};
+            end
         end
     end
 
@@ -100,7 +121,18 @@ module brc_output_queue #(
     // The next head word is chosen from registers only, and the port register reloads whenever the head is
     // free, so its load enable is head_free alone.
     assign next_valid = !storage_empty || push_valid;
-    assign next_data = storage_empty ? push_data : storage[read_pointer];
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+            next_data[bit_index] = 1'b0;
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                next_data[bit_index] |= lane_select[bit_index / LANE][entry] & storage[entry][bit_index];
+            end
+            if (storage_empty) begin
+                next_data[bit_index] = push_data[bit_index];
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -142,5 +174,12 @@ module brc_output_queue #(
 
     credits_cover_storage: assert property (@(posedge clk) disable iff (in_reset)
         credit_count <= COUNT_WIDTH'(CREDITS));
+
+    generate
+        for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
+            lane_select_follows: assert property (@(posedge clk) disable iff (in_reset)
+                lane_select[lane] == (ENTRIES'(1) << read_pointer));
+        end
+    endgenerate
 
 endmodule
