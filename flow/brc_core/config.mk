@@ -53,6 +53,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # Slew, capacitance, setup and hold are repaired on the global route's parasitics. Without it t14 kept
 # -1.087 ns and a hold miss of -0.446 ns from the global route to the routed database.
 export GLOBAL_ROUTE_REPAIR = 1
+# Repair keeps a fifth of the slew and capacitance limits in hand, because detailed routing makes nets longer
+# than the global route: t24 had 114 pins over the slew limit after repair at global route and 1,864 at sign-off.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Antenna diodes beside the partitions' inputs and the gates they drive, placed ahead of global routing
 export BLOCK_ANTENNA_TCL = $(FLOW_DIR)/block_antenna.tcl

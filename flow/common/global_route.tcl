@@ -35,6 +35,9 @@ if { [env_var_equals GLOBAL_ROUTE_REPAIR 1] } {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   estimate_parasitics -global_routing
+  utl::report "After timing repair and its incremental route"
+  report_worst_slack -max -digits 3
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 
   # Nets that repair leaves over the slew limit get a buffer beside their driver (flow/common/driver_buffers.tcl)
   source [file join [file dirname [info script]] driver_buffers.tcl]
@@ -49,6 +52,8 @@ if { [env_var_equals GLOBAL_ROUTE_REPAIR 1] } {
   utl::report "Driver buffers: $driver_buffers"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3
   report_check_types -max_slew -max_capacitance -violators
   check_placement -verbose
 }
