@@ -61,9 +61,9 @@ export CAP_MARGIN = 20
 # Antenna diodes beside the partitions' inputs and the gates they drive, placed ahead of global routing
 export BLOCK_ANTENNA_TCL = $(FLOW_DIR)/block_antenna.tcl
 
-# Detailed routing stops after 30 passes. Eight passes (the earlier cap, set when t11 left 18,039 violations
-# after pass 2) ended t18 at 564 violations and still falling.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Detailed routing stops after 12 passes. The router stands at 500 to 600 violations from about pass 10 on: t23's
+# 30-pass run was at 538 after pass 11, at up to 15 minutes a pass, and t24 ended its 12 passes at 567.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # CLOCK TREE
 # The top's own tree step: the stock tree builder, legalized with a wider window

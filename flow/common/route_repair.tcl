@@ -86,9 +86,17 @@ foreach net [$block getNets] {
   dict set net_state [$net getName] [net_signature $net]
 }
 
-repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+# ROUTE_REPAIR_SIZING = 1 resizes cells and swaps pins only. Buffers that repair added on the routed database
+# came with new nets whose routes were longer than their estimates (r18g: -0.215 ns in the session, -1.063 ns
+# once routed and extracted).
+set setup_args {}
+if { [env_var_equals ROUTE_REPAIR_SIZING 1] } {
+  set setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+} else {
+  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(ROUTE_REPAIR_PASSES) \
-  -skip_last_gasp
+  -skip_last_gasp {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
   -max_passes $::env(ROUTE_REPAIR_PASSES)
 
