@@ -298,7 +298,7 @@ Every flop is on a chain except those of the reset and crossing synchronizers an
    * - 8n to 8n+7, n = 0 to 3
      - ``u_ringn``
      - ``clk``
-     - 648 each
+     - 648 each, 647 on the last
    * - 32 to 35
      - top level
      - ``clk``
@@ -397,20 +397,20 @@ Until they are closed the block is delivered from its best routed databases, r18
      - Figure and cause
      - Run
    * - partition setup
-     - setup -0.700 ns at slow aged (159 of 16,131 endpoints, the slot phase register into the return stage data registers, whose selects drive nets across an SRAM); hold met at every corner; no repair after routing
-     - r18
+     - setup -1.000 ns at slow aged (68 of 16,137 endpoints, the configuration write data through the clip's window compare, on small gates that drive routed nets); hold met at every corner; no repair after routing
+     - r21
    * - partition slew
-     - 650 pins over the slew limit at slow aged (worst 1.752 ns against 0.9 ns), on the same stage data nets
-     - r18
+     - 173 pins over the slew limit at slow aged (worst 1.687 ns against 0.9 ns, the input stages' clock-gate ``SCE`` pins on ``scan_mode``)
+     - r21
    * - partition antenna
-     - 38 nets over the ratio (worst 380.78 against 200), after diodes on the global route
-     - r18
+     - 26 nets over the ratio (worst 503.00 against 200), after diodes on the global route
+     - r21
    * - partition reset crossing
      - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
-     - r18
+     - r21
    * - partition clock trunk
-     - 499 misses in 138 of 240 trunk nets: Metal2 and Metal3 escapes a little over the 3 um pin allowance, and 6 TopMetal1 branches across the SRAM column
-     - r18
+     - 1,011 misses in 175 of 244 trunk nets: Metal2 and Metal3 escapes from pins to the trunk layers beyond the 1.04 um pin-access allowance
+     - r21
    * - top routing, DRC and LVS
      - 571 router violations after the eight passes given, at the north-east partition's pins; LVS 75 faults where top wires touch the north partitions' inner Metal5 along the band edge, and 3 shorts; DRC: the kit's decks ran to the end in 28 minutes: 6 of 9 rule items over (M5.b 34, TM2.b 20, M4.b 3, M4.e 1, TM1.a 2, TM1.b 2), at the router's leftovers; density not checked by the command (t18: undecided)
      - t23
