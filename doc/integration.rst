@@ -386,8 +386,8 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from the sign-off runs of r18 and t23 and the project's own checks.
-Until they are closed the block is delivered from its best routed databases, r18 and t23.
+These are the misses in signoff/pending from the sign-off runs of r21, t24 and t23 and the project's own checks.
+Until they are closed the block is delivered from its best routed databases, r21 for the partition and t24 for the top.
 
 .. list-table::
    :header-rows: 1
@@ -412,23 +412,23 @@ Until they are closed the block is delivered from its best routed databases, r18
      - 1,011 misses in 175 of 244 trunk nets: Metal2 and Metal3 escapes from pins to the trunk layers beyond the 1.04 um pin-access allowance
      - r21
    * - top routing, DRC and LVS
-     - 571 router violations after the eight passes given, at the north-east partition's pins; LVS 75 faults where top wires touch the north partitions' inner Metal5 along the band edge, and 3 shorts; DRC: the kit's decks ran to the end in 28 minutes: 6 of 9 rule items over (M5.b 34, TM2.b 20, M4.b 3, M4.e 1, TM1.a 2, TM1.b 2), at the router's leftovers; density not checked by the command (t18: undecided)
-     - t23
-   * - top setup, recovery and hold
-     - setup -5.340 ns at slow aged with the committed constraints (``scan_en`` into the APB registers, left unrepaired because t23 was built while those paths were false; -2.722 ns in the output queue otherwise), recovery -0.240 ns, hold -0.041 ns slow aged, -0.128 ns fast
-     - t23
+     - 567 router violations after 12 passes, most of them inside the partitions' area where the global route had sent nets over them; LVS 82 faults where top wires touch the partitions' inner Metal5 at their band edge (r18 predates the pin edge strip) and 2 shorts; DRC 6 of 9 rule items over at the router's leftovers (t23); t28, with thinner global-route adjustments in the band, was not finished
+     - t24, t28
+   * - top setup and hold
+     - setup -2.45 ns at slow aged (the output queue's read pointer, since replaced by one-hot lane selects: t28 -0.415 ns at global route); shift setup -0.395 ns on ``scan_en`` into the APB chain, now bounded on its own (+0.184 ns on t24's route); hold -0.034 ns slow aged, -0.022 ns fast
+     - t24
    * - top slew and clocks
-     - 1,796 pins over the slew limit at slow aged; port skew 1.057 ns against 0.5 ns at the output queue's entries; clock slew 323.66 ps against 150 ps at typical
-     - t23
+     - 1,864 pins over the slew limit at slow aged; port skew 0.773 ns against 0.5 ns at the output queue's entries; clock slew 203.95 ps against 150 ps at typical
+     - t24
    * - top antenna
-     - 226 nets over the ratio (worst ``cfg_rdata[4]``, 238.59); no antenna repair at the top
-     - t23
+     - 201 nets over the ratio (worst ``bc_data[7]``, 307.32); no antenna repair at the top
+     - t24
    * - top clock trunk
-     - 309 misses in 6 of 14 trunk nets, among them the nets into the partitions' clock pins on Metal2 and Metal3
+     - 311 misses in 6 of 14 trunk nets, among them the nets into the partitions' clock pins on Metal2 and Metal3
      - t23
    * - top congestion
-     - global route overflow 6,011, at most 6 tracks over on any edge, at the merge and the parser
-     - t23
+     - global route overflow 136 tracks (t24 6,645) with the band's thinner adjustments, where the check asks for none
+     - t28
    * - flat timing
      - setup -5.247 ns at slow aged (the same ``scan_en`` paths), partition boundary in -0.84 ns, out -1.07 ns; hold -0.010 ns slow aged, -0.142 ns fast
      - t23 with r18
@@ -436,5 +436,5 @@ Until they are closed the block is delivered from its best routed databases, r18
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
 
-The partition's sign-off run is not SIGNOFF PASS, so the top's check of its levels is open as well.
+The partition's recorded sign-off run (r21) is SIGNOFF OPEN, not PASS, so the top's check of its levels is open as well.
 The run table and a record of each run are in runs/.

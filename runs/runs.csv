@@ -71,3 +71,13 @@ r18f,ring_engine,r18e with the extraction scaled per corner and the global routi
 r18g,ring_engine,r18f with the placement estimate for new nets,5_4 route repair,,,,-1.063,-30.05,+0.023,,0 router violations; antennas 0,ring_engine_r19.rst,183 endpoints; 138 slew pins (r18 650); stage stays off
 t24,brc_core,committed RTL and constraints; reset stages out of scan; r18 hand-off views from synthesis,4_1 clock tree,,,,-0.846,,+0.049,,not run,brc_core_t24.rst,scan_en into APB scan enables
 t24,brc_core,committed RTL and constraints; reset stages out of scan; r18 hand-off views from synthesis,5_1 global route (repaired),,,,-0.572,,+0.023,6645,567 router violations after 12 passes,brc_core_t24.rst,final stage and signoff not run
+r20,ring_engine,r18 with the reset stage out of scan and Metal3 and Metal5 kept out of the pin edge strip,6_final signoff,,741320,,-1.069,-43.55,+0.031,,1 router violation (a Metal5 short; LVS 1 short),ring_engine_r21.rst,247 endpoints; 603 slew pins; 27 antenna nets
+r21,ring_engine,input stages loaded through clock gates; 20% slew and capacitance margins at global route,5_1 global route (repaired),,,,-0.189,,+0.051,288,not run,ring_engine_r21.rst,r20 overflow 1278 and -0.448
+r21,ring_engine,input stages loaded through clock gates; 20% slew and capacitance margins at global route,6_final signoff,,736280,,-1.000,-10.53,+0.000,,0 router violations after 14 passes (51 min),ring_engine_r21.rst,68 endpoints; 173 slew pins; 26 antenna nets; routing and LVS pass
+r21e,ring_engine,r21's route through the repair stage resizing only,5_4 route repair,,,,-0.294,,,,0 router violations,ring_engine_r21.rst,in session +0.006; own extraction without the clk net; clk port net cut from its pin (ODB-0395); not handed off
+t24,brc_core,committed RTL and constraints; reset stages out of scan; r18 hand-off views from synthesis,6_final signoff,,581850,,-2.450,-166.8,-0.034,,567 router violations after 12 passes,brc_core_t25.rst,output queue read pointer; shift -0.395 on scan_en; LVS 82 macro-edge faults and 2 shorts; 1864 slew pins; 201 antenna nets
+t25,brc_core,t24 with the band's thinner global-route adjustments; r20 views,5_1 global route (repaired),,,,-1.214,,+0.012,33,stopped in pass 6 at 1684 after pass 5,brc_core_t25.rst,t24 overflow 6645
+t26,brc_core,t25 with the scan_en bound and 20% repair margins,5_1 global route (repaired),,,,-2.028,,-0.011,96,not run,brc_core_t25.rst,output queue read pointer fanout 4.4 ns
+t27,brc_core,t26 with a binary read pointer copy for each byte lane of the output queue,5_1 global route (repaired),,,,-1.012,,+0.012,159,not run,brc_core_t25.rst,lane 0 copy fanout 4.2 ns
+t28,brc_core,t27 with one-hot read selects for each byte lane,5_1 global route (repaired),,,,-0.415,,-0.122,136,not run,brc_core_t25.rst,worst the selects' next state; scan_en into APB SCE -0.312
+t28,brc_core,t27 with one-hot read selects for each byte lane,5_2 detailed route,,,,,,,,86 router violations after pass 11 of 12 (10 threads),brc_core_t25.rst,t24 593 after pass 11; last pass not ended at the record; final stage and sign-off not run

@@ -16,33 +16,27 @@ holding buffer at each end.
 
 ## Status
 
-The design is **not signed off**. The partition r18 (r15's floorplan with antenna diodes on the global route,
-the tree's fanout kept to 8, buffered scan ports and the reset release timed through its stage) routes with no
-violations, and its whole `signoff` run is SIGNOFF OPEN: setup at the slow aged corner (-0.700 ns), slew at
-the return stage data selects and 38 antenna nets are open; LVS, DRC, hold at every corner, crossings, IR drop,
-gate-level simulation and the rtl proof pass. The top t23 (the merge's CRC over three edges, the APB reset
-built like the core reset, routed on the partition's LEF) was routed with the router given eight passes and
-left 571 violations; its `signoff` run passes crossings and macros and fails on routing, LVS at the partitions'
-band edge, DRC at the router's leftovers, timing, clocks and antennas. Its run read the scan-enable
-constraints of t20, which failed the constrained check and were taken out; with the committed constraints the
-top's setup is -5.340 ns on `scan_en` paths that t23's flow never repaired (runs/brc_core_t19.rst). The crossing
-check takes the partition's `rst_n` on its stated reason, without verifying it. Every miss stands in
-`signoff/pending` with its figure, and runs/ has a record of each run (runs/ring_engine_r16.rst for r16 to
-r18, runs/brc_core_t19.rst for t19 to t23).
-Both were built by `make` through routing and finished by the stage commands their records give (t23's route
-capped at eight passes on the command line, and finished on r18's LEF after routing on r16's); one `make
-signoff` from a clean checkout has not been run on this flow. The flow now keeps the reset stages out of scan,
-as the specification says (from r20 and t24 on); the hand-off r18 still has its reset stage on a chain. Later
-runs, none of them signed off: r19 and r20 with the repair stage tried on r18 (runs/ring_engine_r19.rst; the
-repair stage routes clean but leaves setup at -1.063 ns, so it stays off) and t24 (runs/brc_core_t24.rst; 567
-router violations after 12 passes, not finished).
+The design is **not signed off**. The partition r21 (its buffers' input stages loaded through clock gates, and
+repair at global route with a fifth of the slew and capacitance limits in hand) routes with no violations in 51
+minutes, and its recorded `signoff` run is SIGNOFF OPEN with 26 checks passed: routing, LVS, DRC, hold at every
+corner, crossings, IR drop, gate-level simulation and the rtl proof pass; setup at the slow aged corner
+(-1.000 ns on 68 endpoints, the clip's window compare), slew on 173 pins and 26 antenna nets are open
+(runs/ring_engine_r21.rst). The top t28 (thinner global-route adjustments in the band, a `scan_en` bound of its
+own, one-hot read selects in the output queue, on r21's views) reaches global routing with 136 tracks of overflow (t24 6,645) and -0.415 ns after repair, and its detailed route came to 86 router violations after pass 11 of 12 (t24 728 and 593 after passes 10 and 11); the last pass had not ended when this was written; its final stage and sign-off were not run, so the top's sign-off figures are still t24's (on r18): SIGNOFF PARTIAL with 22 checks passed, routing (567 violations), LVS at the partitions' band edge, setup -2.45 ns in the output queue, hold, clocks, slew and antennas open (runs/brc_core_t25.rst for t24 to
+t28). Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it, and runs/ has
+a record of each run.
+Both levels were built by `make` through global routing and finished by the stage commands their records give,
+with the hand-off files held so that make did not route again after later script edits; one `make signoff`
+from a clean checkout has not been run on this flow. The repair stage after routing now resizes without
+buffers (`ROUTE_REPAIR_SIZING=1`): on r21 it reached -0.294 ns, but its router cut the clk net from its pin, so
+the stage stays off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns | -0.700 ns routed and extracted, 159 of 16,131 endpoints (r18; r15 -0.903 ns, r7 -7.444 ns) | signoff of ring_engine r18 |
-| hold, partition | no miss at any corner | met at every corner, +0.035 ns at worst (r18) | signoff of ring_engine r18 |
-| core clock at the slow aged corner, top | as above | -5.340 ns routed and extracted with the committed constraints (t23, `scan_en` into the APB registers; -2.722 ns, the output queue, under the constraints it was built with; t18 -1.828 ns in the merge's CRC); recovery -0.240 ns | signoff of brc_core t23 |
-| hold, top | no miss at any corner | -0.041 ns slow aged, -0.062 ns typical, -0.128 ns fast (t23; met in t18) | signoff of brc_core t23 |
+| core clock at the slow aged corner, partition | 7.5 ns | -1.000 ns routed and extracted, 68 of 16,137 endpoints (r21; r20 -1.069 ns, r18 -0.700 ns) | signoff of ring_engine r21 |
+| hold, partition | no miss at any corner | met at every corner (r21) | signoff of ring_engine r21 |
+| core clock at the slow aged corner, top | as above | -2.45 ns routed and extracted (t24 on r18, the output queue's read pointer; shift -0.395 ns on `scan_en`); t28 at global route -0.415 ns | signoff of brc_core t24; t28 global route |
+| hold, top | no miss at any corner | -0.034 ns slow aged, -0.022 ns fast (t24) | signoff of brc_core t24 |
 | flat timing across both levels | no miss | setup -5.247 ns at slow aged (the same `scan_en` paths); hold -0.010 ns slow aged, -0.142 ns fast | brc_core t23 with r18, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
@@ -51,27 +45,28 @@ router violations after 12 passes, not finished).
 | top cells of its own | about 13,000 | 19,419 (flow synthesis) | brc_core t13 |
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
-| scan chains | none longer than 800 flops | 38; partition 8 of 648, top 6, the longest 661; shift simulation passes through both routed levels | ring_engine r18, brc_core t23 |
-| global route overflow | none | partition 1,018 (r16; r18's figure not kept); top 6,011 (t23; t18 7,061) | ring_engine r16, brc_core t23 |
-| detailed routing | no violations | partition 0 after 14 passes (r18); top 571 after eight passes (t23; t18 564) | ring_engine r18, brc_core t23 |
-| antenna | no net over the ratio | partition 38 nets (r18, diodes on the global route; r15 235), top 226 (t23) | signoff of r18 and t23 |
-| LVS, equivalence | pass | partition pass; top equivalence pass, LVS 75 faults at the north partitions' band edge (Metal5) and 3 shorts (t23; t18 291 and 2) | signoff of r18 and t23 |
-| DRC | pass | partition pass (density not checked by the command); top 6 of 9 rule items over at the router's leftovers (t23, 28 minutes; t18 undecided) | signoff of r18 and t23 |
-| static IR drop | partition 2.0%, top 1.0% | partition 0.094% (r18); top 0.31% (t23) | signoff of r18 and t23 |
-| grid current density | at most 70% of the LEF limits | partition 37.6%, top 55.4% at worst, every entry matched to its shape | r18, t23, scripts/check_current_density.py |
-| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment | partition 499 misses in 138 of 240 trunk nets (r18); top 309 misses in 6 of 14 (t23) | r18, t23, scripts/clock_trunk_report.py |
-| power, typical corner, activity of the workload run | | partition 59.11 mW (r18); top 278.01 mW, each partition counted with its own run's 59.11 mW (t23) | signoff of r18 and t23 |
-| bench runs | all pass | 10 of 10; gate-level runs pass at both levels (r18, t23) | signoff bench, gatesim |
+| scan chains | none longer than 800 flops | partition 8 chains, 5,183 flops, longest 648 (r21, shift simulation passes); top 38 chains, the longest 661, shift simulation through both routed levels (t23) | ring_engine r21, brc_core t23 |
+| global route overflow | none | partition 288 (r21; r20 1,278); top 136 (t28; t24 6,645) | ring_engine r21, brc_core t28 |
+| detailed routing | no violations | partition 0 after 14 passes (r21); top 86 after pass 11 of 12 (t28; t24 567 after 12) | ring_engine r21, brc_core t28 |
+| antenna | no net over the ratio | partition 26 nets (r21), top 201 (t24) | signoff of r21 and t24 |
+| LVS, equivalence | pass | partition pass (r21); top equivalence pass, LVS 82 faults at the partitions' band edge on r18's abstract, which predates the pin edge strip, and 2 shorts (t24) | signoff of r21 and t24 |
+| DRC | pass | partition pass (r21; density not checked by the command); top 6 of 9 rule items over at the router's leftovers (t23) | signoff of r21 and t23 |
+| static IR drop | partition 2.0%, top 1.0% | partition 0.087% (r21); top 0.31% (t24) | signoff of r21 and t24 |
+| grid current density | at most 70% of the LEF limits | partition 36.7% (r21), top 55.4% (t23) at worst, every entry matched to its shape | r21, t23, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 1,011 misses in 175 of 244 trunk nets (r21); top 311 in 6 of 14 (t23) | r21, t23, scripts/clock_trunk_report.py |
+| power, typical corner, activity of the workload run | | partition 59.98 mW (r21); top 278.02 mW (t24) | signoff of r21 and t24 |
+| bench runs | all pass | 10 of 10; gate-level runs pass at both levels (r21, t24) | signoff bench, gatesim |
 | coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.5% branches | signoff coverage on `1fe0584` |
 | mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants with the bench of `9b17921` |
 | mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff on `1fe0584`, runs/mutants.rst |
 
-The partition figures of r7 come from the RTL of commit `25094f1`, which has not changed since, and the flow of
-commit `f5c55b5` (`make ring-handoff VARIANT=r7 NUM_CORES=14`, runs/ring_engine_r6.rst); r8 to r13 are in
-runs/ring_engine_r8.rst with r14. The top figures of t13 come from the RTL of commit `9972bf8` and the flow of commit
-`f5c55b5` (runs/brc_core_t11.rst); t14 to t17 are in runs/brc_core_t14.rst, t17 on the RTL of `e5f588c`
-(`make top-grt VARIANT=t17 RING_VARIANT=r7 RING_VIEWS=handoff NUM_CORES=6`). The power figures are signoff's, from the bench's workload run (1,518-byte frames) at the typical corner;
-the slow aged corner has not been run.
+The partition figures of r21 come from the RTL and flow of commit `8340f5b` (`make ring-grt VARIANT=r21
+NUM_CORES=4`, then the route, final and hand-off stages by their commands), with its views and sign-off on the
+constraints of `57ce244` (runs/ring_engine_r21.rst). The top figures of t24 come from its build on r18's hand-off
+(runs/brc_core_t24.rst), signed off at commit `c18e5d2`, and t28 from the RTL and flow of `7460474` on r20's views to global routing and r21's from detailed
+routing on, with 12 router passes (runs/brc_core_t25.rst); older runs are in the other records of runs/. The
+power figures are signoff's, from the bench's workload run (1,518-byte frames) at the typical corner; the slow
+aged corner has not been run.
 
 The RTL is frozen at commit `7fccbc0` (partition RTL unchanged since `25094f1`): from here on it changes only
 for a fault found by a test, a review or a report, each named in its commit. Changes since the freeze: the
@@ -79,7 +74,7 @@ top's core reset (`9972bf8`, a gate-level bench failure), the merge's split CRC 
 (`e5f588c`, t13's timing report and the start-up gap of the APB domain), and the parser's constant last-lane
 bit (`4ed49c8`, the rtl check). Since then: the merge's CRC term of the aligned word registered at edge 7,
 its state's term registered beside the state, and the APB reset stage (`c8e85c7`, `b13aaa3`; t18's timing
-report and crossing check), and the reset-release assertions (`2cda081`).
+report and crossing check), and the reset-release assertions (`2cda081`). Later: the partition's input stages loaded through clock gates (`8340f5b`, r20's timing report) and the output queue's one-hot lane selects (`f391c2e`, t26's and t27's timing reports).
 
 ## Using it
 
@@ -99,7 +94,7 @@ partition and the synthesized top. Other targets:
 | `make bench` | builds the bench with Verilator and runs every run (`tb/run_bench.sh RUN` for one) |
 | `make model` | model-checks the slot and tag protocol with Rumur (outside CI, about 5 minutes) |
 | `make ring-place`, `ring-cts`, `ring-grt`, `ring-route`, `ring-final` | the partition through each stage, to GDS |
-| `make ring-handoff` | the partition's netlist, GDS, LEF, SPEF, SDC and one timing view for each corner, in build/ring_engine |
+| `make ring-handoff` | the partition's netlist, GDS, LEF (with the pin edge strip opened on Metal3 and Metal5), SPEF, SDC and one timing view for each corner, in build/ring_engine |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode) in build/handoff, listed with sizes and checksums |
 | `make top-place` ... `top-final`, `top-handoff` | the same for the top (`RING_VIEWS=handoff` builds it on the routed partition) |
 | `make report` | placement reports and layout pictures |
