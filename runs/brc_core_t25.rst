@@ -128,11 +128,17 @@ setting), on r21's abstract. A first start with 30 passes was stopped in pass 3 
 within the session::
 
     violations after passes 0 to 11: 44,312 / 16,684 / 16,186 / 5,266 / 3,311 / 2,532 / 1,860 / 1,750 / 1,147 /
-                                      696 / 232 / 86
+                                      696 / 232 / 86 / 78 (pass 12, guides tiles, 25 minutes)
     t24, passes 9 to 11:                                                          818 / 728 / 593
 
-The router started slower through the fuller band but ended far lower: 86 after pass 11, against t24's 593.
-The 12th pass (a guides-tiles pass) had run for over 20 minutes without ending when this record was written.
+The router started slower through the fuller band but ended far lower: 78 after 12 passes (2 h 27 min), against
+t24's 567.
 
-Not run: t28's last router pass to its end, its final stage, GDS and sign-off, and the top's own checks on it.
+The picture shows the top's signal wiring in the band and the channels and none over the partitions (Metal3 and
+above shown, clock nets highlighted):
+
+.. image:: brc_core_t28_route.png
+   :width: 800
+
+Not run to the end: t28's final stage, GDS and sign-off, and the top's own checks on it.
 t25's sign-off was not run either (its route was stopped). The top's figures in signoff/pending are t24's.

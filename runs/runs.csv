@@ -80,4 +80,4 @@ t25,brc_core,t24 with the band's thinner global-route adjustments; r20 views,5_1
 t26,brc_core,t25 with the scan_en bound and 20% repair margins,5_1 global route (repaired),,,,-2.028,,-0.011,96,not run,brc_core_t25.rst,output queue read pointer fanout 4.4 ns
 t27,brc_core,t26 with a binary read pointer copy for each byte lane of the output queue,5_1 global route (repaired),,,,-1.012,,+0.012,159,not run,brc_core_t25.rst,lane 0 copy fanout 4.2 ns
 t28,brc_core,t27 with one-hot read selects for each byte lane,5_1 global route (repaired),,,,-0.415,,-0.122,136,not run,brc_core_t25.rst,worst the selects' next state; scan_en into APB SCE -0.312
-t28,brc_core,t27 with one-hot read selects for each byte lane,5_2 detailed route,,,,,,,,86 router violations after pass 11 of 12 (10 threads),brc_core_t25.rst,t24 593 after pass 11; last pass not ended at the record; final stage and sign-off not run
+t28,brc_core,t27 with one-hot read selects for each byte lane,5_2 detailed route,,,,,,,,78 router violations after 12 passes (2 h 27 min at 10 threads),brc_core_t25.rst,t24 567 after 12; final stage and sign-off not run to the end

@@ -8,11 +8,12 @@ two holding buffers, the merge unit and an APB register port. The partition `rin
 sub-frame assembly, segment transmit and receive, round-trip watchdog) is hardened once and placed four times.
 Timing is designed on a derated long-life grade (slow corner 7% slower, 0.9 ns transition limit).
 
-![brc_core routed](runs/brc_core_t23_route.png)
+![brc_core routed](runs/brc_core_t28_route.png)
 
-The picture is the routed core of run t23: four partitions in two rows, the west ones mirrored so that every
-partition's bus pins lie near the die's centre, and the top's logic and wiring in the band between them with a
-holding buffer at each end.
+The picture is the routed core of run t28 (78 router violations left): four partitions in two rows, the west
+ones mirrored so that every partition's bus pins lie near the die's centre, and the top's logic and wiring in
+the band between them with a holding buffer at each end. The picture shows no top signal wiring over the
+partitions.
 
 ## Status
 
@@ -22,7 +23,7 @@ minutes, and its recorded `signoff` run is SIGNOFF OPEN with 26 checks passed: r
 corner, crossings, IR drop, gate-level simulation and the rtl proof pass; setup at the slow aged corner
 (-1.000 ns on 68 endpoints, the clip's window compare), slew on 173 pins and 26 antenna nets are open
 (runs/ring_engine_r21.rst). The top t28 (thinner global-route adjustments in the band, a `scan_en` bound of its
-own, one-hot read selects in the output queue, on r21's views) reaches global routing with 136 tracks of overflow (t24 6,645) and -0.415 ns after repair, and its detailed route came to 86 router violations after pass 11 of 12 (t24 728 and 593 after passes 10 and 11); the last pass had not ended when this was written; its final stage and sign-off were not run, so the top's sign-off figures are still t24's (on r18): SIGNOFF PARTIAL with 22 checks passed, routing (567 violations), LVS at the partitions' band edge, setup -2.45 ns in the output queue, hold, clocks, slew and antennas open (runs/brc_core_t25.rst for t24 to
+own, one-hot read selects in the output queue, on r21's views) reaches global routing with 136 tracks of overflow (t24 6,645) and -0.415 ns after repair, and its detailed route came to 78 router violations after 12 passes (t24 567); its final stage and sign-off were not run, so the top's sign-off figures are still t24's (on r18): SIGNOFF PARTIAL with 22 checks passed, routing (567 violations), LVS at the partitions' band edge, setup -2.45 ns in the output queue, hold, clocks, slew and antennas open (runs/brc_core_t25.rst for t24 to
 t28). Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it, and runs/ has
 a record of each run.
 Both levels were built by `make` through global routing and finished by the stage commands their records give,
@@ -47,7 +48,7 @@ the stage stays off.
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
 | scan chains | none longer than 800 flops | partition 8 chains, 5,183 flops, longest 648 (r21, shift simulation passes); top 38 chains, the longest 661, shift simulation through both routed levels (t23) | ring_engine r21, brc_core t23 |
 | global route overflow | none | partition 288 (r21; r20 1,278); top 136 (t28; t24 6,645) | ring_engine r21, brc_core t28 |
-| detailed routing | no violations | partition 0 after 14 passes (r21); top 86 after pass 11 of 12 (t28; t24 567 after 12) | ring_engine r21, brc_core t28 |
+| detailed routing | no violations | partition 0 after 14 passes (r21); top 78 after 12 passes (t28; t24 567) | ring_engine r21, brc_core t28 |
 | antenna | no net over the ratio | partition 26 nets (r21), top 201 (t24) | signoff of r21 and t24 |
 | LVS, equivalence | pass | partition pass (r21); top equivalence pass, LVS 82 faults at the partitions' band edge on r18's abstract, which predates the pin edge strip, and 2 shorts (t24) | signoff of r21 and t24 |
 | DRC | pass | partition pass (r21; density not checked by the command); top 6 of 9 rule items over at the router's leftovers (t23) | signoff of r21 and t23 |
