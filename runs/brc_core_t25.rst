@@ -140,5 +140,26 @@ above shown, clock nets highlighted):
 .. image:: brc_core_t28_route.png
    :width: 800
 
-Not run to the end: t28's final stage, GDS and sign-off, and the top's own checks on it.
-t25's sign-off was not run either (its route was stopped). The top's figures in signoff/pending are t24's.
+t28's final stage and GDS then ran by their commands (6 minutes, on r21's GDS), and sign-off was started with every
+check but drc (``-D ring_engine=build/ring_r21 -j 6``) and drc alone beside it. The run without drc ended in 16
+minutes with SIGNOFF PARTIAL, 22 checks passed; open: routing, antenna, lvs, slack, clocks, electrical, levels
+(r21 is OPEN) and record::
+
+    OPEN  lvs          10 of 11 items passed: 10 shorts at the router's leftovers; no fault at the partitions' edge
+    OPEN  routing      4 of 11 items passed: Metal5 42, Metal4 10 and 10, Metal2 7, Metal3 4 at x 550 to 710 um
+    OPEN  slack        setup/func/slow_1p08V_125C_aged: -1.4103 ns, trunk_tx_tready to
+                       u_merge/u_output_queue/lane_select[45]; 379 of 12355 endpoints miss
+                       setup/shift/slow_1p08V_125C_aged: -0.42784 ns, scan_en to u_apb_slave/apb_prdata[21] SCE
+                       hold -0.2402 ns slow aged, -0.1122 ns typical, -0.068305 ns fast (out_data into entry SCD)
+    OPEN  clocks       port skew 1.0573 ns (438 of 3680 port registers, the queue's entries); clock slew 282.97 ps
+    OPEN  electrical   425 pins over the slew limit at slow aged (worst the queue's clock-gate SCE pins)
+    OPEN  antenna      162 nets
+    PASS  equiv, structure, crossings, constrained, sdc, exceptions, macros, grid, ir, power, gatesim, rtl, bench,
+          coverage, mutants, goals
+
+The 82 LVS faults at the partitions' band edge (t24) are gone: the top's via pads now sit in the strip that the
+partition keeps free and its abstract leaves open. The queue's worst is now the port's ready input through the
+take term into the one-hot selects, and the ``scan_en`` bound still misses by 0.43 ns routed.
+
+Not run to the end: t28's drc run (started beside the other checks, not ended at this writing), and the top's own
+checks on t28 (flat timing, scan shift, current density, clock trunk).

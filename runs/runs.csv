@@ -81,3 +81,4 @@ t26,brc_core,t25 with the scan_en bound and 20% repair margins,5_1 global route 
 t27,brc_core,t26 with a binary read pointer copy for each byte lane of the output queue,5_1 global route (repaired),,,,-1.012,,+0.012,159,not run,brc_core_t25.rst,lane 0 copy fanout 4.2 ns
 t28,brc_core,t27 with one-hot read selects for each byte lane,5_1 global route (repaired),,,,-0.415,,-0.122,136,not run,brc_core_t25.rst,worst the selects' next state; scan_en into APB SCE -0.312
 t28,brc_core,t27 with one-hot read selects for each byte lane,5_2 detailed route,,,,,,,,78 router violations after 12 passes (2 h 27 min at 10 threads),brc_core_t25.rst,t24 567 after 12; final stage and sign-off not run to the end
+t28,brc_core,t27 with one-hot read selects for each byte lane,6_final signoff,,588630,,-1.410,-117.4,-0.240,,78 router violations; LVS 10 shorts and no partition-edge fault,brc_core_t25.rst,shift -0.428 on scan_en; 425 slew pins; 162 antenna nets; port skew 1.057; drc not ended

@@ -23,7 +23,7 @@ minutes, and its recorded `signoff` run is SIGNOFF OPEN with 26 checks passed: r
 corner, crossings, IR drop, gate-level simulation and the rtl proof pass; setup at the slow aged corner
 (-1.000 ns on 68 endpoints, the clip's window compare), slew on 173 pins and 26 antenna nets are open
 (runs/ring_engine_r21.rst). The top t28 (thinner global-route adjustments in the band, a `scan_en` bound of its
-own, one-hot read selects in the output queue, on r21's views) reaches global routing with 136 tracks of overflow (t24 6,645) and -0.415 ns after repair, and its detailed route came to 78 router violations after 12 passes (t24 567); its final stage and sign-off were not run, so the top's sign-off figures are still t24's (on r18): SIGNOFF PARTIAL with 22 checks passed, routing (567 violations), LVS at the partitions' band edge, setup -2.45 ns in the output queue, hold, clocks, slew and antennas open (runs/brc_core_t25.rst for t24 to
+own, one-hot read selects in the output queue, on r21's views) reaches global routing with 136 tracks of overflow (t24 6,645) and -0.415 ns after repair, and its detailed route came to 78 router violations after 12 passes (t24 567); its sign-off run without drc is SIGNOFF PARTIAL with 22 checks passed (drc had not ended at this writing): LVS has no fault left at the partitions' edge (t24 82) and 10 shorts at the router's leftovers, setup is -1.410 ns (the output queue's ready input), shift -0.428 ns, hold -0.240 ns slow aged and -0.068 ns fast, 425 slew pins and 162 antenna nets (runs/brc_core_t25.rst for t24 to
 t28). Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it, and runs/ has
 a record of each run.
 Both levels were built by `make` through global routing and finished by the stage commands their records give,
@@ -36,8 +36,8 @@ the stage stays off.
 |---|---|---|---|
 | core clock at the slow aged corner, partition | 7.5 ns | -1.000 ns routed and extracted, 68 of 16,137 endpoints (r21; r20 -1.069 ns, r18 -0.700 ns) | signoff of ring_engine r21 |
 | hold, partition | no miss at any corner | met at every corner (r21) | signoff of ring_engine r21 |
-| core clock at the slow aged corner, top | as above | -2.45 ns routed and extracted (t24 on r18, the output queue's read pointer; shift -0.395 ns on `scan_en`); t28 at global route -0.415 ns | signoff of brc_core t24; t28 global route |
-| hold, top | no miss at any corner | -0.034 ns slow aged, -0.022 ns fast (t24) | signoff of brc_core t24 |
+| core clock at the slow aged corner, top | as above | -1.410 ns routed and extracted (t28 on r21, the output queue's ready input; shift -0.428 ns on `scan_en`; t24 -2.45 ns) | signoff of brc_core t28 |
+| hold, top | no miss at any corner | -0.240 ns slow aged, -0.068 ns fast (t28; t24 -0.034 and -0.022 ns) | signoff of brc_core t28 |
 | flat timing across both levels | no miss | setup -5.247 ns at slow aged (the same `scan_en` paths); hold -0.010 ns slow aged, -0.142 ns fast | brc_core t23 with r18, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
@@ -49,8 +49,8 @@ the stage stays off.
 | scan chains | none longer than 800 flops | partition 8 chains, 5,183 flops, longest 648 (r21, shift simulation passes); top 38 chains, the longest 661, shift simulation through both routed levels (t23) | ring_engine r21, brc_core t23 |
 | global route overflow | none | partition 288 (r21; r20 1,278); top 136 (t28; t24 6,645) | ring_engine r21, brc_core t28 |
 | detailed routing | no violations | partition 0 after 14 passes (r21); top 78 after 12 passes (t28; t24 567) | ring_engine r21, brc_core t28 |
-| antenna | no net over the ratio | partition 26 nets (r21), top 201 (t24) | signoff of r21 and t24 |
-| LVS, equivalence | pass | partition pass (r21); top equivalence pass, LVS 82 faults at the partitions' band edge on r18's abstract, which predates the pin edge strip, and 2 shorts (t24) | signoff of r21 and t24 |
+| antenna | no net over the ratio | partition 26 nets (r21), top 162 (t28; t24 201) | signoff of r21 and t28 |
+| LVS, equivalence | pass | partition pass (r21); top equivalence pass, LVS 10 shorts at the router's leftovers and none at the partitions' edge (t28; t24 82 and 2) | signoff of r21 and t28 |
 | DRC | pass | partition pass (r21; density not checked by the command); top 6 of 9 rule items over at the router's leftovers (t23) | signoff of r21 and t23 |
 | static IR drop | partition 2.0%, top 1.0% | partition 0.087% (r21); top 0.31% (t24) | signoff of r21 and t24 |
 | grid current density | at most 70% of the LEF limits | partition 36.7% (r21), top 55.4% (t23) at worst, every entry matched to its shape | r21, t23, scripts/check_current_density.py |
