@@ -386,8 +386,8 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from the sign-off runs of r21, t24 and t23 and the project's own checks.
-Until they are closed the block is delivered from its best routed databases, r21 for the partition and t24 for the top.
+These are the misses in signoff/pending from the sign-off runs of r21, t28 and t23 and the project's own checks.
+Until they are closed the block is delivered from its best routed databases, r21 for the partition and t28 for the top.
 
 .. list-table::
    :header-rows: 1
@@ -412,17 +412,17 @@ Until they are closed the block is delivered from its best routed databases, r21
      - 1,011 misses in 175 of 244 trunk nets: Metal2 and Metal3 escapes from pins to the trunk layers beyond the 1.04 um pin-access allowance
      - r21
    * - top routing, DRC and LVS
-     - 567 router violations after 12 passes, most of them inside the partitions' area where the global route had sent nets over them; LVS 82 faults where top wires touch the partitions' inner Metal5 at their band edge (r18 predates the pin edge strip) and 2 shorts; DRC 6 of 9 rule items over at the router's leftovers (t23); t28, with thinner global-route adjustments in the band, was not finished
-     - t24, t28
+     - 78 router violations after 12 passes, around the output queue's entry clocks and holding buffer 0 (t24: 567, most over the partitions); LVS 10 shorts at those leftovers and no fault at the partitions' edge (t24: 82); DRC 6 of 9 rule items over at the router's leftovers (t23; t28's drc run had not ended)
+     - t28
    * - top setup and hold
-     - setup -2.45 ns at slow aged (the output queue's read pointer, since replaced by one-hot lane selects: t28 -0.415 ns at global route); shift setup -0.395 ns on ``scan_en`` into the APB chain, now bounded on its own (+0.184 ns on t24's route); hold -0.034 ns slow aged, -0.022 ns fast
-     - t24
+     - setup -1.410 ns at slow aged (379 endpoints, the queue's ready input into its one-hot lane selects; t24 -2.45 ns); shift setup -0.428 ns on ``scan_en`` into the APB chain; hold -0.240 ns slow aged, -0.068 ns fast (the port register into the queue entries' scan inputs)
+     - t28
    * - top slew and clocks
-     - 1,864 pins over the slew limit at slow aged; port skew 0.773 ns against 0.5 ns at the output queue's entries; clock slew 203.95 ps against 150 ps at typical
-     - t24
+     - 425 pins over the slew limit at slow aged (t24 1,864); port skew 1.057 ns against 0.5 ns at the output queue's entries; clock slew 282.97 ps against 150 ps at typical
+     - t28
    * - top antenna
-     - 201 nets over the ratio (worst ``bc_data[7]``, 307.32); no antenna repair at the top
-     - t24
+     - 162 nets over the ratio (t24 201); no antenna repair at the top
+     - t28
    * - top clock trunk
      - 311 misses in 6 of 14 trunk nets, among them the nets into the partitions' clock pins on Metal2 and Metal3
      - t23
