@@ -86,13 +86,18 @@ density-top:
 	$(MAKE) current-density SIGNOFF_DIR=$(SIGNOFF_OUT)/brc_core
 
 # Every check runs even when one before it misses, so that one run gives every figure; the run fails at the
-# end if any sign-off run or own check did.
+# end if any sign-off run or own check did. The partition's checks only read its hand-off, so they run beside
+# the top's flow, with their output in a log of their own that is printed when they end.
+SIGNOFF_RING_LOG := build/signoff-ring.log
 signoff:
 	$(MAKE) ring-handoff
+	mkdir -p $(dir $(SIGNOFF_RING_LOG))
 	status=0; \
-	$(MAKE) -k signoff-ring own-ring || status=1; \
-	$(MAKE) top-handoff RING_VIEWS=handoff || exit 1; \
+	( $(MAKE) -k signoff-ring own-ring > $(SIGNOFF_RING_LOG) 2>&1 ) & ring=$$!; \
+	$(MAKE) top-handoff RING_VIEWS=handoff || { wait $$ring; cat $(SIGNOFF_RING_LOG); exit 1; }; \
 	$(MAKE) -k signoff-top own-top RING_VIEWS=handoff || status=1; \
+	wait $$ring || status=1; \
+	cat $(SIGNOFF_RING_LOG); \
 	$(MAKE) handoff RING_VIEWS=handoff || status=1; \
 	exit $$status
 
