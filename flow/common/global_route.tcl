@@ -22,7 +22,11 @@ if { [env_var_equals GLOBAL_ROUTE_REPAIR 1] } {
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  # scan_mode is constant by case analysis, and repair leaves a constant net alone: the partition's clock-gate
+  # test inputs saw 1.69 ns slew on it (r21). Its case is lifted for the design-rule repair only.
+  unset_case_analysis [get_ports scan_mode]
   repair_design_helper
+  set_case_analysis 0 [get_ports scan_mode]
   global_route -start_incremental
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   global_route -end_incremental -allow_congestion \
