@@ -148,9 +148,27 @@ puts "ROUTE_REPAIR nets_touched [dict size $touched] wires_removed $destroyed"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 set_propagated_clock [all_clocks]
 
+# Every detailed route writes all wires back, and it writes a segment that starts with a zero extension and
+# ends with a non-default one as its start point alone. The clk port's trunk net lost its Metal4 run to the
+# pin that way (r16e, r21: ODB-0395), so port nets under a non-default rule are routed afresh each time.
+proc release_port_trunks { block } {
+  set released 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getNonDefaultRule] eq "NULL" } { continue }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+  }
+  return $released
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1]
 if { [info exists ::env(VIA_IN_PIN_MIN_LAYER)] } { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if { [info exists ::env(VIA_IN_PIN_MAX_LAYER)] } { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+puts "ROUTE_REPAIR port_trunks_released [release_port_trunks $block]"
 detailed_route {*}$route_args
 
 # Checkpoint of the repaired, routed database before the antenna rounds
@@ -163,6 +181,7 @@ set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) } {
   repair_antennas
   puts "ROUTE_REPAIR guides_released [release_guides $block]"
+  puts "ROUTE_REPAIR port_trunks_released [release_port_trunks $block]"
   detailed_route {*}$route_args
   incr antenna_rounds
 }
