@@ -82,3 +82,5 @@ t27,brc_core,t26 with a binary read pointer copy for each byte lane of the outpu
 t28,brc_core,t27 with one-hot read selects for each byte lane,5_1 global route (repaired),,,,-0.415,,-0.122,136,not run,brc_core_t25.rst,worst the selects' next state; scan_en into APB SCE -0.312
 t28,brc_core,t27 with one-hot read selects for each byte lane,5_2 detailed route,,,,,,,,78 router violations after 12 passes (2 h 27 min at 10 threads),brc_core_t25.rst,t24 567 after 12; final stage and sign-off not run to the end
 t28,brc_core,t27 with one-hot read selects for each byte lane,6_final signoff,,588630,,-1.410,-117.4,-0.240,,78 router violations; LVS 10 shorts and no partition-edge fault,brc_core_t25.rst,shift -0.428 on scan_en; 425 slew pins; 162 antenna nets; port skew 1.057; drc not ended
+t29,brc_core,t28 with a clock gate per entry and byte lane and lane selects advanced a cycle late,5_1 global route (repaired),,,,-1.317,,0.006,1018,not run,brc_core_t29.rst,on r21 views; ready input into the head mux; not taken
+t30,brc_core,t28 (committed RTL) as control for t29,5_1 global route (repaired),,,,-0.362,,-0.157,76,not run,brc_core_t29.rst,on r21 views; t28's path into lane_select
