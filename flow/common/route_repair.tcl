@@ -149,45 +149,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 set_propagated_clock [all_clocks]
 
 # Every detailed route writes all wires back, and it writes a segment that starts with a zero extension and
-# ends with a non-default one as its start point alone: the clk port's trunk net lost its Metal4 run to the pin
-# that way (r16e, r21: ODB-0395), and with that shape kept the antenna repair cannot build the net (ANT-0016).
-# Port nets under the trunk rule are therefore routed afresh. Routed afresh, the other trunk nets came back with
-# 61 opens and 108 minimum-area faults on Metal4 and Metal5 (r22), and repair changes no cell on them, so their
-# wires are held as they are (FIXED), which the router neither reroutes nor writes back. A net that gets an
-# antenna diode is let go, so that the router reaches the diode.
-proc hold_trunk_wires { block } {
-  set held [dict create]
-  foreach net [$block getNets] {
-    if { [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" } { continue }
-    if { [llength [$net getBTerms]] > 0 } { continue }
-    $net setWireType FIXED
-    dict set held [$net getName] [llength [$net getITerms]]
-  }
-  return $held
-}
+# ends with a non-default one as its start point alone. The clk port's trunk net lost its Metal4 run to the
+# pin that way (r16e, r21: ODB-0395), so port nets under a non-default rule are routed afresh each time.
 proc release_port_trunks { block } {
   set released 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if { $net eq "NULL" || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" } { continue }
-    odb::dbWire_destroy [$net getWire]
-    incr released
-  }
-  return $released
-}
-proc set_trunk_wires { block held type } {
-  dict for {name pins} $held {
-    [$block findNet $name] setWireType $type
-  }
-}
-proc release_changed_trunks { block held } {
-  set released 0
-  dict for {name pins} $held {
-    set net [$block findNet $name]
-    if { [llength [$net getITerms]] != $pins } {
+    if { $net eq "NULL" || [$net getNonDefaultRule] eq "NULL" } { continue }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
       incr released
-    } else {
-      $net setWireType FIXED
     }
   }
   return $released
@@ -196,8 +168,6 @@ proc release_changed_trunks { block held } {
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1]
 if { [info exists ::env(VIA_IN_PIN_MIN_LAYER)] } { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if { [info exists ::env(VIA_IN_PIN_MAX_LAYER)] } { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-set trunk_held [hold_trunk_wires $block]
-puts "ROUTE_REPAIR trunk_nets_held [dict size $trunk_held]"
 puts "ROUTE_REPAIR port_trunks_released [release_port_trunks $block]"
 detailed_route {*}$route_args
 
@@ -209,18 +179,14 @@ source [file join [file dirname [info script]] guides.tcl]
 # Antennas: diodes go in while the rows are still free of filler, and the router repairs the nets that get them.
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) } {
-  # The antenna repair cannot build a FIXED net (ANT-0016), so the held wires are routed while it runs.
-  set_trunk_wires $block $trunk_held ROUTED
   repair_antennas
   puts "ROUTE_REPAIR guides_released [release_guides $block]"
-  puts "ROUTE_REPAIR trunk_nets_released [release_changed_trunks $block $trunk_held]"
   puts "ROUTE_REPAIR port_trunks_released [release_port_trunks $block]"
   detailed_route {*}$route_args
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
 puts "ROUTE_REPAIR antenna_rounds $antenna_rounds"
-set_trunk_wires $block $trunk_held ROUTED
 
 filler_placement $::env(FILL_CELLS)
 global_connect
