@@ -26,14 +26,12 @@ $(GRADE) &: scripts/grade.py
 # the project's stage routes once and repair waits for the routed database.
 GLOBAL_ROUTE_ARGS := -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Repair on the routed database (ROUTE_REPAIR=1). It is off by default. It now reads the extraction scaled to
-# each corner as sign-off times it (on r18's route it reads -0.700 ns and 650 slew pins, as sign-off did), keeps
-# the placement estimate for the nets it adds, and routes with the global routing step's settings. On r18
-# (run r18g) its route and antenna round ended with no violations and the slew misses fell from 650 to 138
-# pins, but setup went from -0.700 to -1.063 ns: the return stage data select still stands below the SRAM
-# column, and the rerouted nets around it came back longer. The routed database goes to the final stage
-# unrepaired. Margins on the Liberty and SDC slew and capacitance limits (fractions in percent), and the number
-# of setup and hold passes.
+# Repair on the routed database (ROUTE_REPAIR=1). It is off by default. It reads the extraction scaled to each
+# corner as sign-off times it, keeps the placement estimate for the nets it adds, and routes with the global
+# routing step's settings; ROUTE_REPAIR_SIZING=1 resizes without buffers. On r22 it took setup from -0.560 to
+# -0.135 ns and routed clean, but sign-off then found 61 clock trunk nets open (r22, r22i), not yet traced, so the
+# routed database goes to the final stage unrepaired. Margins on the Liberty and SDC slew and capacitance limits
+# (fractions in percent), and the number of setup and hold passes.
 ROUTE_REPAIR ?= 0
 ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_ANTENNA_ROUNDS=3
 
