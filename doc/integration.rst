@@ -272,7 +272,7 @@ The figures are static, with the power of the bench's workload run and ideal sup
 DC current density in the grid stays within 70% of the technology LEF's limits: 37.6% at worst in the partition (r18) and 55.4% at worst in the top (t23).
 Every entry of sign-off's current files is matched to a shape of the database.
 
-Power at the typical corner with the workload's activity is 59.11 mW for one partition (sign-off of r18) and 278.01 mW for the whole block, each partition counted with its own run's 59.11 mW (sign-off of t23).
+Power at the typical corner with the workload's activity is 60.94 mW for one partition and 285.24 mW for the whole block, each partition counted with its own run's figure (sign-off of release 1.0).
 The slow aged corner has not been measured.
 
 
@@ -386,8 +386,8 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from the sign-off runs of r21, t28 and t23 and the project's own checks.
-Until they are closed the block is delivered from its best routed databases, r21 for the partition and t28 for the top.
+These are the misses in signoff/pending from release 1.0 (commit e5ec0a4, one ``make signoff`` from a clean checkout) and the project's own checks.
+The block is delivered from that run's hand-off views, which are not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -396,45 +396,48 @@ Until they are closed the block is delivered from its best routed databases, r21
    * - Item
      - Figure and cause
      - Run
-   * - partition setup
-     - setup -1.000 ns at slow aged (68 of 16,137 endpoints, the configuration write data through the clip's window compare, on small gates that drive routed nets); hold met at every corner; no repair after routing
-     - r21
+   * - partition setup and hold
+     - setup -0.460 ns at slow aged (84 of 16,137 endpoints, worst ``scan_en`` through its tree into the transmit buffers' scan enables); hold -0.022 ns at slow aged on one transmit stage register into its SRAM, met at typical and fast; no repair after routing
+     - release 1.0
    * - partition slew
-     - 173 pins over the slew limit at slow aged (worst 1.687 ns against 0.9 ns, the input stages' clock-gate ``SCE`` pins on ``scan_mode``)
-     - r21
+     - 171 pins over the slew limit at slow aged (worst 1.661 ns against 0.9 ns, the input stages' clock-gate ``SCE`` pins on ``scan_mode``)
+     - release 1.0
    * - partition antenna
-     - 26 nets over the ratio (worst 503.00 against 200), after diodes on the global route
-     - r21
+     - 22 nets over the ratio (worst 765.35 against 200), after diodes on the global route
+     - release 1.0
    * - partition reset crossing
      - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
-     - r21
+     - release 1.0
    * - partition clock trunk
-     - 1,011 misses in 175 of 244 trunk nets: Metal2 and Metal3 escapes from pins to the trunk layers beyond the 1.04 um pin-access allowance
-     - r21
+     - 1,080 misses in 239 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance
+     - release 1.0
    * - top routing, DRC and LVS
-     - 78 router violations after 12 passes, around the output queue's entry clocks and holding buffer 0 (t24: 567, most over the partitions); LVS 10 shorts at those leftovers and no fault at the partitions' edge (t24: 82); DRC 6 of 9 rule items over at the router's leftovers (t23; t28's drc run had not ended)
-     - t28
+     - 836 router violations after 12 passes, around the output queue's entry clocks and holding buffer 0 (t28: 78); 415 shorts; LVS 18 shorts at those leftovers, VDD with VSS among them, and no fault at the partitions' edge; DRC 5 of 8 items over at the leftovers
+     - release 1.0
    * - top setup and hold
-     - setup -1.410 ns at slow aged (379 endpoints, the queue's ready input into its one-hot lane selects; t24 -2.45 ns); shift setup -0.428 ns on ``scan_en`` into the APB chain; hold -0.240 ns slow aged, -0.068 ns fast (the port register into the queue entries' scan inputs)
-     - t28
+     - setup -1.988 ns at slow aged (316 endpoints, the queue's ready input into its one-hot lane selects); shift setup -0.016 ns on ``scan_en`` into the APB chain; hold -0.379 ns slow aged, -0.161 ns typical, -0.091 ns fast (into the queue entries' scan inputs)
+     - release 1.0
    * - top slew and clocks
-     - 425 pins over the slew limit at slow aged (t24 1,864); port skew 1.057 ns against 0.5 ns at the output queue's entries; clock slew 282.97 ps against 150 ps at typical
-     - t28
+     - 508 pins over the slew limit at slow aged; port skew 1.218 ns against 0.5 ns at the output queue's entries; clock slew 319 ps against 150 ps at typical
+     - release 1.0
    * - top antenna
-     - 162 nets over the ratio (t24 201); no antenna repair at the top
-     - t28
+     - 177 nets over the ratio; no antenna repair at the top
+     - release 1.0
    * - top clock trunk
-     - 311 misses in 6 of 14 trunk nets, among them the nets into the partitions' clock pins on Metal2 and Metal3
-     - t23
+     - 140 misses in 16 trunk nets
+     - release 1.0
    * - top congestion
-     - global route overflow 136 tracks (t24 6,645) with the band's thinner adjustments, where the check asks for none
-     - t28
+     - global route overflow 109 tracks with the band's thinner adjustments, where the check asks for none
+     - release 1.0
    * - flat timing
-     - setup -5.247 ns at slow aged (the same ``scan_en`` paths), partition boundary in -0.84 ns, out -1.07 ns; hold -0.010 ns slow aged, -0.142 ns fast
-     - t23 with r18
+     - func setup -1.634 ns at slow aged (the output queue); hold -0.379 ns slow aged, -0.160 ns typical, -0.091 ns fast
+     - release 1.0
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
+   * - power at the slow aged corner
+     - not run; sign-off gives power at the typical corner only
+     - none
 
-The partition's recorded sign-off run (r21) is SIGNOFF OPEN, not PASS, so the top's check of its levels is open as well.
+The partition's run in release 1.0 is SIGNOFF FAIL (its record check still held r21's setup figure), so the top's check of its levels is open as well.
 The run table and a record of each run are in runs/.

@@ -84,3 +84,10 @@ t28,brc_core,t27 with one-hot read selects for each byte lane,5_2 detailed route
 t28,brc_core,t27 with one-hot read selects for each byte lane,6_final signoff,,588630,,-1.410,-117.4,-0.240,,78 router violations; LVS 10 shorts and no partition-edge fault,brc_core_t25.rst,shift -0.428 on scan_en; 425 slew pins; 162 antenna nets; port skew 1.057; drc not ended
 t29,brc_core,t28 with a clock gate per entry and byte lane and lane selects advanced a cycle late,5_1 global route (repaired),,,,-1.317,,0.006,1018,not run,brc_core_t29.rst,on r21 views; ready input into the head mux; not taken
 t30,brc_core,t28 (committed RTL) as control for t29,5_1 global route (repaired),,,,-0.362,,-0.157,76,not run,brc_core_t29.rst,on r21 views; t28's path into lane_select
+r22,ring_engine,r21 RTL; scan_mode free for the design-rule repair at global route,5_1 global route (repaired),,,,-0.028,,0.050,343,not run,ring_engine_r22.rst,one slew miss left (an SRAM A_BM pin); every SCE pin on scan_mode within the limit
+r22,ring_engine,r21 RTL; scan_mode free for the design-rule repair at global route,5_2 detailed route,,,,,,,,0 router violations after 9 passes (1 h 01 min at 4 threads),ring_engine_r22.rst,clock trunk 1012 misses
+r22,ring_engine,r21 RTL; scan_mode free for the design-rule repair at global route,5_4 repair after routing (resizing) and signoff,,,,-0.135,-0.59,0.014,,61 opens and 108 minimum-area faults on the clock trunk,ring_engine_r22.rst,SIGNOFF FAIL 22 passed; 140 slew pins; the trunk nets rerouted by the repair's router
+r23,ring_engine,r22 global route; trunk guides below Metal4 cut back to the pins,5_2 detailed route,,,,,,,,0 router violations after 10 passes (1 h 07 min at 3 threads),ring_engine_r22.rst,clock trunk 236 misses (r22 1012); not finished or signed off
+r22i,ring_engine,r22's route through the repair stage with the trunk wires held,5_4 repair after routing (resizing) and signoff,,,,-0.135,-0.59,0.014,,the same 61 trunk opens and 108 minimum-area faults as r22,ring_engine_r22.rst,routing lvs antenna parasitics slack electrical clocks only; holding the trunk did not keep its wires; reverted
+rel1.0,ring_engine,release 1.0 (e5ec0a4),6_final signoff,34417,736474,,-0.460,-15.36,-0.022,343,0 router violations after 7 passes (26 min at 12 threads),release_1_0.rst,SIGNOFF FAIL 26 passed (record held r21's setup); 171 slew pins; 22 antenna nets; trunk 1080 misses
+rel1.0,brc_core,release 1.0 (e5ec0a4),6_final signoff,22657,589626,,-1.988,-143.3,-0.379,109,836 router violations after 12 passes (2 h 40 min at 12 threads),release_1_0.rst,SIGNOFF OPEN 22 passed; 415 shorts; LVS 18 shorts; DRC 78; 508 slew pins; 177 antenna nets; port skew 1.218; shift -0.016

@@ -8,37 +8,43 @@ two holding buffers, the merge unit and an APB register port. The partition `rin
 sub-frame assembly, segment transmit and receive, round-trip watchdog) is hardened once and placed four times.
 Timing is designed on a derated long-life grade (slow corner 7% slower, 0.9 ns transition limit).
 
-![brc_core routed](runs/brc_core_t28_route.png)
+![brc_core routed](runs/release_1_0_top_route.png)
 
-The picture is the routed core of run t28 (78 router violations left): four partitions in two rows, the west
-ones mirrored so that every partition's bus pins lie near the die's centre, and the top's logic and wiring in
-the band between them with a holding buffer at each end. The picture shows no top signal wiring over the
-partitions.
+The picture is the routed core of release 1.0: four partitions in two rows, the west ones mirrored so that every
+partition's bus pins lie near the die's centre, and the top's logic and wiring in the band between them with a
+holding buffer at each end.
 
 ## Status
 
-The design is **not signed off**. The partition r21 (its buffers' input stages loaded through clock gates, and
-repair at global route with a fifth of the slew and capacitance limits in hand) routes with no violations in 51
-minutes, and its recorded `signoff` run is SIGNOFF OPEN with 26 checks passed: routing, LVS, DRC, hold at every
-corner, crossings, IR drop, gate-level simulation and the rtl proof pass; setup at the slow aged corner
-(-1.000 ns on 68 endpoints, the clip's window compare), slew on 173 pins and 26 antenna nets are open
-(runs/ring_engine_r21.rst). The top t28 (thinner global-route adjustments in the band, a `scan_en` bound of its
-own, one-hot read selects in the output queue, on r21's views) reaches global routing with 136 tracks of overflow (t24 6,645) and -0.415 ns after repair, and its detailed route came to 78 router violations after 12 passes (t24 567); its sign-off run without drc is SIGNOFF PARTIAL with 22 checks passed (drc had not ended at this writing): LVS has no fault left at the partitions' edge (t24 82) and 10 shorts at the router's leftovers, setup is -1.410 ns (the output queue's ready input), shift -0.428 ns, hold -0.240 ns slow aged and -0.068 ns fast, 425 slew pins and 162 antenna nets (runs/brc_core_t25.rst for t24 to
-t28). Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it, and runs/ has
-a record of each run.
-Both levels were built by `make` through global routing and finished by the stage commands their records give,
-with the hand-off files held so that make did not route again after later script edits; one `make signoff`
-from a clean checkout has not been run on this flow. The repair stage after routing now resizes without
-buffers (`ROUTE_REPAIR_SIZING=1`): on r21 it reached -0.294 ns, but its router cut the clk net from its pin, so
-the stage stays off.
+**Release 1.0 is commit `e5ec0a4`.** It was built once by `make signoff NUM_CORES=12 SIGNOFF_JOBS=4` from a clean
+clone with an empty `build/`, in 4 h 36 min: both levels from the RTL to GDS, `signoff` and the project's own
+checks on each, and the 22 hand-off views (runs/release_1_0.rst). The design is **not signed off**:
+
+- `ring_engine`: SIGNOFF FAIL with 26 checks passed. Routing, LVS, DRC, gate-level simulation, the rtl proof,
+  crossings, clocks, IR drop and power pass. Setup is -0.460 ns and hold -0.022 ns at slow aged, 171 pins are over
+  the slew limit and 22 nets over the antenna ratio. The failed check is the record: runs/signoff.csv still held
+  r21's setup figure, and now holds the release's.
+- `brc_core`: SIGNOFF OPEN with 22 checks passed. The detailed route left 836 violations after its 12 passes
+  (t28 78), so routing, LVS (18 shorts) and DRC are open. Setup is -1.988 ns (the output queue's ready input),
+  hold -0.379 ns, port skew 1.218 ns and clock slew 319 ps (the queue's gated entries), with 508 slew pins and 177
+  antenna nets.
+- Own checks: scan shift at both levels, current density, outline and four-state pass. Both clock trunks and flat
+  timing are open.
+
+Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. Changes committed
+after the release are not in it: `scan_mode` freed for the design-rule repair at global route (r22: no `SCE` pin
+over the slew limit), the trunk's low guides cut back to their pins (r23: 236 trunk misses against r22's 1,012,
+routed clean) and the clk fix of the repair stage after routing, which stays off because sign-off finds 61 clock
+trunk nets open after it (runs/ring_engine_r22.rst). An RTL change to the output queue (t29) was judged at global
+route and not taken (runs/brc_core_t29.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns | -1.000 ns routed and extracted, 68 of 16,137 endpoints (r21; r20 -1.069 ns, r18 -0.700 ns) | signoff of ring_engine r21 |
-| hold, partition | no miss at any corner | met at every corner (r21) | signoff of ring_engine r21 |
-| core clock at the slow aged corner, top | as above | -1.410 ns routed and extracted (t28 on r21, the output queue's ready input; shift -0.428 ns on `scan_en`; t24 -2.45 ns) | signoff of brc_core t28 |
-| hold, top | no miss at any corner | -0.240 ns slow aged, -0.068 ns fast (t28; t24 -0.034 and -0.022 ns) | signoff of brc_core t28 |
-| flat timing across both levels | no miss | setup -5.247 ns at slow aged (the same `scan_en` paths); hold -0.010 ns slow aged, -0.142 ns fast | brc_core t23 with r18, scripts/flat_timing.tcl |
+| core clock at the slow aged corner, partition | 7.5 ns | -0.460 ns routed and extracted, 84 of 16,137 endpoints (r21 -1.000 ns) | release 1.0 |
+| hold, partition | no miss at any corner | -0.022 ns at slow aged on one endpoint; met at typical and fast | release 1.0 |
+| core clock at the slow aged corner, top | as above | -1.988 ns routed and extracted, 316 endpoints (the output queue's ready input); shift -0.016 ns on `scan_en` | release 1.0 |
+| hold, top | no miss at any corner | -0.379 ns slow aged, -0.161 ns typical, -0.091 ns fast | release 1.0 |
+| flat timing across both levels | no miss | func setup -1.634 ns at slow aged; hold -0.379 ns slow aged, -0.091 ns fast; shift setup met | release 1.0, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | windows per ring | 8 to 20, planned 16 | 8 | runs/sizing.rst |
@@ -46,28 +52,25 @@ the stage stays off.
 | top cells of its own | about 13,000 | 19,419 (flow synthesis) | brc_core t13 |
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
-| scan chains | none longer than 800 flops | partition 8 chains, 5,183 flops, longest 648 (r21, shift simulation passes); top 38 chains, the longest 661, shift simulation through both routed levels (t23) | ring_engine r21, brc_core t23 |
-| global route overflow | none | partition 288 (r21; r20 1,278); top 136 (t28; t24 6,645) | ring_engine r21, brc_core t28 |
-| detailed routing | no violations | partition 0 after 14 passes (r21); top 78 after 12 passes (t28; t24 567) | ring_engine r21, brc_core t28 |
-| antenna | no net over the ratio | partition 26 nets (r21), top 162 (t28; t24 201) | signoff of r21 and t28 |
-| LVS, equivalence | pass | partition pass (r21); top equivalence pass, LVS 10 shorts at the router's leftovers and none at the partitions' edge (t28; t24 82 and 2) | signoff of r21 and t28 |
-| DRC | pass | partition pass (r21; density not checked by the command); top 6 of 9 rule items over at the router's leftovers (t23) | signoff of r21 and t23 |
-| static IR drop | partition 2.0%, top 1.0% | partition 0.087% (r21); top 0.31% (t24) | signoff of r21 and t24 |
-| grid current density | at most 70% of the LEF limits | partition 36.7% (r21), top 55.4% (t23) at worst, every entry matched to its shape | r21, t23, scripts/check_current_density.py |
-| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 1,011 misses in 175 of 244 trunk nets (r21); top 311 in 6 of 14 (t23) | r21, t23, scripts/clock_trunk_report.py |
-| power, typical corner, activity of the workload run | | partition 59.98 mW (r21); top 278.02 mW (t24) | signoff of r21 and t24 |
-| bench runs | all pass | 10 of 10; gate-level runs pass at both levels (r21, t24) | signoff bench, gatesim |
-| coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.5% branches | signoff coverage on `1fe0584` |
-| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants with the bench of `9b17921` |
-| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff on `1fe0584`, runs/mutants.rst |
+| scan chains | none longer than 800 flops | partition 8 chains, 5,183 flops, longest 648; top 38 chains, 24,496 flops through both levels, longest 736; shift simulation passes at both levels | release 1.0 |
+| global route overflow | none | partition 343, top 109 | release 1.0 |
+| detailed routing | no violations | partition 0 after 7 passes; top 836 after 12 passes (t28 78) | release 1.0 |
+| antenna | no net over the ratio | partition 22 nets, top 177 | release 1.0 |
+| LVS, equivalence | pass | partition pass; top equivalence pass, LVS 18 shorts at the router's leftovers and none at the partitions' edge | release 1.0 |
+| DRC | pass | partition pass (density not checked by the command); top 5 of 8 items over at the router's leftovers | release 1.0 |
+| static IR drop | partition 2.0%, top 1.0% | partition 0.092%, top 0.30% | release 1.0 |
+| grid current density | at most 70% of the LEF limits | partition 38.5%, top 59.0% at worst, every entry matched to its shape | release 1.0, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 1,080 misses in 239 trunk nets (r23, after the release: 236); top 140 in 16 | release 1.0, scripts/clock_trunk_report.py |
+| power, typical corner, activity of the workload run | | partition 60.94 mW, top 285.24 mW; the slow aged corner is not run | release 1.0 |
+| bench runs | all pass | 10 of 10; gate-level runs pass at both levels | release 1.0 |
+| coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.7% branches | release 1.0 |
+| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | release 1.0 |
+| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release 1.0, runs/mutants.rst |
 
-The partition figures of r21 come from the RTL and flow of commit `8340f5b` (`make ring-grt VARIANT=r21
-NUM_CORES=4`, then the route, final and hand-off stages by their commands), with its views and sign-off on the
-constraints of `57ce244` (runs/ring_engine_r21.rst). The top figures of t24 come from its build on r18's hand-off
-(runs/brc_core_t24.rst), signed off at commit `c18e5d2`, and t28 from the RTL and flow of `7460474` on r20's views to global routing and r21's from detailed
-routing on, with 12 router passes (runs/brc_core_t25.rst); older runs are in the other records of runs/. The
-power figures are signoff's, from the bench's workload run (1,518-byte frames) at the typical corner; the slow
-aged corner has not been run.
+The figures marked release 1.0 come from its one `make signoff` run on commit `e5ec0a4` (runs/release_1_0.rst,
+the run table in runs/runs.csv); the others name their own runs, whose records are in runs/. The power figures
+are signoff's, from the bench's workload run (1,518-byte frames) at the typical corner; the slow aged corner has
+not been run.
 
 The RTL is frozen at commit `7fccbc0` (partition RTL unchanged since `25094f1`): from here on it changes only
 for a fault found by a test, a review or a report, each named in its commit. Changes since the freeze: the
