@@ -269,11 +269,26 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - 0.37%
      -
 
-DC current density in the grid stays within 70% of the technology LEF's limits: 37.6% at worst in the partition (r18) and 55.4% at worst in the top (t23).
+DC current density in the grid stays within 70% of the technology LEF's limits: 38.5% at worst in the partition and 59.0% at worst in the top (release 1.0).
 Every entry of sign-off's current files is matched to a shape of the database.
 
-Power at the typical corner with the workload's activity is 60.94 mW for one partition and 285.24 mW for the whole block, each partition counted with its own run's figure (sign-off of release 1.0).
-The slow aged corner has not been measured.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - One partition
+     - Whole block
+   * - typical (typ_1p20V_25C)
+     - 60.94 mW
+     - 285.24 mW
+   * - slow aged (slow_1p08V_125C_aged)
+     - 49.00 mW
+     - 229.84 mW
+
+Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.0's databases.
+The whole block counts each partition with the partition's own figure at the same corner.
+The typical figures come from the release's sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` on the same databases after the release.
+Power is lower at the slow aged corner because its supply is 1.08 V, and leakage is a small share at both corners.
 
 
 Scan
@@ -435,9 +450,6 @@ The block is delivered from that run's hand-off views, which are not signed off.
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
-   * - power at the slow aged corner
-     - not run; sign-off gives power at the typical corner only
-     - none
 
 The partition's run in release 1.0 is SIGNOFF FAIL (its record check still held r21's setup figure), so the top's check of its levels is open as well.
 The run table and a record of each run are in runs/.

@@ -121,7 +121,31 @@ The whole run took 4 h 36 min and ended with make's status 2, because both sign-
 - Top: the detailed route's 836 leftovers and what follows from them (shorts, LVS, DRC), setup -1.988 ns on the
   output queue's ready input, hold -0.379 ns, port skew 1.218 ns and clock slew 319 ps at the queue's gated
   entries, 508 slew pins, 177 antenna nets, 140 trunk misses, flat timing.
-- Power at the slow aged corner was not run; the figures above are the typical corner's.
 
 Changes committed after the release (scan_mode free at global route, the trunk's pin guides, the repair stage's
 clk fix) are not in it; runs/ring_engine_r22.rst has their figures.
+
+Power at the slow aged corner
+-----------------------------
+
+The release run gave power at the typical corner only. The slow aged figures were run afterwards on the release's
+own databases and hand-off views, with the configuration that ``make power-slow-ring power-slow-top`` now uses
+(``signoff run ... --only power -D power_corner=slow_1p08V_125C_aged``; the top counts each partition with the
+partition's slow aged figure)::
+
+    ring_engine  PASS  power   48.996 mW on the run test=workload, mode func, corner slow_1p08V_125C_aged
+    brc_core     PASS  power   229.84 mW on the run test=workload, mode func, corner slow_1p08V_125C_aged
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Typical
+     - Slow aged
+   * - ring_engine
+     - 60.94 mW
+     - 49.00 mW (clock 26.91, sequential 19.72, SRAMs 2.05, leakage 0.05)
+   * - brc_core
+     - 285.24 mW
+     - 229.84 mW (its own cells and SRAMs 33.85, four partitions 195.98)
+

@@ -4,6 +4,7 @@ patience = 3
 
 # The flow's outputs; a run may point them elsewhere (-D flow_out=... -D ring_engine=...)
 [vars]
+power_corner = "typ_1p20V_25C"
 flow_out = "build/brc_core"
 ring_engine = "build/ring_engine"
 
@@ -27,6 +28,10 @@ name = "ring_engine"
 lef = "$ring_engine/ring_engine.lef"
 gds = "$ring_engine/6_final.gds"
 lib = { slow_1p08V_125C_aged = "$ring_engine/ring_engine_slow_1p08V_125C_aged.lib", typical = "$ring_engine/ring_engine_typ_1p20V_25C.lib", fast = "$ring_engine/ring_engine_fast_1p32V_m40C.lib" }
+
+# POWER: the workload's power at one corner a run (-D power_corner=slow_1p08V_125C_aged for the slow aged corner)
+[power]
+corner = "$power_corner"
 
 # MODES
 [[mode]]

@@ -3,6 +3,7 @@ design = "designs/ring_engine.json"
 
 # The flow's outputs; a run may point them elsewhere (-D flow_out=...)
 [vars]
+power_corner = "typ_1p20V_25C"
 flow_out = "build/ring_engine"
 
 [files]
@@ -19,6 +20,10 @@ lib = ["build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib = { slow_1p08V_125C_aged = "build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# POWER: the workload's power at one corner a run (-D power_corner=slow_1p08V_125C_aged for the slow aged corner)
+[power]
+corner = "$power_corner"
 
 # MODES
 [[mode]]

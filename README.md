@@ -61,7 +61,7 @@ route and not taken (runs/brc_core_t29.rst).
 | static IR drop | partition 2.0%, top 1.0% | partition 0.092%, top 0.30% | release 1.0 |
 | grid current density | at most 70% of the LEF limits | partition 38.5%, top 59.0% at worst, every entry matched to its shape | release 1.0, scripts/check_current_density.py |
 | clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 1,080 misses in 239 trunk nets (r23, after the release: 236); top 140 in 16 | release 1.0, scripts/clock_trunk_report.py |
-| power, typical corner, activity of the workload run | | partition 60.94 mW, top 285.24 mW; the slow aged corner is not run | release 1.0 |
+| power, activity of the workload run | | typical: partition 60.94 mW, top 285.24 mW; slow aged: partition 49.00 mW, top 229.84 mW | release 1.0 (slow aged: its databases, signoff --only power after the release) |
 | bench runs | all pass | 10 of 10; gate-level runs pass at both levels | release 1.0 |
 | coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.7% branches | release 1.0 |
 | mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | release 1.0 |
@@ -69,8 +69,10 @@ route and not taken (runs/brc_core_t29.rst).
 
 The figures marked release 1.0 come from its one `make signoff` run on commit `e5ec0a4` (runs/release_1_0.rst,
 the run table in runs/runs.csv); the others name their own runs, whose records are in runs/. The power figures
-are signoff's, from the bench's workload run (1,518-byte frames) at the typical corner; the slow aged corner has
-not been run.
+are signoff's, from the bench's workload run (1,518-byte frames). The typical figures come from the release's
+whole runs. The slow aged figures were run afterwards on the release's own databases with `make power-slow-ring
+power-slow-top`, which `make signoff` now includes; the top counts each partition with the partition's slow aged
+figure.
 
 The RTL is frozen at commit `7fccbc0` (partition RTL unchanged since `25094f1`): from here on it changes only
 for a fault found by a test, a review or a report, each named in its commit. Changes since the freeze: the
