@@ -394,7 +394,7 @@ The outline joins the locked targets at RTL freeze.
      - east of the SRAM column
      - 700 x 800 um
    * - Band height
-     - 118.78 um holding buffer plus 90 um logic rows above and below
+     - 118.78 um holding buffer plus logic rows, 90 um above and below holding buffer 1 and 155 um below holding buffer 0
      - 300 um
    * - Channels
      - between partitions and at the die edges, at most 40 um
@@ -470,9 +470,9 @@ The west partitions are mirrored, so that the bus pins of all four partitions li
      - MX
      - (1,867.68, 35.00)
    * - Holding buffer 0
-     - band, west end
+     - band, west end, at the band's north edge
      - R0
-     - (14.88, 1,099.98)
+     - (14.88, 1,175.58)
    * - Holding buffer 1
      - band, east end, west of the east partitions' segment pins
      - R0
@@ -494,10 +494,16 @@ The west partitions are mirrored, so that the bus pins of all four partitions li
   The top reaches a pin from the layer above as well, and in t23 its via pads touched the partition's own Metal5 wires there (75 LVS faults at 0.42 um inside the north partitions).
   The partition's abstract leaves the strip open on both layers, once a script has found no Metal3 or Metal5 shape of the layout inside it, so the top's router may place its via pads there.
   The west partitions' segment pins lie at x = 85 to 106 um, at the band's west end.
-- The two holding buffers lie on the band's centre line, pins facing south, at the band's two ends, where no partition has bus pins.
+- The two holding buffers lie at the band's two ends, where no partition has bus pins, with their pins facing south.
   Only the trunk streams, the west partitions' segment streams and the buffers' own nets pass over them.
   In the earlier unmirrored floorplan every place on the centre line was under or between bus pins, and runs t3, t9, t10 and t13 overflowed over whichever buffer stood there.
-- The trunk port slices sit in the logic rows above (receive) and below (transmit) holding buffer 0, next to the trunk pins.
+- Holding buffer 1 lies on the band's centre line.
+  Holding buffer 0 lies at the band's north edge, 14 um below the north partition's pin edge (both halos), so that the 155 um of logic rows under it take its read and write registers, both trunk port slices and the output queue in one piece.
+  On the centre line (release 1.0) the output queue spread over both sides of it, with 55 to 57 of each entry's 146 cells above it and its clock gate below.
+  The gated clock nets then ran 540 to 910 um round the buffer from an ``sg13g2_slgcp_1``, the entries' clocks came 1.22 ns after the mean, and the router's leftovers (836) lay under its pins.
+  The gap above it carries the west partitions' segment streams to the east on Metal3, with about 33 tracks.
+  Moved (run t31), global routing went from 109 to 11 tracks of overflow and from -0.917 to -0.066 ns after repair.
+- The trunk port slices sit in the logic rows under holding buffer 0, next to the trunk pins: the receive stream's pins in the upper half of those rows and the transmit stream's in the lower half.
   The read data registers of each buffer sit in the rows under its pins.
 - The parser, the merge with its output queue, the configuration bridge and the APB slave are placed in the middle of the band, between the west and the east bus pins.
   The APB slave and the crossing sit in the upper rows at the vertical channel, where the APB and clock pins come down.
@@ -605,7 +611,7 @@ An inclusive placement region between the holding buffers' keep-outs (x = 810 to
 The band is 302.4 um high.
 Away from the holding buffers a cut offers 720 Metal3 tracks, 685 Metal5 tracks between the grid straps and 65 TopMetal2 tracks, 1,470 in all.
 Global routing keeps half of Metal3 and 85% of the layers above for signals, about 995 tracks, so the worst cut (x = 1,850) is 82% full before the units' own nets.
-Through a holding buffer only Metal5 and TopMetal2 pass over the macro, and Metal3 in the logic rows above and below it, about 800 tracks for global routing.
+Through a holding buffer only Metal5 and TopMetal2 pass over the macro, and Metal3 in the logic rows beside it, about 800 tracks for global routing. At holding buffer 0 the rows are all below it, and Metal3 also passes in the 14 um gap above it.
 The cut through holding buffer 0 (x = 900) carries 368 nets and the one through holding buffer 1 (x = 2,900) 184.
 
 Before the partitions were mirrored, the west bus pins lay at x = 49 to 824 um.

@@ -87,11 +87,13 @@ set sram_y [expr { round(($band_middle - $sram_height / 2) / $row_height) * $row
 # segment pins.
 set left(west) [expr { $core_west + $::plan(holding_halo) }]
 set left(east) [expr { $center(east) - $sram_width / 2 }]
-foreach inst $holding slot $::plan(holding_slots) {
+set sram_bottom(middle) $sram_y
+set sram_bottom(north) [holding_north_y $band_top $sram_height]
+foreach inst $holding slot $::plan(holding_slots) row $::plan(holding_rows) {
   set sram_x [expr { ceil($left($slot) / 0.48) * 0.48 }]
-  place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $sram_x $sram_bottom($row)] -orientation R0
   set_halo $inst [lrepeat 4 $::plan(holding_halo)]
-  utl::report "Macro placement: [$inst getName] $slot at x $sram_x y $sram_y"
+  utl::report "Macro placement: [$inst getName] $slot at x $sram_x y $sram_bottom($row)"
 }
 utl::report "Macro placement: band $band_bottom to $band_top"
 

@@ -10,7 +10,7 @@ set partition_height [expr { ($die_height - $::env(BAND_HEIGHT) - 2 * $channel) 
 set band_middle [expr { $die_height / 2 }]
 set pitch $::plan(pin_pitch)
 
-# The holding buffers sit on the band's centre line, so edge pins go to the logic rows above and below them.
+# Holding buffer 1 sits on the band's centre line, so the east edge's pins go to the logic rows above and below it.
 set sram [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set sram_half [expr { [ord::dbu_to_microns [$sram getHeight]] / 2 + $::plan(holding_halo) }]
 set upper_row [expr { $band_middle + ($sram_half + $::env(BAND_HEIGHT) / 2) / 2 }]
@@ -49,9 +49,16 @@ proc place_row { ports edge center pitch layers die_width die_height } {
 }
 
 # TRUNK
-# West end of the band, next to the trunk MAC: the receive stream above the holding buffer, the transmit stream below
-place_row [ports_matching {trunk_rx_*}] west $upper_row $pitch {Metal3 Metal5} $die_width $die_height
-place_row [ports_matching {trunk_tx_*}] west $lower_row $pitch {Metal3 Metal5} $die_width $die_height
+# West end of the band, next to the trunk MAC, in the rows under holding buffer 0: the receive stream in the upper
+# half, the transmit stream in the lower half
+set band_top [expr { $band_middle + $::env(BAND_HEIGHT) / 2 }]
+set band_bottom [expr { $band_middle - $::env(BAND_HEIGHT) / 2 }]
+set rows_top [expr { [holding_north_y $band_top [ord::dbu_to_microns [$sram getHeight]]] - $::plan(holding_halo) }]
+set rows_bottom [expr { $band_bottom + $::plan(partition_halo) }]
+set receive_row [expr { $rows_bottom + 3 * ($rows_top - $rows_bottom) / 4 }]
+set transmit_row [expr { $rows_bottom + ($rows_top - $rows_bottom) / 4 }]
+place_row [ports_matching {trunk_rx_*}] west $receive_row $pitch {Metal3 Metal5} $die_width $die_height
+place_row [ports_matching {trunk_tx_*}] west $transmit_row $pitch {Metal3 Metal5} $die_width $die_height
 
 # SEGMENTS
 # East end of the band: segments 0 and 1 serve the north partitions, 2 and 3 the south ones

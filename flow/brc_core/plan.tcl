@@ -12,5 +12,17 @@ set ::plan(partition_halo) 4.0
 set ::plan(holding_slots) {west east}
 set ::plan(holding_halo) 10.0
 
+# Holding buffer 0 stands at the band's north edge, so that the rows below it take its registers, both trunk port
+# slices and the output queue in one piece. On the centre line the queue's entries lay on both sides of it, and
+# their gated clock nets ran 540 to 910 um round it (release 1.0: port skew 1.22 ns, and the router's leftovers
+# under its pins).
+set ::plan(holding_rows) {north middle}
+
+# Bottom edge of a holding buffer at the band's north edge, on the row grid and clear of both halos
+proc holding_north_y { band_top sram_height } {
+  set top [expr { $band_top - $::plan(partition_halo) - $::plan(holding_halo) }]
+  return [expr { floor(($top - $sram_height) / 3.78) * 3.78 }]
+}
+
 # PINS
 set ::plan(pin_pitch) 0.96
