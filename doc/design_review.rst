@@ -349,3 +349,119 @@ Checked and found sound:
 - Vertical channel: 85 north signals against about 93 tracks that global routing keeps (Metal2 22 after its reduction and two supply stripes, Metal4 62, TopMetal1 8).
   This is about 92% full in global routing, against the 60% of raw tracks that the Pins section gives, with no overflow.
 - Mirrored macros in DRC, LVS and timing: the layout is placed by reference with a reflection, the SRAMs inside allow X, Y and R90, and the timing views carry no geometry, so none of them depends on the orientation.
+
+Review of holding buffer 0 at the band's north edge
+===================================================
+
+Holding buffer 0 moved from the band's centre line to its north edge, with the ``trunk_rx_*`` pins in the rows under it (run t31).
+This overrides part of B1 and B3 above.
+The review worked the cases below through t31's placement and global route and release 1.0's top, with its own timing sessions on both global routes, which reproduce the flow's figures (t31 -0.066 and +0.050 ns, release -0.917 ns on ``trunk_tx_tready`` to ``lane_select[46]``).
+Every figure is from global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F6
+     - The segment receive slices no longer stay at the east edge.
+       In t31 all 34 flops of ``u_seg2_rx_slice`` (167 of its 168 cells) lie at x = 21 to 217 um, next to ``u_ring2``'s segment pins.
+       The port-side head and tail registers of ``u_seg0_rx_slice`` lie at x = 570 to 1,193 um.
+       In release 1.0 both slices were at x = 3,305 to 3,543 um.
+       The move happens in global placement (t31 3_3_place_gp), ahead of every flow change made after the release.
+       The output buffer of ``seg2_rx_tready`` (``output3636``, x = 191 um) now drives a 3,509 um port net to the east edge, and the slew at the port is 0.886 ns at slow aged against the 0.9 ns limit.
+       ``seg0_rx_tready`` has a 2,595 um port net with 0.62 ns of slew.
+       Detailed routing lengthens nets (t24 went from 114 slew pins at global route to 1,864 at sign-off), so the port is likely to fail the electrical check.
+       The specification's statement that the segment port slices are at the east end, and the design review's 4.1 ns port budget argument ("because the slices stay at the east edge"), no longer describe the layout.
+       Port setup is still met at global route: seg2 worst +0.128 ns (release +0.050), and ``seg2_rx_tvalid`` to ``head_data[9]`` is +0.351 ns through two ``sg13g2_buf_16`` repeaters.
+     - medium
+     - Open. Hold the slices' port-side registers and port buffers at the east edge after global placement, as the read registers are held under their pins, and let the floorplan check bound each slice's distance from its pins.
+       Not built yet; t31 was already routing.
+     - next top run's placement and sign-off (electrical slew at ``seg2_rx_tready``, port budgets), floorplan check
+   * - F7
+     - The specification says that the gap above buffer 0 "carries the west partitions' segment streams to the east on Metal3, with about 33 tracks".
+       Only ``u_ring0``'s 23 stream nets are over the buffer; ``u_ring2``'s pins lie on the band's south edge.
+       In t31's global route, 19 of those 23 nets go west through the 15.3 um strip between the die edge and buffer 0 (x = 0 to 15.3 um), and then down to the rows under it.
+       The remaining 4 (``net5737``, ``net5745``, ``net5746``, ``ring_tx_tdata[31]``) and ``trunk_rx_tvalid`` run east in the gap.
+       At mid-buffer height the strip carries 23 nets (10 on Metal2, 13 on Metal4, ``trunk_rx_tready``, ``_tvalid`` and ``_tkeep[6]`` among them).
+       It also holds the Metal2 VSS stripe at x = 11.8 to 13.0 and the TopMetal1 straps at x = 9 to 13 and 17 to 21.
+       Global routing shows no overflow there. It is now the only short way from ``u_ring0``'s segment pins to the rows, and it has not been through the detailed router.
+       The derivation row "Band height" (118.78 + 155 um below buffer 0) does not add up to 300 um without the gap and the halos.
+     - low
+     - The specification now describes the strip and the gap as t31's global route uses them, and the band height row counts the gap and the halos.
+       t31's DRC markers at x < 16 um, y = 1,165 to 1,309 um are to be read once its route ends.
+     - t31 detailed route and sign-off routing and drc
+   * - F8
+     - The before-and-after figures (overflow 109 to 11, -0.917/-0.104 to -0.066/+0.050 ns) compare runs with different flows.
+       t31 also carries 466b8e6 (the global-route repair lifts ``scan_mode``'s case), which was not in release 1.0.
+       Global placement also ran on 3 threads in t31 and on 12 in the release.
+       The overflow part holds up: every congested gcell in the release's report lies at x < 830 um, most of them on buffer 0's pin row (y = 1,094 to 1,109 um).
+       t31's 11 tracks lie at the vertical channel's foot and at buffer 1's pins.
+       The timing part is consistent with the claim, because the release's worst path was the output queue's and its entries' clocks now spread +0.185 ns instead of +1.035 ns.
+       t31's worst paths (``scan_en`` into APB SCE pins, -0.066 ns, and the parser, -0.027 ns) are not at the buffer.
+     - low
+     - The run record and the specification name the other flow difference. No control run of the release floorplan on the current flow was made.
+     - run record of t31
+   * - F9
+     - The ``trunk_tx_*`` pins move too, by 2.1 um: from y = 1,011.8 to 1,082.8 um (release) to y = 1,013.9 to 1,084.9 um (t31).
+       The transmit row is now centred on a quarter of the rows above ``band_bottom + partition_halo``, and not on ``lower_row``.
+       The integration notes mention only the buffer and ``trunk_rx_*``, and the trunk MAC must match all 150 pins.
+     - low
+     - The integration notes give both trunk pin ranges.
+     - integration notes, next release's pin table
+   * - F10
+     - The change moves a floorplan item that review findings B1 ("the holding buffers on the band's centre line, clear of every partition edge") and B3 (logic rows of about 90 um above and below the buffers) fixed.
+       It has no row in the design review record.
+       Buffer 0 now stands 14.5 um under ``u_ring0``'s segment pin edge, a small form of the case B1 was about.
+       The comment above the holding-buffer placement in ``macro_place.tcl`` still says both buffers are on the centre line.
+     - low
+     - This section, and the comment in the macro placement script.
+     - design review record
+
+Checked and found sound at global route:
+
+- Geometry: the bounding box of buffer 0 is (15.30, 1,175.58) to (799.78, 1,294.36).
+  Its keep-out ends at 1,304.36 um and ``u_ring0``'s starts at 1,304.86 um, so they do not overlap.
+  No row lies in the gap except ``ROW_345_1`` in the west edge channel.
+  ``scripts/check_floorplan.py`` passes on t31's 3_place.odb with 0 misses (partition chains read from release 1.0's partition database), and it reports a longest chain of 736 flops.
+- Output queue: all 146 cells of each of the ten entries lie under the buffer (release: 46 to 50 above it), with every clock gate in the same rows.
+  At slow aged the entries' clocks come -0.064 to +0.185 ns from the mean clock arrival (release: up to +1.035 ns).
+- Rows under buffer 0: cells fill 78.2% of x = 5.3 to 809.8, y = 1,010.5 to 1,165.6 um (release: 83.0% below and 71.4% above).
+  At the cut x = 400 um, 473 nets cross the band (release 604).
+  In the rows, 219 run on Metal3 and 220 on Metal5. Over the buffer, 6 run on Metal5 and 1 on TopMetal2. In the gap, 3 run on Metal3 and 1 on Metal5.
+  Global routing shows no congestion at buffer 0.
+- Power grid (``pdn.tcl``): the buffer's own Metal5 straps move with it (VSS 1,182.48 and 1,239.18, VDD 1,210.83 and 1,267.53).
+  The rows under it keep four full-length core straps (VSS 1,025.37 and 1,100.97, VDD 1,063.17 and 1,138.77), with Metal2 stripes from 1,012.8 to 1,164.5 um.
+  TopMetal1 straps cross the buffer and meet both the buffer's straps and the TopMetal2 straps.
+  The gap holds no rail, stripe or Metal5 strap. Only the TopMetal2 VSS strap at 1,305.38 to 1,310.38 um passes over its top.
+  Static IR drop and current density were not computed.
+- Pin access: every macro pin has access points in both runs (7,347 planar, none without).
+  MPL-0002 aligns 11 of 344 pins in both runs, because x is unchanged.
+  ``A_CLK`` slew is 0.26 ns against 0.38 ns (release 0.93 ns).
+- Read and write data of buffer 0 at global route:
+  - setup from ``A_DOUT`` to ``read_data_0`` is +0.814 ns (release +0.242), and from ``read_data_0`` to ``u_merge/held`` it is +4.77 ns;
+  - setup from ``write_data_q`` to ``A_DIN`` is +3.87 ns;
+  - hold at ``A_DIN`` is +0.106 ns fast and +0.187 ns slow aged against the SRAM's 1.08 ns hold, down from +0.698 ns slow in the release. The slow-corner margin should be watched in sign-off.
+- Trunk receive path: ports to the parser are +0.253 ns (release +0.012), and ``trunk_tx_tready`` is +0.095 ns (release -0.917).
+  Half of the receive slice's data registers (73 of 146) lie east of buffer 0, as in the release (74), so "in one piece" is only partly true.
+  Four ``trunk_rx`` port nets exceed 800 um (release 2), and the longest is ``trunk_rx_tvalid`` at 1,079 um.
+- ``u_ring0``'s segment streams: setup +1.58 ns (release +1.04) and hold +0.47 ns.
+  The transmit path goes through the west strip and then east through 9 repeaters to the slice at x ≈ 3,100 um.
+- Clock trunk to the partitions: the west partitions' clock pins at x = 934.08 um lie east of buffer 0's keep-out (809.78 um).
+  The branch lengths in the clock chapter are unaffected.
+- The latency tables, the 1.6 mm and 2.9 mm crossings and the band cut counts at x = 900 to 2,900 um do not depend on the buffer's y position.
+- Scan: 38 chains, longest 736 flops.
+  The remaining scan slew misses at global route (``output3582/A`` 1.57 ns and ``output3604/A`` 1.13 ns on ``u_ring0``'s ``scan_out[0]`` and ``[2]``, and ``u_ring2/scan_in[4]`` 1.05 ns) run down the vertical channel at x ≈ 1,843 um and along the south edge, not near buffer 0.
+- Antennas at global route: 150 nets (release 169).
+  Port nets now among them are ``trunk_rx`` 8 (release 0), ``seg0_rx`` 6 (3) and ``seg2_rx`` 7 (3).
+  These are left to the detailed route's antenna repair and the sign-off.
+  The diodes of ``u_ring0``'s 13 segment inputs land 70 to 86 um from their pins in the west edge channel, because no row lies in the gap.
+  The release already had diodes up to 89 um away (``u_ring2``'s ``cfg_wdata``).
+- Port registers: with our own measure (first and last register on every port path, slow aged, global route), t31 spans -0.243 to +0.339 ns of the mean.
+  On the release the same measure gives -0.150 to +0.405 ns, so it does not reproduce sign-off's 1.218 ns and settles nothing about port skew.
+
+Not run for this review: t31's detailed route, antenna repair, extraction and sign-off (its route had not ended), IR drop, current density, DRC and LVS, and a control run of the release floorplan on the current flow.

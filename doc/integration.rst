@@ -68,7 +68,7 @@ Pins
 
 Every signal pin is 0.2 x 0.8 um, on the die edge, at 0.96 um pitch, alternating between two layers.
 The positions are those of release 1.0.
-The flow committed after it moves holding buffer 0 to the band's north edge (y = 1,175.58 um) and the ``trunk_rx_*`` pins under it, to y = 1,091.2 to 1,162.1 um (run t31); the next release will carry both.
+The flow committed after it moves holding buffer 0 to the band's north edge (y = 1,175.58 um) and the ``trunk_rx_*`` pins under it, to y = 1,091.2 to 1,162.1 um, and the ``trunk_tx_*`` pins by 2.1 um, to y = 1,013.9 to 1,084.9 um (run t31); the next release will carry them.
 
 .. list-table::
    :header-rows: 1

@@ -394,7 +394,7 @@ The outline joins the locked targets at RTL freeze.
      - east of the SRAM column
      - 700 x 800 um
    * - Band height
-     - 118.78 um holding buffer plus logic rows, 90 um above and below holding buffer 1 and 155 um below holding buffer 0
+     - 118.78 um holding buffer plus 90 um logic rows above and below it (holding buffer 1), or 155 um of rows below it, its 10 um halo on both sides and a 4 um partition halo on both band edges (holding buffer 0)
      - 300 um
    * - Channels
      - between partitions and at the die edges, at most 40 um
@@ -501,8 +501,8 @@ The west partitions are mirrored, so that the bus pins of all four partitions li
   Holding buffer 0 lies at the band's north edge, 14 um below the north partition's pin edge (both halos), so that the 155 um of logic rows under it take its read and write registers, both trunk port slices and the output queue in one piece.
   On the centre line (release 1.0) the output queue spread over both sides of it, with 55 to 57 of each entry's 146 cells above it and its clock gate below.
   The gated clock nets then ran 540 to 910 um round the buffer from an ``sg13g2_slgcp_1``, the entries' clocks came 1.22 ns after the mean, and the router's leftovers (836) lay under its pins.
-  The gap above it carries the west partitions' segment streams to the east on Metal3, with about 33 tracks.
-  Moved (run t31), global routing went from 109 to 11 tracks of overflow and from -0.917 to -0.066 ns after repair.
+  ``u_ring0``'s 23 segment stream nets have their pins above it. In t31's global route 19 of them run west through the 15.3 um strip between the die edge and the buffer, which also holds a Metal2 supply stripe and two TopMetal1 straps, and then down into the rows; the other 4 run east in the 14.5 um gap above it (about 33 Metal3 tracks).
+  Moved (run t31), global routing went from 109 to 11 tracks of overflow and from -0.917 to -0.066 ns after repair. t31 also carries the repair at global route with ``scan_mode`` free, which release 1.0 did not, but every congested gcell of the release lay west of x = 830 um, most on holding buffer 0's pin row, and its worst path was the output queue's.
 - The trunk port slices sit in the logic rows under holding buffer 0, next to the trunk pins: the receive stream's pins in the upper half of those rows and the transmit stream's in the lower half.
   The read data registers of each buffer sit in the rows under its pins.
 - The parser, the merge with its output queue, the configuration bridge and the APB slave are placed in the middle of the band, between the west and the east bus pins.

@@ -67,7 +67,7 @@ foreach inst $partitions slot $::plan(partition_slots) {
 }
 
 # HOLDING BUFFERS
-# On the band's centre line with their pins facing south. The east partitions are R0 and MX, so their pin spans
+# Pins facing south, holding buffer 1 on the band's centre line and holding buffer 0 at its north edge. The east partitions are R0 and MX, so their pin spans
 # count from their west edge in both rows.
 set trunk_pins [pin_span $partition_master {^(bc|mr|rr|sl|cfg)_}]
 set segment_pins [pin_span $partition_master {^seg_}]
