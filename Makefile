@@ -26,14 +26,19 @@ $(GRADE) &: scripts/grade.py
 # the project's stage routes once and repair waits for the routed database.
 GLOBAL_ROUTE_ARGS := -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Repair on the routed database (ROUTE_REPAIR=1). It is off by default. It reads the extraction scaled to each
-# corner as sign-off times it, keeps the placement estimate for the nets it adds, and routes with the global
-# routing step's settings; ROUTE_REPAIR_SIZING=1 resizes without buffers. On r22 it took setup from -0.560 to
-# -0.135 ns and routed clean, but sign-off then found 61 clock trunk nets open (r22, r22i), not yet traced, so the
-# routed database goes to the final stage unrepaired. Margins on the Liberty and SDC slew and capacitance limits
-# (fractions in percent), and the number of setup and hold passes.
-ROUTE_REPAIR ?= 0
-ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_ANTENNA_ROUNDS=3
+# Repair on the routed database, resizing only, then antenna rounds. It reads the extraction scaled to each corner
+# as sign-off times it, keeps the placement estimate for the nets it adds, routes with the global routing step's
+# settings, and holds the clock trunk's wires through each detailed route. On r23 it took setup from -0.580 to
+# -0.209 ns and hold to +0.049 ns at worst, left no antenna net, and signed off clean in routing, LVS and DRC.
+# It is on for the partition. At the top it is not yet proven, so the top's routed database goes to the final
+# stage unrepaired. Margins on the Liberty and SDC slew and capacitance limits (fractions in percent), and the
+# number of setup and hold passes.
+RING_ROUTE_REPAIR ?= 1
+TOP_ROUTE_REPAIR ?= 0
+ring_engine_ROUTE_REPAIR := $(RING_ROUTE_REPAIR)
+brc_core_ROUTE_REPAIR := $(TOP_ROUTE_REPAIR)
+ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_ANTENNA_ROUNDS=3 \
+  ROUTE_REPAIR_SIZING=1
 
 # CONTENT STAMPS
 # A stage reruns when the content of its own inputs changes, not their dates. Each stamp holds the inputs'
@@ -103,7 +108,7 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $(STAMPS)/$($(1)
 	$$($(1)_LATE) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell
 # Antenna repair waits for the repair stage: with the rows already filled, its diodes find no place (DPL-0036).
 # Repair on the routed database with extracted parasitics; only the nets it touches are routed again.
-ifeq ($(ROUTE_REPAIR),1)
+ifeq ($($(1)_ROUTE_REPAIR),1)
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $(STAMPS)/$($(1)_VARIANT)/$(1)/route_repair.sha
 	$$($(1)_LATE) $(ROUTE_REPAIR_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_repair

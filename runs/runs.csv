@@ -91,3 +91,7 @@ r23,ring_engine,r22 global route; trunk guides below Metal4 cut back to the pins
 r22i,ring_engine,r22's route through the repair stage with the trunk wires held,5_4 repair after routing (resizing) and signoff,,,,-0.135,-0.59,0.014,,the same 61 trunk opens and 108 minimum-area faults as r22,ring_engine_r22.rst,routing lvs antenna parasitics slack electrical clocks only; holding the trunk did not keep its wires; reverted
 rel1.0,ring_engine,release 1.0 (e5ec0a4),6_final signoff,34417,736474,,-0.460,-15.36,-0.022,343,0 router violations after 7 passes (26 min at 12 threads),release_1_0.rst,SIGNOFF FAIL 26 passed (record held r21's setup); 171 slew pins; 22 antenna nets; trunk 1080 misses
 rel1.0,brc_core,release 1.0 (e5ec0a4),6_final signoff,22657,589626,,-1.988,-143.3,-0.379,109,836 router violations after 12 passes (2 h 40 min at 12 threads),release_1_0.rst,SIGNOFF OPEN 22 passed; 415 shorts; LVS 18 shorts; DRC 78; 508 slew pins; 177 antenna nets; port skew 1.218; shift -0.016
+r23a,ring_engine,r23 through the repair stage with the trunk held FIXED,5_4 repair after routing (resizing),,,,,,,,stopped: nets left unrouted after the antenna round,ring_engine_r23.rst,6 trunk nets lost their wires in the antenna repair; led to writing them back
+r23b,ring_engine,r23a with the trunk wires written back,5_4 repair after routing and signoff,,,,,,,,4 spacing faults at the held trunk (M4.b M5.b M5.e),ring_engine_r23.rst,router read the held trunk at default width; led to outline patches
+r23c,ring_engine,r23 finished without the repair stage,6_final signoff (routing antenna slack electrical parasitics),,,,-0.580,,-0.021,,0 router violations,ring_engine_r23.rst,16 antenna nets; 139 slew pins; trunk 236 misses
+r23d,ring_engine,r23 through the repair stage with the trunk held and outlined,5_4 repair after routing and signoff (+lvs drc),,,,-0.209,-0.60,0.049,,0 router violations; routing lvs drc pass,ring_engine_r23.rst,0 antenna nets; 128 slew pins; trunk wires identical to the input; stage 20 min at 5 threads

@@ -148,28 +148,188 @@ puts "ROUTE_REPAIR nets_touched [dict size $touched] wires_removed $destroyed"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 set_propagated_clock [all_clocks]
 
-# Every detailed route writes all wires back, and it writes a segment that starts with a zero extension and
-# ends with a non-default one as its start point alone. The clk port's trunk net lost its Metal4 run to the
-# pin that way (r16e, r21: ODB-0395), so port nets under a non-default rule are routed afresh each time.
-proc release_port_trunks { block } {
-  set released 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { $net eq "NULL" || [$net getNonDefaultRule] eq "NULL" } { continue }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr released
+# Every detailed route reads the wires back and writes them again. It reads a trunk wire at the layer's default
+# width, reroutes parts of the trunk, and writes a segment that starts with a zero extension and ends with a
+# non-default one as its start point alone. That left 61 trunk nets open, with 108 minimum-area faults on Metal4
+# and Metal5 (r22). The router leaves a wire alone, and writes nothing back for it, only when the wire's own
+# paths are FIXED. It does not read the net's wire type, which is why holding the trunk that way changed nothing
+# (r22i). The trunk nets are therefore held by rewriting their paths as FIXED around each detailed route. Trunk
+# nets whose pins changed have no wire left, so they are routed afresh.
+proc wire_ops { net } {
+  # The decoder gives no patch rectangles in Tcl, so they are read from the raw data, in order.
+  set wire [$net getWire]
+  set rects {}
+  for { set i 0 } { $i < [$wire length] } { incr i } {
+    if { ([$wire getOpcode $i] & 0x1f) == 14 } {
+      lappend rects [list [$wire getData $i] [$wire getData [expr { $i + 1 }]] [$wire getData [expr { $i + 2 }]] \
+        [$wire getData [expr { $i + 3 }]]]
     }
   }
-  return $released
+
+  set ops {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH { lappend ops [list path [$decoder getLayer]] } \
+      $odb::dbWireDecoder_JUNCTION { lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer]] } \
+      $odb::dbWireDecoder_SHORT { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer]] } \
+      $odb::dbWireDecoder_VWIRE { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer]] } \
+      $odb::dbWireDecoder_RULE { lset ops end [linsert [lindex $ops end] end [$decoder getRule]] } \
+      $odb::dbWireDecoder_POINT { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] } \
+      $odb::dbWireDecoder_POINT_EXT { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] } \
+      $odb::dbWireDecoder_TECH_VIA { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] } \
+      $odb::dbWireDecoder_VIA { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] } \
+      $odb::dbWireDecoder_RECT { lappend ops [list rect {*}[lindex $rects 0]]; set rects [lrange $rects 1 end] } \
+      $odb::dbWireDecoder_ITERM { lappend ops [list iterm [$decoder getITerm]] } \
+      $odb::dbWireDecoder_BTERM { lappend ops [list bterm [$decoder getBTerm]] } \
+      default { error "Wire of [$net getName] holds opcode $op." }
+  }
+  return $ops
+}
+proc write_wire { net ops type { outline 0 } } {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set junctions [dict create]
+  foreach item $ops {
+    set args [lrange $item 1 end]
+    switch [lindex $item 0] {
+      path { $encoder newPath [lindex $args 0] $type {*}[lrange $args 1 end] }
+      junction { $encoder newPath [dict get $junctions [lindex $args 0]] $type {*}[lrange $args 2 end] }
+      short {
+        $encoder newPathShort [dict get $junctions [lindex $args 0]] [lindex $args 1] $type {*}[lrange $args 2 end]
+      }
+      vwire {
+        set junction [dict get $junctions [lindex $args 0]]
+        $encoder newPathVirtualWire $junction [lindex $args 1] $type {*}[lrange $args 2 end]
+      }
+      point { dict set junctions [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 end]] }
+      tech_via { dict set junctions [lindex $args 0] [$encoder addTechVia [lindex $args 1]] }
+      via { dict set junctions [lindex $args 0] [$encoder addVia [lindex $args 1]] }
+      rect { $encoder addRect {*}$args }
+      iterm { $encoder addITerm [lindex $args 0] }
+      bterm { $encoder addBTerm [lindex $args 0] }
+    }
+  }
+
+  # The router reads a path at the layer's default width whatever its rule, and it routed other nets too close
+  # to the held trunk (r23b: 4 spacing faults on Metal4 and Metal5). A held wire therefore also carries the
+  # drawn outline of each segment as a patch.
+  if { $outline } {
+    set points [dict create]
+    set layer NULL
+    set rule NULL
+    set last {}
+    foreach item $ops {
+      set args [lrange $item 1 end]
+      switch [lindex $item 0] {
+        path {
+          lassign [concat $args NULL] layer rule
+          set last {}
+        }
+        junction - short - vwire {
+          lassign [concat [lrange $args 1 end] NULL] layer rule
+          set last [dict get $points [lindex $args 0]]
+        }
+        point {
+          lassign $args id x y ext
+          set width [expr { $rule eq "NULL" ? [$layer getWidth] : [$rule getWidth] }]
+          if { $ext eq "" } { set ext [expr { $width / 2 }] }
+          if { [llength $last] == 3 } {
+            lassign $last x0 y0 ext0
+            if { $ext0 eq "" } { set ext0 [expr { $width / 2 }] }
+            if { $x0 > $x || $y0 > $y } {
+              lassign [list $x $y $ext $x0 $y0 $ext0] x0 y0 ext0 x1 y1 ext1
+            } else {
+              lassign [list $x $y $ext] x1 y1 ext1
+            }
+            set half [expr { $width / 2 }]
+            if { $y0 == $y1 && ($x0 != $x1 || [$layer getDirection] eq "HORIZONTAL") } {
+              set box [list [expr { $x0 - $ext0 }] [expr { $y0 - $half }] [expr { $x1 + $ext1 }] [expr { $y0 + $half }]]
+            } elseif { $x0 == $x1 } {
+              set box [list [expr { $x0 - $half }] [expr { $y0 - $ext0 }] [expr { $x0 + $half }] [expr { $y1 + $ext1 }]]
+            } else {
+              error "Wire of [$net getName] holds a diagonal segment."
+            }
+            $encoder newPath $layer $type
+            $encoder addPoint $x0 $y0
+            $encoder addRect [expr { [lindex $box 0] - $x0 }] [expr { [lindex $box 1] - $y0 }] \
+              [expr { [lindex $box 2] - $x0 }] [expr { [lindex $box 3] - $y0 }]
+          }
+          set last [list $x $y $ext]
+          dict set points $id [list $x $y ""]
+        }
+        tech_via - via {
+          set via [lindex $args 1]
+          set layer [expr { [$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer] }]
+          if { $rule ne "NULL" } {
+            set rule [[$rule getNonDefaultRule] getLayerRule $layer]
+          }
+          set last [list [lindex $last 0] [lindex $last 1] ""]
+          dict set points [lindex $args 0] $last
+        }
+      }
+    }
+  }
+  $encoder end
+}
+
+# Trunk nets with a wire are held until release_trunks writes their wires back as they were.
+proc hold_trunks { block } {
+  set held [dict create]
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" } { continue }
+    set ops [wire_ops $net]
+    write_wire $net $ops FIXED 1
+    dict set held [$net getName] $ops
+  }
+  return $held
+}
+proc release_trunks { block held } {
+  dict for {name ops} $held {
+    write_wire [$block findNet $name] $ops ROUTED
+  }
+}
+
+# A path of one point with no via or patch on it is a segment that lost its far end.
+proc lost_segments { block } {
+  set nets {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } { continue }
+    $decoder begin $wire
+    set points -1
+    set lost 0
+    while { 1 } {
+      set op [$decoder next]
+      if { $op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT
+           || $op == $odb::dbWireDecoder_VWIRE || $op == $odb::dbWireDecoder_END_DECODE } {
+        if { $points == 1 } { incr lost }
+        if { $op == $odb::dbWireDecoder_END_DECODE } { break }
+        set points [expr { $op == $odb::dbWireDecoder_PATH ? 0 : 1 }]
+      } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+        incr points
+      } elseif { $op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA
+                 || $op == $odb::dbWireDecoder_RECT } {
+        set points -1
+      }
+    }
+    if { $lost > 0 } { lappend nets [$net getName] }
+  }
+  return $nets
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1]
 if { [info exists ::env(VIA_IN_PIN_MIN_LAYER)] } { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if { [info exists ::env(VIA_IN_PIN_MAX_LAYER)] } { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-puts "ROUTE_REPAIR port_trunks_released [release_port_trunks $block]"
+set held [hold_trunks $block]
+puts "ROUTE_REPAIR trunk_nets_held [dict size $held]"
 detailed_route {*}$route_args
+release_trunks $block $held
 
 # Checkpoint of the repaired, routed database before the antenna rounds
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair_routed.odb
@@ -179,10 +339,35 @@ source [file join [file dirname [info script]] guides.tcl]
 # Antennas: diodes go in while the rows are still free of filler, and the router repairs the nets that get them.
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) } {
+  set trunk_wires [dict create]
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
+      dict set trunk_wires [$net getName] [list [net_signature $net] [wire_ops $net]]
+    }
+  }
   repair_antennas
   puts "ROUTE_REPAIR guides_released [release_guides $block]"
-  puts "ROUTE_REPAIR port_trunks_released [release_port_trunks $block]"
+
+  # The router reads the design once a session, and a net that it read as held stays held in its later routes.
+  # The antenna repair's global reroute takes the wires of a few trunk nets away, and the router then leaves
+  # them unrouted (r23a: 6 nets), so they are written back as they were.
+  set restored 0
+  dict for {name state} $trunk_wires {
+    set net [$block findNet $name]
+    if { [net_signature $net] ne [lindex $state 0] } {
+      error "Clock trunk net $name got an antenna diode, and the router holds its wire."
+    }
+    if { [$net getWire] eq "NULL" } {
+      write_wire $net [lindex $state 1] ROUTED
+      incr restored
+    }
+  }
+  puts "ROUTE_REPAIR trunk_nets_restored $restored"
+
+  set held [hold_trunks $block]
+  puts "ROUTE_REPAIR trunk_nets_held [dict size $held]"
   detailed_route {*}$route_args
+  release_trunks $block $held
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
@@ -192,8 +377,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-if { ![design_is_routed] } {
+if { ![design_is_routed -verbose] } {
   error "Nets are left unrouted after the repair."
+}
+set lost [lost_segments $block]
+if { [llength $lost] > 0 } {
+  error "The router dropped the far end of a segment on [llength $lost] nets: [lrange $lost 0 9]"
 }
 # Written ahead of extraction, with the router's own wires
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb

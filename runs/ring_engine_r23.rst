@@ -1,0 +1,80 @@
+ring_engine r23: the repair stage after routing with the clock trunk held
+=========================================================================
+
+r22's repaired route had 61 clock trunk nets open and 108 minimum-area faults on Metal4 and Metal5, and holding the
+trunk as FIXED nets (r22i) changed nothing. These runs found the cause and took the stage to a clean sign-off on
+r23, which is r22's global route detailed-routed with the trunk's low guides cut back to its pins (the committed
+flow's state). The stage runs resizing only (``ROUTE_REPAIR_SIZING=1``) at 5 threads, slow aged corner.
+
+Cause
+-----
+
+- The unrepaired r22 route is clean: its final stage (r22j) passes sign-off's routing check, 6 of 6 items, with no
+  open and no minimum-area fault. The opens come from the stage.
+- Every detailed route reads the wires back and writes them out again. In r22's stage it changed the shape of 55
+  of the 502 trunk nets and wrote each segment that starts with a zero extension and ends with a non-default one
+  as its start point alone. The repaired route has one-point paths on exactly the 61 nets that sign-off found
+  open (21 on Metal4, 55 on Metal5), each a 0.4 x 0.4 um square, which are also the minimum-area faults.
+- The router leaves a wire alone, and writes nothing back for it, only when the wire's own paths are encoded
+  FIXED. It does not read the net's wire type, which r22i set. It also reads a held wire at the layer's default
+  width, not the rule's 0.40 um.
+
+Fix (flow/common/route_repair.tcl)
+----------------------------------
+
+- Before each detailed route, every trunk net's wire is written again with FIXED paths, each segment carrying its
+  drawn 0.40 um outline as a patch, and the original wire is written back afterwards. The rewrite reproduces all
+  502 wires exactly.
+- The antenna repair's global reroute took the wires of 6 trunk nets away, and the router, which holds a net for
+  the whole session once it has read it as held, then left them unrouted (r23a). Those wires are now written back
+  as they were, and a diode on a trunk net stops the stage.
+- The stage ends with an error on any net with a segment that lost its far end. On r22's repaired route the check
+  finds the 61 nets; on the routed input it finds none.
+- The clk port net is held like the others, so the earlier step that routed it afresh is gone.
+- r23b (held and written back, without the outlines) left 4 spacing faults (M4.b, M5.b, M5.e) where the router had
+  put other nets too close to the 0.40 um trunk, which led to the outline patches.
+
+Figures
+-------
+
+r23c is r23 finished without the stage, and r23d with it. Both were signed off with ``--only
+routing,antenna,slack,electrical,parasitics`` (r23d also ``lvs,drc``) on their hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r23c (no repair)
+     - r23d (repair stage)
+   * - setup, slow aged
+     - -0.580 ns, 96 endpoints (``scan_en`` into the transmit buffers' SCE)
+     - -0.209 ns, 7 endpoints (a window's length into its end value)
+   * - hold, slow aged / typical / fast
+     - -0.021 / +0.007 / -0.003 ns
+     - +0.174 / +0.105 / +0.049 ns
+   * - routing (opens, shorts, rule faults)
+     - pass
+     - pass
+   * - LVS, DRC
+     - not run
+     - pass, pass
+   * - antenna nets
+     - 16
+     - 0
+   * - slew pins, slow aged / typical / fast
+     - 139 / 2 / 0
+     - 128 / 2 / 0 (worst 1.67 ns at a window start gate's GATE pin)
+   * - clock trunk misses
+     - 236
+     - 236, every trunk wire identical to the routed input
+
+The stage took 20 minutes at 5 threads: 241 nets touched, one antenna round with 25 diodes, both detailed routes
+ending with no violation. The final stage and GDS took 2 minutes.
+
+.. image:: ring_engine_r23d_route.png
+   :width: 700
+
+With these figures the stage is on for the partition (``RING_ROUTE_REPAIR ?= 1``) and stays off at the top
+(``TOP_ROUTE_REPAIR``) until it is shown there. A whole sign-off run of r23d, the scan shift, current density and
+outline checks on it, and a release with it have not been run yet.
