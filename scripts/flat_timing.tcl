@@ -107,6 +107,32 @@ if {$partial} {
 set ::clock_tree_built [expr {!$ideal}]
 if {[catch {source $sdc} message]} { fail "cannot read $sdc: $message" }
 
+# PARTITION RESET EXCEPTIONS
+# The partition's own constraints make its rst_n false into every register but its reset stage, and into its
+# clock gates' enables, since only the stage times the release (assertion reset_released_by_stage). The top's
+# SDC does not carry them, so they are set on each copy here, as the partition was signed off with them.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] \
+    -filter "lib_pin_name == GATE"]
+foreach name $partitions {
+    set reset_pin [get_pins -quiet $name/rst_n]
+    if {![llength $reset_pin]} { fail "$name has no rst_n pin" }
+    set released {}
+    foreach register [all_registers] {
+        set register_name [get_full_name $register]
+        if {[string match "$name/*" $register_name] && ![string match "$name/reset_stage*" $register_name]} {
+            lappend released $register
+        }
+    }
+    set enables {}
+    foreach pin $gate_enables {
+        if {[string match "$name/*" [get_full_name $pin]]} { lappend enables $pin }
+    }
+    if {![llength $released] || ![llength $enables]} { fail "$name has no registers or clock gates behind rst_n" }
+    set_false_path -through $reset_pin -to $released
+    set_false_path -through $reset_pin -to $enables
+    puts "reset exceptions: $name, [llength $released] registers and [llength $enables] clock gate enables"
+}
+
 # REPORTS
 puts "flat timing: mode $mode, corner $corner, [expr {$ideal ? "ideal" : "propagated"}] clocks"
 puts "netlists $top_netlist $ring_netlist"
