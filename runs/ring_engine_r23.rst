@@ -76,5 +76,22 @@ ending with no violation. The final stage and GDS took 2 minutes.
    :width: 700
 
 With these figures the stage is on for the partition (``RING_ROUTE_REPAIR ?= 1``) and stays off at the top
-(``TOP_ROUTE_REPAIR``) until it is shown there. A whole sign-off run of r23d, the scan shift, current density and
-outline checks on it, and a release with it have not been run yet.
+(``TOP_ROUTE_REPAIR``) until it is shown there.
+
+Whole sign-off of r23d
+----------------------
+
+``signoff run signoff/ring_engine.toml -D flow_out=build/ring_r23d -j 3`` (50 minutes beside other runs)::
+
+    FAIL  antenna      nothing fails under the pending row ring_engine:antenna: remove the row
+    OPEN  electrical   slew: 128 pins over at slow aged, 2 at typical (worst a window start gate's GATE, 1.67 ns)
+    OPEN  slack        setup/func/slow_1p08V_125C_aged: -0.20855 ns, 7 of 16137 endpoints
+    FAIL  record       setup_slack_ns: -0.20855, recorded as -0.46033 (within 0.15)
+    SIGNOFF FAIL ring_engine (not signed off): 26 passed; failed: antenna, record; open: slack, electrical
+
+Equivalence, gate-level simulation, the rtl proof, mutants, routing, LVS, DRC, crossings, clocks, IR drop and
+power (60.91 mW) pass. Both failures are bookkeeping: the antenna row was removed from the pending list, and the
+slack figures were recorded from r23d (``--only slack --record``), so runs/signoff.csv now holds -0.209 ns and
++0.049 ns. The scan shift simulation passes on r23d's netlist, and current density is at most 38.6% of the 70%
+limit. r23d was made by stage commands, not by one ``make`` from a clean checkout, so its figures are not a
+release's.
