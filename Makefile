@@ -30,15 +30,17 @@ GLOBAL_ROUTE_ARGS := -congestion_iterations 10 -congestion_report_iter_step 5 -v
 # as sign-off times it, keeps the placement estimate for the nets it adds, routes with the global routing step's
 # settings, and holds the clock trunk's wires through each detailed route. On r23 it took setup from -0.580 to
 # -0.209 ns and hold to +0.049 ns at worst, left no antenna net, and signed off clean in routing, LVS and DRC.
-# It is on for the partition. At the top it is not yet proven, so the top's routed database goes to the final
-# stage unrepaired. Margins on the Liberty and SDC slew and capacitance limits (fractions in percent), and the
-# number of setup and hold passes.
+# On the top's t31 it took setup from -1.188 to -0.595 ns and the router's 21 leftovers to none (t31f). The top
+# runs no antenna round: its first round's route stood at 154 to 185 violations after ten passes (t31e).
+# Margins on the Liberty and SDC slew and capacitance limits (fractions in percent), and the number of setup and
+# hold passes.
 RING_ROUTE_REPAIR ?= 1
-TOP_ROUTE_REPAIR ?= 0
+TOP_ROUTE_REPAIR ?= 1
 ring_engine_ROUTE_REPAIR := $(RING_ROUTE_REPAIR)
 brc_core_ROUTE_REPAIR := $(TOP_ROUTE_REPAIR)
-ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_ANTENNA_ROUNDS=3 \
-  ROUTE_REPAIR_SIZING=1
+ring_engine_ANTENNA_ROUNDS := 3
+brc_core_ANTENNA_ROUNDS := 0
+ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_SIZING=1
 
 # CONTENT STAMPS
 # A stage reruns when the content of its own inputs changes, not their dates. Each stamp holds the inputs'
@@ -110,7 +112,8 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $(STAMPS)/$($(1)
 # Repair on the routed database with extracted parasitics; only the nets it touches are routed again.
 ifeq ($($(1)_ROUTE_REPAIR),1)
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $(STAMPS)/$($(1)_VARIANT)/$(1)/route_repair.sha
-	$$($(1)_LATE) $(ROUTE_REPAIR_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
+	$$($(1)_LATE) $(ROUTE_REPAIR_ARGS) ROUTE_REPAIR_ANTENNA_ROUNDS=$($(1)_ANTENNA_ROUNDS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_repair
 	cp $$($(1)_RESULTS)/5_4_route_repair.odb $$@
 	$$($(1)_LATE) do-5_route.sdc

@@ -380,7 +380,7 @@ Every figure is from global routing.
        Port setup is still met at global route: seg2 worst +0.128 ns (release +0.050), and ``seg2_rx_tvalid`` to ``head_data[9]`` is +0.351 ns through two ``sg13g2_buf_16`` repeaters.
      - medium
      - Open. Hold the slices' port-side registers and port buffers at the east edge after global placement, as the read registers are held under their pins, and let the floorplan check bound each slice's distance from its pins.
-       Not built yet; t31 was already routing.
+       t32 moved the slices' cells into rows at the east end after global placement, and global route overflowed by 2,499 tracks there, so it was not taken; a placement region for them stopped the global placer (GPL-0305).
      - next top run's placement and sign-off (electrical slew at ``seg2_rx_tready``, port budgets), floorplan check
    * - F7
      - The specification says that the gap above buffer 0 "carries the west partitions' segment streams to the east on Metal3, with about 33 tracks".

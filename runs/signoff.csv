@@ -1,4 +1,7 @@
 name,figure,value
+brc_core,hold_slack_ns,0.049554
+brc_core,period_ns,7.5
+brc_core,setup_slack_ns,-0.59453
 ring_engine,bench_merge_frame_cycles,190
 ring_engine,bench_parser_frame_cycles,190
 ring_engine,cell_area_um2,736276

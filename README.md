@@ -31,12 +31,27 @@ checks on each, and the 22 hand-off views (runs/release_1_0.rst). The design is 
 - Own checks: scan shift at both levels, current density, outline and four-state pass. Both clock trunks and flat
   timing are open.
 
-Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. Changes committed
-after the release are not in it: `scan_mode` freed for the design-rule repair at global route (r22: no `SCE` pin
-over the slew limit), the trunk's low guides cut back to their pins (r23: 236 trunk misses against r22's 1,012,
-routed clean) and the clk fix of the repair stage after routing, which stays off because sign-off finds 61 clock
-trunk nets open after it (runs/ring_engine_r22.rst). An RTL change to the output queue (t29) was judged at global
-route and not taken (runs/brc_core_t29.rst).
+Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. The pending rows
+follow the committed flow's latest runs, named in each row, and the table below follows the release.
+
+### Since release 1.0
+
+These runs were made by the flow's stage commands, not by one `make signoff`, so none of them is a release:
+
+- Partition r23d (runs/ring_engine_r23.rst): the repair stage after routing now holds the clock trunk's wires
+  through its detailed routes and is on by default. Setup -0.209 ns on 7 endpoints, hold met at every corner
+  (+0.049 ns), no antenna net, routing, LVS and DRC clean, 128 slew pins. Its whole sign-off run passed 26 checks;
+  its two failures were bookkeeping and are mended (runs/signoff.csv now holds r23d's slack figures).
+- Top t31 (runs/brc_core_t31.rst): holding buffer 0 at the band's north edge. Global route overflow 11 tracks
+  (release 109), 21 router leftovers (release 836), port skew and hold met, setup -1.188 ns in the parser.
+  Through the repair stage (t31f, now on at the top without antenna rounds) routing is clean, setup is -0.595 ns
+  on 70 endpoints, shift setup and hold are met, and 171 antenna nets and 463 slew pins remain. runs/signoff.csv
+  holds t31f's slack figures.
+- Power at the slow aged corner, on the release's databases: partition 49.00 mW, top 229.84 mW.
+- Flat timing now sets each partition copy's own reset exceptions. On t31 with the release's partition: setup
+  -1.188 ns and hold -0.022 ns at slow aged.
+- An RTL change to the output queue (t29) and a move of the segment slices (t32) were judged at global route and
+  not taken.
 
 | target | specification | measured | run |
 |---|---|---|---|
