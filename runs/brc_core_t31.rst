@@ -102,7 +102,10 @@ routing,antenna,slack,electrical,clocks,parasitics,lvs,equiv``::
 
 Routing is clean, with no open, short or rule fault, and equivalence and parasitics pass. The only routing
 failure is the pending row that no longer has a miss under it. drc, the function checks and the own checks were
-not run on t31f. With these figures the stage is on at the top too, without antenna rounds.
+not run on t31f. On t31f the scan shift simulation passes (38 chains, 992 shift cycles), the clock trunk report
+has the same 154 misses as t31, and flat timing with release 1.0's partition gives func setup -0.595 ns and hold
+-0.022 ns at slow aged (the partition's own SRAM input), shift setup +0.234 ns, and typical and fast met. With
+these figures the stage is on at the top too, without antenna rounds.
 
 .. image:: brc_core_t31f_route.png
    :width: 800

@@ -48,8 +48,8 @@ These runs were made by the flow's stage commands, not by one `make signoff`, so
   on 70 endpoints, shift setup and hold are met, and 171 antenna nets and 463 slew pins remain. runs/signoff.csv
   holds t31f's slack figures.
 - Power at the slow aged corner, on the release's databases: partition 49.00 mW, top 229.84 mW.
-- Flat timing now sets each partition copy's own reset exceptions. On t31 with the release's partition: setup
-  -1.188 ns and hold -0.022 ns at slow aged.
+- Flat timing now sets each partition copy's own reset exceptions. On t31f with the release's partition: setup
+  -0.595 ns and hold -0.022 ns (inside the partition) at slow aged, shift setup met.
 - An RTL change to the output queue (t29) and a move of the segment slices (t32) were judged at global route and
   not taken.
 
