@@ -52,7 +52,10 @@ Sign-off
     OPEN  electrical   475 pins over the slew limit at slow aged (worst a queue entry gate's GATE, 1.888 ns),
                        5 at typical, 1 at fast (seg2_rx_tready, 1.226 ns)
 
-The drc check had not ended when this record was written (its longest deck had run for over an hour beside the other runs).
+The run ended SIGNOFF OPEN with 22 checks passed. Its drc check did not give a result: one deck's klayout was
+killed (exit -9) after about two hours beside the other runs, most likely for memory, so DRC is not known for t31
+and is still open. The record check found the top's figures missing from runs/signoff.csv, and the levels check
+found no run of the partition's own on release 1.0's GDS in this build folder. Hold is +0.015 ns at worst.
 
 Equivalence, the rtl proof, gate-level simulation, mutants, coverage, crossings, constrained, sdc, exceptions,
 macros, grid, IR drop and power pass. The worst setup path is small cells driving routed nets in the parser's CRC

@@ -96,7 +96,7 @@ r23b,ring_engine,r23a with the trunk wires written back,5_4 repair after routing
 r23c,ring_engine,r23 finished without the repair stage,6_final signoff (routing antenna slack electrical parasitics),,,,-0.580,,-0.021,,0 router violations,ring_engine_r23.rst,16 antenna nets; 139 slew pins; trunk 236 misses
 r23d,ring_engine,r23 through the repair stage with the trunk held and outlined,5_4 repair after routing and signoff (+lvs drc),,,,-0.209,-0.60,0.049,,0 router violations; routing lvs drc pass,ring_engine_r23.rst,0 antenna nets; 128 slew pins; trunk wires identical to the input; stage 20 min at 5 threads
 t31,brc_core,holding buffer 0 at the band's north edge (release 1.0 synthesis and partition views),5_1 global route,,,,-0.066,,0.050,11,,brc_core_t31.rst,overflow 109 to 11 and -0.917 to -0.066 ns against release 1.0; output queue entries all under the buffer
-t31,brc_core,holding buffer 0 at the band's north edge (release 1.0 synthesis and partition views),6_final signoff,,,,-1.188,-78.12,,11,21 router violations after 12 passes (1 h 10 min at 10 threads),brc_core_t31.rst,13 shorts; LVS 3 shorts; 174 antenna nets; 475 slew pins; port skew passes; shift -0.220
+t31,brc_core,holding buffer 0 at the band's north edge (release 1.0 synthesis and partition views),6_final signoff,,,,-1.188,-78.12,0.015,11,21 router violations after 12 passes (1 h 10 min at 10 threads),brc_core_t31.rst,13 shorts; LVS 3 shorts; 174 antenna nets; 475 slew pins; port skew passes; shift -0.220
 t32,brc_core,t31 with the segment slices moved to the band's east end after global placement,5_1 global route,,,,-1.854,,,2499,,brc_core_t31.rst,overflow at the packed slices (x 3200 to 3600); not taken
 t31e,brc_core,t31's route through the repair stage with antenna rounds,5_4 repair after routing,,,,,,,,first route 0 after 8 passes; antenna round 154 after 10 passes,brc_core_t31.rst,stopped in the first antenna round
 t31f,brc_core,t31's route through the repair stage without antenna rounds,5_4 repair after routing and signoff,,,,-0.595,-10.7,0.050,,0 router violations; routing clean,brc_core_t31.rst,171 antenna nets; 463 slew pins; no LVS short; shift met; stage 22 min at 8 threads
