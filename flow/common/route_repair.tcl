@@ -89,16 +89,29 @@ foreach net [$block getNets] {
 # ROUTE_REPAIR_SIZING = 1 resizes cells and swaps pins only. Buffers that repair added on the routed database
 # came with new nets whose routes were longer than their estimates (r18g: -0.215 ns in the session, -1.063 ns
 # once routed and extracted).
+# ROUTE_REPAIR_DESIGN = 1 repairs slew and capacitance in that mode too, resizing drivers first and buffering
+# what resizing cannot reach: r23d, sized only, kept 128 slew pins, most on small gates with no larger size, and
+# r23e with it kept 21.
+# ROUTE_REPAIR_SETUP_MARGIN repairs setup past zero on the session's parasitics. A net that repair touches takes
+# the placement estimate until it is routed again, which read short: r23e's worst path stood at +0.140 ns in the
+# session and -0.197 ns routed and extracted (two of its nets estimated at 23 and 36 fF routed at 31 and 56 fF).
 set setup_args {}
 if { [env_var_equals ROUTE_REPAIR_SIZING 1] } {
   set setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
-} else {
-  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
 }
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(ROUTE_REPAIR_PASSES) \
+if { ![env_var_equals ROUTE_REPAIR_SIZING 1] || [env_var_equals ROUTE_REPAIR_DESIGN 1] } {
+  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+  summary design
+}
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if { [info exists ::env(ROUTE_REPAIR_SETUP_MARGIN)] } {
+  set setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -max_passes $::env(ROUTE_REPAIR_PASSES) \
   -skip_last_gasp {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
   -max_passes $::env(ROUTE_REPAIR_PASSES)
+summary repaired
 
 # Only new and resized cells move: every other cell is held in place while the rows are legalized.
 set held {}
