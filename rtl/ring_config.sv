@@ -151,17 +151,22 @@ module ring_config #(
     // WINDOW TABLE
     // Each register group has its own clock gate, because the table is written only while the ring is idle.
     // The gates also open during reset, so that the table is cleared even if the reset has no falling edge.
-    // The window end follows one cycle after a start or length write.
+    // The window end is taken in two edges after a start or length write: the first takes the low half's sum
+    // with its carry and the start's high half, the second adds the carry into the high half. In one edge the
+    // sum was 26 gates deep and missed the period at slow aged (partition r23e, -0.197 ns).
     logic [WINDOWS-1:0] window_length_write;
     logic [WINDOWS-1:0] window_end_update;
+    logic [WINDOWS-1:0] window_end_finish;
 
-    assign window_end_write = window_end_update;
+    assign window_end_write = window_end_finish;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             window_end_update <= '0;
+            window_end_finish <= '0;
         end else begin
             window_end_update <= window_start_write | window_length_write;
+            window_end_finish <= window_end_update;
         end
     end
 
@@ -212,7 +217,7 @@ module ring_config #(
 
         brc_clock_gate u_end_gate (
             .clk       (clk),
-            .enable    (window_end_update[w] | ~reset_n),
+            .enable    (window_end_update[w] | window_end_finish[w] | ~reset_n),
             .scan_mode (scan_mode),
             .gated_clk (end_clock)
         );
@@ -237,19 +242,26 @@ module ring_config #(
             end
         end
 
-        // The high start bits only take the carry, through an AND tree rather than a carry chain.
+        // The high bits only take the carry, through an AND tree rather than a carry chain. A new write's first
+        // edge takes precedence over an earlier write's second.
         logic [16:0] end_low_sum;
-        logic [16:0] start_high_ones;
+        logic        end_carry;
+        logic [16:0] end_high_ones;
 
         assign end_low_sum = {1'b0, start_value[15:0]} + {1'b0, length_value};
 
-        assign start_high_ones = prefix_and({start_value[31:16], 1'b1});
+        assign end_high_ones = prefix_and({end_value[31:16], 1'b1});
 
         always_ff @(posedge end_clock or negedge reset_n) begin
             if (!reset_n) begin
                 end_value <= '0;
+                end_carry <= 1'b0;
+            end else if (window_end_update[w]) begin
+                end_value <= {1'b0, start_value[31:16], end_low_sum[15:0]};
+                end_carry <= end_low_sum[16];
             end else begin
-                end_value <= {{1'b0, start_value[31:16]} ^ ({17{end_low_sum[16]}} & start_high_ones), end_low_sum[15:0]};
+                end_value[32:16] <= end_value[32:16] ^ ({17{end_carry}} & end_high_ones);
+                end_carry <= 1'b0;
             end
         end
     end
