@@ -95,3 +95,35 @@ slack figures were recorded from r23d (``--only slack --record``), so runs/signo
 +0.049 ns. The scan shift simulation passes on r23d's netlist, and current density is at most 38.6% of the 70%
 limit. r23d was made by stage commands, not by one ``make`` from a clean checkout, so its figures are not a
 release's.
+
+r23e: slew repair in the stage, and why setup stayed
+----------------------------------------------------
+
+r23d kept 128 slew pins at slow aged, most of them on nets driven by small gates that have no larger size in the
+library (a window start gate's GATE pin at 1.67 ns, driven by an ``sg13g2_o21ai_1``), which a resizing-only stage
+cannot mend. r23e is r23's route through the stage with ``ROUTE_REPAIR_DESIGN=1`` (slew and capacitance repair in
+the resizing mode: drivers resized first, buffers where resizing cannot reach) and ``ROUTE_REPAIR_SETUP_MARGIN=0.25``
+(setup repaired to +0.25 ns on the session's parasitics instead of +0.05 ns), at 3 threads beside other runs.
+
+- The design repair found 95 slew violations, resized 57 instances and put 30 buffers into 61 nets. Setup repair
+  resized 65 more and swapped pins on 47; hold repair added 62 buffers. 614 nets were routed again (r23d: 241):
+  the first detailed route ended clean after 7 passes, and two antenna rounds (28 and 5 diodes) ended clean.
+- The stage's own report after routing and extraction: slew 21 pins (r23d 128, worst ``wire19906/A`` 1.16 ns),
+  hold met (+0.046 ns), setup -0.197 ns on 12 endpoints (r23d -0.209 ns on 7). Sign-off was not run on r23e.
+- The worst path is unchanged from r23d: window 2's length into its end value, 26 gates (ripple carry of the low
+  half, then the high half's carry chain), 6.88 ns from clock pin to D. No cell on it changed size.
+- Its figure in the session was +0.140 ns. A second session (r23x, the stage's script stopped after repair,
+  with this path reported before and after) shows where the 0.34 ns went: repair swapped pins on the path, and a
+  net it touches takes the placement estimate until it is routed again. On the path, the estimate gave 23 fF for
+  ``u_config/_2845_`` and 36 fF for ``u_config/_2960_``, which routed at 31 and 56 fF. Before the stage the
+  path stood at -0.260 ns on the extraction, so repair gained 0.06 ns on it, not 0.40 ns.
+
+r23y and r23z repeat the stage with the global route's estimate for touched nets
+(``ROUTE_REPAIR_ESTIMATE=global_routing``). In the session (r23y, stopped after repair) the path stood at -0.148 ns
+(placement estimate +0.140 ns); routed and extracted (r23z) it stood at -0.164 ns on 7 endpoints, with hold met
+(+0.047 ns) and 14 slew pins (r23e 21), 673 nets routed again, and the routes and both antenna rounds clean. The
+estimate warned of missing routes (EST-0026) on 188 nets, all of them clock nets, which keep their extraction.
+Neither r23e nor r23z was signed off; their figures are the stage's own report after routing and extraction.
+
+The path is not within reach of sizing. The RTL now takes the window end in two edges after a write (the low
+half's sum and carry, then the carry into the high half), which is partition r24.

@@ -100,3 +100,9 @@ t31,brc_core,holding buffer 0 at the band's north edge (release 1.0 synthesis an
 t32,brc_core,t31 with the segment slices moved to the band's east end after global placement,5_1 global route,,,,-1.854,,,2499,,brc_core_t31.rst,overflow at the packed slices (x 3200 to 3600); not taken
 t31e,brc_core,t31's route through the repair stage with antenna rounds,5_4 repair after routing,,,,,,,,first route 0 after 8 passes; antenna round 154 after 10 passes,brc_core_t31.rst,stopped in the first antenna round
 t31f,brc_core,t31's route through the repair stage without antenna rounds,5_4 repair after routing and signoff,,,,-0.595,-10.7,0.050,,0 router violations; routing clean,brc_core_t31.rst,171 antenna nets; 463 slew pins; no LVS short; shift met; stage 22 min at 8 threads
+r23e,ring_engine,r23 through the repair stage with slew repair in the resizing mode and a 0.25 ns setup margin,5_4 repair after routing (stage report),,,,-0.197,-0.885,0.046,,0 router violations; two antenna rounds clean,ring_engine_r23.rst,21 slew pins (r23d 128); worst path unchanged (window end sum); in the session +0.140; not signed off
+r23x,ring_engine,r23e's stage stopped after repair with the window end path reported,5_4 repair in the session,,,,0.140,,0.050,,,ring_engine_r23.rst,path -0.260 before repair and +0.140 after on the placement estimate of touched nets; routed -0.197 (r23e)
+r23y,ring_engine,as r23x with the global route's estimate for touched nets,5_4 repair in the session,,,,-0.148,-0.412,0.050,,,ring_engine_r23.rst,window end path -0.148 in the session
+r23z,ring_engine,r23 through the stage as r23e with the global route's estimate for touched nets,5_4 repair after routing (stage report),,,,-0.164,-0.686,0.047,,0 router violations; two antenna rounds clean,ring_engine_r23.rst,14 slew pins; in the session -0.148; not signed off
+t33,brc_core,t31's tree with antenna repair on the global route,5_2 detailed route,,,,-0.066,,0.049,11,0 router violations after 8 passes (1 h 18 min at 4 threads),brc_core_t33.rst,148 jumpers and 42 diodes; 73 antenna nets after detailed routing (t31 174)
+t33s,brc_core,t33's route through the repair stage with slew repair and a 0.25 ns setup margin,5_4 repair after routing,,,,-0.146,-0.407,0.050,,stopped: 27 violations after 5 passes and no progress for 40 minutes in the sixth,brc_core_t33.rst,in-session figures; 1211 nets touched; 142 slew pins in the session

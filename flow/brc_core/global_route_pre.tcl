@@ -47,10 +47,6 @@ proc use_partition_lef { } {
 }
 use_partition_lef
 
-# No antenna diodes on the global route at the top: in t22 the repair put 8 of its diodes beside the
-# partitions' edges where the placement check refuses them (DPL-0010, blocked layers), and the stage stopped.
-set ::env(GLOBAL_ROUTE_ANTENNA_REPAIR) 0
-
 source $::env(COMMON_GLOBAL_ROUTE_PRE_TCL)
 
 # The band takes thinner adjustments than the partition. The global router counts the partitions' area as

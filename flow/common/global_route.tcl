@@ -72,6 +72,10 @@ if { [env_var_equals GLOBAL_ROUTE_REPAIR 1] } {
 # after 25 minutes (r17).
 # A level may leave this out (GLOBAL_ROUTE_ANTENNA_REPAIR = 0, set in its step ahead of global routing).
 source [file join [file dirname [info script]] guides.tcl]
+# The repair first moves a net's long runs to a higher layer (jumpers) and places diodes only where that is not
+# enough, legalizing them itself. At the top, t22's repair left 8 diodes where the placement check refused them
+# (DPL-0010), and the top ran without it; on t33 (t31's tree) it put in 148 jumpers and 42 diodes, all legal, and
+# left no net over the ratio on the global route.
 if { ![env_var_equals GLOBAL_ROUTE_ANTENNA_REPAIR 0] } {
   repair_antennas -iterations 3 -ratio_margin 20 -allow_congestion
   utl::report "Antenna repair: [release_guides [ord::get_db_block]] guides released"

@@ -51,10 +51,18 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Nets that repair adds or changes take the placement estimate, and every other net keeps its extraction.
-# Without an estimate, repair read each new net as bare pins (EST-0027) and gave a 1.35 mm stretch of the scan
-# enable tree to an sg13g2_buf_1 (r18f: -1.910 ns on 3,564 endpoints after the repair).
-estimate_parasitics -placement
+# Nets that repair adds or changes take an estimate, and every other net keeps its extraction. Without an
+# estimate, repair read each new net as bare pins (EST-0027) and gave a 1.35 mm stretch of the scan enable tree to
+# an sg13g2_buf_1 (r18f: -1.910 ns on 3,564 endpoints after the repair). The placement estimate read short on
+# routed nets: r23e's worst path stood at +0.140 ns in the session and -0.197 ns routed. With the global route's
+# estimate (ROUTE_REPAIR_ESTIMATE=global_routing) the same path stood at -0.148 ns in the session and -0.164 ns
+# routed (r23z). That estimate warns of missing routes (EST-0026) on 188 nets, every one a clock net (the trunk
+# and the gated clocks, which repair leaves alone); they keep their extraction.
+set estimate placement
+if { [info exists ::env(ROUTE_REPAIR_ESTIMATE)] } {
+  set estimate $::env(ROUTE_REPAIR_ESTIMATE)
+}
+estimate_parasitics -$estimate
 dict for {corner scale} $rc_scale {
   set spef ${spef_prefix}_$corner.spef
   file delete $spef
