@@ -52,3 +52,38 @@ finishes clean and faster than t31's, and takes the nets over the ratio after de
 is now on at the top (``flow/brc_core/global_route_pre.tcl``). The routed t33 was not signed off, since the stage
 after it did not finish. The stage's design repair at the top touched twice as many nets as the release's
 stage (550), and its route did not converge; the top keeps the resizing-only stage until that is traced.
+
+t34: repeaters on long clock wires
+----------------------------------
+
+Sign-off's clocks item fails the top on clock slew at typical: 279.6 ps on 9 pins of ``u_seg1_tx_slice`` in t31
+and 260.1 ps on 13 pins of the APB slave's registers in release 1.1, against 150 ps. In t31 the register
+``u_seg1_tx_slice/in_ready`` hangs on the tree net ``clknet_6_47_0_clk_regs``, whose buffer stands at x = 2,544 um
+while its leaf buffers stand at x = 3,393 to 3,656 um: the tree builder left that wire 1.1 mm long, since its slew
+limit is the constraints' 0.45 ns at slow aged. t34 is t31's placement through the tree step with
+``repair_clock_nets -max_wire_length 400`` after the builder (``CTS_MAX_WIRE_LENGTH``), at 4 threads. It put 4
+buffers into 4 nets and then 92 buffers into 47 nets.
+
+The probe ``flow/common/probe_clock_slew.tcl`` reads every register clock pin's slew at typical on the placed
+tree, with the placement estimate, which reads clock nets slower than extraction (it gives some of t31's APB
+registers about 580 ps, which t31's sign-off read within 150 ps), so only the comparison counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (after the tree step)
+     - t31
+     - t34
+   * - clock pins over 150 ps at typical (probe)
+     - 19 (the APB slave's registers, ``u_seg1_tx_slice/in_ready``, the SRAM and partition clock pins)
+     - 0 (worst 126.5 ps)
+   * - register latency at typical, least to most
+     - 1.171 to 3.082 ns
+     - 1.262 to 2.933 ns
+   * - setup / hold after the tree's repair (placement estimate)
+     - -0.738 / +0.044 ns
+     - -0.835 / +0.050 ns
+
+t34 went no further than the tree. The setting is on at the top for the next run from synthesis; its routed clock
+slew and its cost in setup are not yet measured.

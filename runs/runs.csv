@@ -106,3 +106,4 @@ r23y,ring_engine,as r23x with the global route's estimate for touched nets,5_4 r
 r23z,ring_engine,r23 through the stage as r23e with the global route's estimate for touched nets,5_4 repair after routing (stage report),,,,-0.164,-0.686,0.047,,0 router violations; two antenna rounds clean,ring_engine_r23.rst,14 slew pins; in the session -0.148; not signed off
 t33,brc_core,t31's tree with antenna repair on the global route,5_2 detailed route,,,,-0.066,,0.049,11,0 router violations after 8 passes (1 h 18 min at 4 threads),brc_core_t33.rst,148 jumpers and 42 diodes; 73 antenna nets after detailed routing (t31 174)
 t33s,brc_core,t33's route through the repair stage with slew repair and a 0.25 ns setup margin,5_4 repair after routing,,,,-0.146,-0.407,0.050,,stopped: 27 violations after 5 passes and no progress for 40 minutes in the sixth,brc_core_t33.rst,in-session figures; 1211 nets touched; 142 slew pins in the session
+t34,brc_core,t31's placement through the tree step with repeaters on clock wires over 400 um,4_1 clock tree (probe at typical),,,,-0.835,,0.050,,,brc_core_t33.rst,clock pins over 150 ps at typical on the placement estimate 19 (t31) to 0; worst 126.5 ps

@@ -11,6 +11,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # TREE
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+# Long clock wires get repeaters (CTS_MAX_WIRE_LENGTH, in um; flow/brc_core/config.mk gives the reason).
+if { [env_var_exists_and_non_empty CTS_MAX_WIRE_LENGTH] } {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+}
 
 # The clock comes down the vertical channel from the north edge, and the tree builder puts its repeaters and
 # latency buffers in that channel too. The legalizer's default window of 100 rows then found no site for a

@@ -68,6 +68,12 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # CLOCK TREE
 # The top's own tree step: the stock tree builder, legalized with a wider window
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_tree.tcl
+# Clock wires over 400 um get repeaters after the tree is built. The builder, held to the constraints' 0.45 ns at
+# slow aged, left 1.1 mm from a tree buffer to the segment slices' leaves (t31: 279.6 ps at typical on 9 pins
+# after routing, against sign-off's 150) and long wires to the APB registers (release 1.1: 260.1 ps on 13).
+# On t31's placement, the probe flow/common/probe_clock_slew.tcl read 19 pins over 150 ps without it and none
+# with it (t34, worst 126.5 ps), and setup after the tree's repair went from -0.738 to -0.835 ns.
+export CTS_MAX_WIRE_LENGTH = 400
 
 # REPORTS
 export REPORT_GROUPS = trunk trunk_* segment seg* apb apb_*
