@@ -381,6 +381,10 @@ Every figure is from global routing.
      - medium
      - Open. Hold the slices' port-side registers and port buffers at the east edge after global placement, as the read registers are held under their pins, and let the floorplan check bound each slice's distance from its pins.
        t32 moved the slices' cells into rows at the east end after global placement, and global route overflowed by 2,499 tracks there, so it was not taken; a placement region for them stopped the global placer (GPL-0305).
+       Release 1.1 confirmed the miss at sign-off: ``seg2_rx_tready`` 1.407 ns at typical and 1.216 ns at fast, ``seg0_rx_tready`` 1.272 and 1.006 ns.
+       Fix in the flow (``PORT_BUFFER_MAX_DISTANCE``, flow/common/repair_place.tcl): every output port buffer farther than 500 um from its port moves beside the port before the placement repair, so the long net lies between the slice's register and the buffer, where repair can buffer it.
+       On t31's placement (t35, 60 buffers moved, among them the APB read data and scan outputs) the ports' slews at slow aged on the placement estimate went from 2.135 and 3.396 ns to 0.064 and 0.071 ns; global route overflow rose from 11 to 40 tracks and setup after repair from -0.066 to -0.138 ns (t35 also carries the clock wire repeaters).
+       The slices themselves stay where the placer draws them; t35 is not routed.
      - next top run's placement and sign-off (electrical slew at ``seg2_rx_tready``, port budgets), floorplan check
    * - F7
      - The specification says that the gap above buffer 0 "carries the west partitions' segment streams to the east on Metal3, with about 33 tracks".

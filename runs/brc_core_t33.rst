@@ -24,8 +24,8 @@ leaves it out.
 Detailed route
 --------------
 
-0 violations after 8 passes (41,675, 14,463, 2,267, 599, 197, 44, 3, 0), 1 h 18 min at 4 threads. t31, on the same
-global route without the jumpers and diodes, ended with 21 after its 12 passes.
+0 violations at the last of its 12 passes (41,675, 14,463, 13,544, 2,267, 599, 339, 197, 68, 44, 5, 3, 0), 1 h 18 min
+at 4 threads. t31, on the same global route without the jumpers and diodes, ended its 12 passes with 21.
 
 The flow's antenna check on the routed database (``check_antennas``, ``drt_antennas.log``; on t31 it read 174
 nets, as sign-off's antenna item did on t31's final database) finds 73 nets over the ratio, against t31's 174:
@@ -48,7 +48,7 @@ setup margin and the placement estimate, as the partition's r23e.
   and no sign-off.
 
 What t33 shows: the antenna repair on the global route runs at the top, leaves a route that the detailed router
-finishes clean and faster than t31's, and takes the nets over the ratio after detailed routing from 174 to 73. It
+finishes clean within its 12 passes (t31: 21 left), and takes the nets over the ratio after detailed routing from 174 to 73. It
 is now on at the top (``flow/brc_core/global_route_pre.tcl``). The routed t33 was not signed off, since the stage
 after it did not finish. The stage's design repair at the top touched twice as many nets as the release's
 stage (550), and its route did not converge; the top keeps the resizing-only stage until that is traced.
@@ -87,3 +87,42 @@ registers about 580 ps, which t31's sign-off read within 150 ps), so only the co
 
 t34 went no further than the tree. The setting is on at the top for the next run from synthesis; its routed clock
 slew and its cost in setup are not yet measured.
+
+t35: output port buffers held at their ports
+--------------------------------------------
+
+The design review's finding F6, confirmed by release 1.1's sign-off (``seg2_rx_tready`` 1.407 ns at typical): the
+placer draws the segment 0 and 2 receive slices west, to their partitions' pins, and each ready output's port
+buffer goes with its slice, so the buffer drives a 2.6 to 3.5 mm port net that no repair reaches. t35 is t31's
+placement through the placement repair with every output port buffer farther than 500 um from its port moved
+beside the port (``PORT_BUFFER_MAX_DISTANCE``, flow/common/repair_place.tcl), then the tree with t34's clock wire
+repeaters, and the global route with the antenna repair, all at 4 threads. 60 buffers moved, 735 to 1,365 um:
+the segment ready outputs, the APB read data and error and the scan outputs.
+
+Port slews at slow aged, read on each global route's database with the placement estimate (a session of its own):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - t31
+     - t35
+   * - ``seg0_rx_tready`` / ``seg2_rx_tready``
+     - 2.135 / 3.396 ns
+     - 0.064 / 0.071 ns
+   * - ``scan_out[0]``
+     - 0.689 ns
+     - 0.087 ns
+   * - global route overflow
+     - 11 tracks
+     - 40 tracks
+   * - setup / hold after repair at global route
+     - -0.066 / +0.050 ns
+     - -0.138 / +0.051 ns
+   * - antenna repair on the global route
+     - not run
+     - 156 jumpers, 80 diodes; 1 net left over the ratio
+
+t35 is not routed. The flow now holds output port buffers at their ports at the top; the overflow and setup it
+costs are judged again on the next run from synthesis.

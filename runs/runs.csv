@@ -104,6 +104,7 @@ r23e,ring_engine,r23 through the repair stage with slew repair in the resizing m
 r23x,ring_engine,r23e's stage stopped after repair with the window end path reported,5_4 repair in the session,,,,0.140,,0.050,,,ring_engine_r23.rst,path -0.260 before repair and +0.140 after on the placement estimate of touched nets; routed -0.197 (r23e)
 r23y,ring_engine,as r23x with the global route's estimate for touched nets,5_4 repair in the session,,,,-0.148,-0.412,0.050,,,ring_engine_r23.rst,window end path -0.148 in the session
 r23z,ring_engine,r23 through the stage as r23e with the global route's estimate for touched nets,5_4 repair after routing (stage report),,,,-0.164,-0.686,0.047,,0 router violations; two antenna rounds clean,ring_engine_r23.rst,14 slew pins; in the session -0.148; not signed off
-t33,brc_core,t31's tree with antenna repair on the global route,5_2 detailed route,,,,-0.066,,0.049,11,0 router violations after 8 passes (1 h 18 min at 4 threads),brc_core_t33.rst,148 jumpers and 42 diodes; 73 antenna nets after detailed routing (t31 174)
+t33,brc_core,t31's tree with antenna repair on the global route,5_2 detailed route,,,,-0.066,,0.049,11,0 router violations at the 12th pass (1 h 18 min at 4 threads),brc_core_t33.rst,148 jumpers and 42 diodes; 73 antenna nets after detailed routing (t31 174)
 t33s,brc_core,t33's route through the repair stage with slew repair and a 0.25 ns setup margin,5_4 repair after routing,,,,-0.146,-0.407,0.050,,stopped: 27 violations after 5 passes and no progress for 40 minutes in the sixth,brc_core_t33.rst,in-session figures; 1211 nets touched; 142 slew pins in the session
 t34,brc_core,t31's placement through the tree step with repeaters on clock wires over 400 um,4_1 clock tree (probe at typical),,,,-0.835,,0.050,,,brc_core_t33.rst,clock pins over 150 ps at typical on the placement estimate 19 (t31) to 0; worst 126.5 ps
+t35,brc_core,t31's placement with output port buffers held at their ports then t34's tree and the antenna repair at global route,5_1 global route,,,,-0.138,,0.051,40,,brc_core_t33.rst,seg0/seg2_rx_tready slew at slow on the placement estimate 2.135/3.396 to 0.064/0.071 ns; 60 port buffers moved; not routed

@@ -48,6 +48,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 1000}
 
 # Read registers at the holding buffers' pins, and ties beside the macro pins they hold
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+# Output port buffers farther than 500 um from their ports move beside them (flow/common/repair_place.tcl)
+export PORT_BUFFER_MAX_DISTANCE = 500
 
 # ROUTING
 # Slew, capacitance, setup and hold are repaired on the global route's parasitics. Without it t14 kept

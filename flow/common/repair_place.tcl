@@ -1,6 +1,46 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+
+# PORT BUFFERS
+# A level may hold each output port's buffer at its port (PORT_BUFFER_MAX_DISTANCE, in um): a buffer farther from
+# its port than that moves beside it, and the net from its driver becomes one that repair can buffer. At the top
+# the placer drew two segment receive slices to the band's west end, and their ready outputs' buffers with them,
+# so each buffer drove a 2.6 to 3.5 mm port net that no repair reached (release 1.1: seg2_rx_tready 1.407 ns at
+# typical; design review record F6).
+if { [env_var_exists_and_non_empty PORT_BUFFER_MAX_DISTANCE] } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set limit [ord::microns_to_dbu $::env(PORT_BUFFER_MAX_DISTANCE)]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "OUTPUT" } { continue }
+    set net [$bterm getNet]
+    if { $net eq "NULL" } { continue }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+    if { $driver eq "" || ![[$driver getMaster] isCore] || [llength [$net getITerms]] != 1 } { continue }
+    if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } { continue }
+    set port [$bterm getBBox]
+    set px [expr { ([$port xMin] + [$port xMax]) / 2 }]
+    set py [expr { ([$port yMin] + [$port yMax]) / 2 }]
+    set box [$driver getBBox]
+    set dx [expr { abs(([$box xMin] + [$box xMax]) / 2 - $px) }]
+    set dy [expr { abs(([$box yMin] + [$box yMax]) / 2 - $py) }]
+    if { $dx + $dy <= $limit } { continue }
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    set x [expr { min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width) }]
+    set y [expr { min(max($py - $height / 2, [$core yMin]), [$core yMax] - $height) }]
+    $driver setLocation $x $y
+    utl::report "Port buffer [$driver getName] of [$bterm getName] moved [ord::dbu_to_microns [expr { $dx + $dy }]] um to its port"
+    incr moved
+  }
+  utl::report "Port buffers: $moved moved to their ports"
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+}
 estimate_parasitics -placement
 
 # Setup only, so that placement is judged on sized logic; hold waits for the clock tree.
