@@ -27,7 +27,7 @@ $(GRADE) &: scripts/grade.py
 GLOBAL_ROUTE_ARGS := -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Repair on the routed database, resizing only, then antenna rounds. It reads the extraction scaled to each corner
-# as sign-off times it, keeps the placement estimate for the nets it adds, routes with the global routing step's
+# as sign-off times it, estimates the nets it adds or changes, routes with the global routing step's
 # settings, and holds the clock trunk's wires through each detailed route. On r23 it took setup from -0.580 to
 # -0.209 ns and hold to +0.049 ns at worst, left no antenna net, and signed off clean in routing, LVS and DRC.
 # On the top's t31 it took setup from -1.188 to -0.595 ns and the router's 21 leftovers to none (t31f). The top
@@ -41,6 +41,12 @@ brc_core_ROUTE_REPAIR := $(TOP_ROUTE_REPAIR)
 ring_engine_ANTENNA_ROUNDS := 3
 brc_core_ANTENNA_ROUNDS := 0
 ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_SIZING=1
+# The partition's stage also repairs slew and capacitance, repairs setup to +0.25 ns, and estimates the nets it
+# touches on the global route: on r23's route slew pins went from 128 to 14 and setup from -0.209 to -0.164 ns,
+# and the session's figure came within 0.016 ns of the routed one (r23z; runs/ring_engine_r23.rst). The top keeps
+# the resizing-only stage: with the slew repair its detailed route stopped converging (t33s, 27 violations).
+ring_engine_ROUTE_REPAIR_MODE := ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_SETUP_MARGIN=0.25 ROUTE_REPAIR_ESTIMATE=global_routing
+brc_core_ROUTE_REPAIR_MODE :=
 
 # CONTENT STAMPS
 # A stage reruns when the content of its own inputs changes, not their dates. Each stamp holds the inputs'
@@ -112,7 +118,7 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $(STAMPS)/$($(1)
 # Repair on the routed database with extracted parasitics; only the nets it touches are routed again.
 ifeq ($($(1)_ROUTE_REPAIR),1)
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $(STAMPS)/$($(1)_VARIANT)/$(1)/route_repair.sha
-	$$($(1)_LATE) $(ROUTE_REPAIR_ARGS) ROUTE_REPAIR_ANTENNA_ROUNDS=$($(1)_ANTENNA_ROUNDS) \
+	$$($(1)_LATE) $(ROUTE_REPAIR_ARGS) $($(1)_ROUTE_REPAIR_MODE) ROUTE_REPAIR_ANTENNA_ROUNDS=$($(1)_ANTENNA_ROUNDS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_repair
 	cp $$($(1)_RESULTS)/5_4_route_repair.odb $$@
