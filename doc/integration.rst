@@ -67,8 +67,7 @@ Pins
 ====
 
 Every signal pin is 0.2 x 0.8 um, on the die edge, at 0.96 um pitch, alternating between two layers.
-The positions are those of release 1.0.
-The flow committed after it moves holding buffer 0 to the band's north edge (y = 1,175.58 um) and the ``trunk_rx_*`` pins under it, to y = 1,091.2 to 1,162.1 um, and the ``trunk_tx_*`` pins by 2.1 um, to y = 1,013.9 to 1,084.9 um (run t31); the next release will carry them.
+The positions are those of release 1.1, which moved holding buffer 0 to the band's north edge (y = 1,175.58 um), the ``trunk_rx_*`` pins under it, to y = 1,091.2 to 1,162.1 um, and the ``trunk_tx_*`` pins by 2.1 um, to y = 1,013.9 to 1,084.9 um (first in run t31).
 
 .. list-table::
    :header-rows: 1
@@ -256,21 +255,21 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - Run
    * - ``ring_engine``
      - 2.0% (24 mV)
-     - 0.094% (1.13 mV)
-     - 0.070% (0.84 mV)
-     - sign-off of r18
+     - 0.092% (1.11 mV)
+     - 0.087% (1.05 mV)
+     - release 1.1
    * - ``brc_core``, own grid
      - 1.0% (12 mV)
-     - 0.31% (3.68 mV)
-     - 0.30% (3.66 mV)
-     - sign-off of t23
+     - 0.34% (4.06 mV)
+     - 0.33% (3.92 mV)
+     - release 1.1
    * - both
      - 3.0% (36 mV)
-     - 0.40%
-     - 0.37%
-     -
+     - 0.43%
+     - 0.41%
+     - release 1.1
 
-DC current density in the grid stays within 70% of the technology LEF's limits: 38.5% at worst in the partition and 59.0% at worst in the top (release 1.0).
+DC current density in the grid stays within 70% of the technology LEF's limits: 38.6% at worst in the partition and 56.9% at worst in the top (release 1.1).
 Every entry of sign-off's current files is matched to a shape of the database.
 
 .. list-table::
@@ -280,15 +279,15 @@ Every entry of sign-off's current files is matched to a shape of the database.
      - One partition
      - Whole block
    * - typical (typ_1p20V_25C)
-     - 60.94 mW
-     - 285.24 mW
+     - 60.91 mW
+     - 286.73 mW
    * - slow aged (slow_1p08V_125C_aged)
-     - 49.00 mW
-     - 229.84 mW
+     - 48.97 mW
+     - 230.92 mW
 
-Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.0's databases.
+Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.1's databases.
 The whole block counts each partition with the partition's own figure at the same corner.
-The typical figures come from the release's sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` on the same databases after the release.
+The typical figures come from the release's sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` in the same ``make signoff``.
 Power is lower at the slow aged corner because its supply is 1.08 V, and leakage is a small share at both corners.
 
 
@@ -402,7 +401,7 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from release 1.0 (commit e5ec0a4, one ``make signoff`` from a clean checkout) and the project's own checks.
+These are the misses in signoff/pending from release 1.1 (commit 4b0b46d, one ``make signoff`` from a clean checkout) and the project's own checks.
 The block is delivered from that run's hand-off views, which are not signed off.
 
 .. list-table::
@@ -412,45 +411,40 @@ The block is delivered from that run's hand-off views, which are not signed off.
    * - Item
      - Figure and cause
      - Run
-   * - partition setup and hold
-     - setup -0.460 ns at slow aged (84 of 16,137 endpoints, worst ``scan_en`` through its tree into the transmit buffers' scan enables); hold -0.022 ns at slow aged on one transmit stage register into its SRAM, met at typical and fast; no repair after routing
-     - release 1.0
+   * - partition setup
+     - setup -0.209 ns at slow aged (7 of 16,137 endpoints, a window's length register into its end value, a 26-gate sum in one edge); hold met at every corner (+0.049 ns at fast). The RTL committed after the release takes the window end in two edges (run r24)
+     - release 1.1
    * - partition slew
-     - 171 pins over the slew limit at slow aged (worst 1.661 ns against 0.9 ns, the input stages' clock-gate ``SCE`` pins on ``scan_mode``)
-     - release 1.0
-   * - partition antenna
-     - 22 nets over the ratio (worst 765.35 against 200), after diodes on the global route
-     - release 1.0
+     - 128 pins over the slew limit at slow aged (worst 1.67 ns against 0.9 ns, a window start gate's enable driven by a small gate over a routed net); the release's repair stage resizes for timing only
+     - release 1.1
    * - partition reset crossing
      - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
-     - release 1.0
+     - release 1.1
    * - partition clock trunk
-     - 1,080 misses in 239 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance
-     - release 1.0
-   * - top routing, DRC and LVS
-     - 836 router violations after 12 passes, around the output queue's entry clocks and holding buffer 0 (t28: 78); 415 shorts; LVS 18 shorts at those leftovers, VDD with VSS among them, and no fault at the partitions' edge; DRC 5 of 8 items over at the leftovers
-     - release 1.0
-   * - top setup and hold
-     - setup -1.988 ns at slow aged (316 endpoints, the queue's ready input into its one-hot lane selects); shift setup -0.016 ns on ``scan_en`` into the APB chain; hold -0.379 ns slow aged, -0.161 ns typical, -0.091 ns fast (into the queue entries' scan inputs)
-     - release 1.0
+     - 236 misses in 239 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance
+     - release 1.1
+   * - top setup
+     - setup -0.768 ns at slow aged (120 endpoints, the merge's control registers into its m8 data); shift setup -0.113 ns on ``scan_en`` into the APB slave's scan enables; hold met at every corner
+     - release 1.1
    * - top slew and clocks
-     - 508 pins over the slew limit at slow aged; port skew 1.218 ns against 0.5 ns at the output queue's entries; clock slew 319 ps against 150 ps at typical
-     - release 1.0
+     - 523 pins over the slew limit at slow aged; at typical 10, among them ``seg2_rx_tready`` (1.407 ns) and ``seg0_rx_tready`` (1.272 ns) on 2.6 to 3.5 mm port nets; clock slew 260 ps against 150 ps at typical on 13 of the APB slave's registers; port skew met
+     - release 1.1
    * - top antenna
-     - 177 nets over the ratio; no antenna repair at the top
-     - release 1.0
+     - 162 nets over the ratio; the release's top ran no antenna repair
+     - release 1.1
    * - top clock trunk
-     - 140 misses in 16 trunk nets
-     - release 1.0
+     - 260 misses in 4 of 12 trunk nets
+     - release 1.1
    * - top congestion
-     - global route overflow 109 tracks with the band's thinner adjustments, where the check asks for none
-     - release 1.0
+     - global route overflow 12 tracks, where the check asks for none; the detailed route ended clean
+     - release 1.1
    * - flat timing
-     - func setup -1.634 ns at slow aged (the output queue); hold -0.379 ns slow aged, -0.160 ns typical, -0.091 ns fast
-     - release 1.0
+     - func setup -0.768 ns at slow aged; hold -0.068 ns at fast from ``u_seg3_rx_slice/out_valid`` into ``u_ring3/rx_valid``, which the top's run on the partition's fast view reads as met
+     - release 1.1
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
 
-The partition's run in release 1.0 is SIGNOFF FAIL (its record check still held r21's setup figure), so the top's check of its levels is open as well.
+Routing, DRC and LVS pass at both levels in release 1.1.
+The partition's run in release 1.1 is SIGNOFF OPEN (setup and slew), so the top's check of its levels is open as well.
 The run table and a record of each run are in runs/.

@@ -108,3 +108,7 @@ t33,brc_core,t31's tree with antenna repair on the global route,5_2 detailed rou
 t33s,brc_core,t33's route through the repair stage with slew repair and a 0.25 ns setup margin,5_4 repair after routing,,,,-0.146,-0.407,0.050,,stopped: 27 violations after 5 passes and no progress for 40 minutes in the sixth,brc_core_t33.rst,in-session figures; 1211 nets touched; 142 slew pins in the session
 t34,brc_core,t31's placement through the tree step with repeaters on clock wires over 400 um,4_1 clock tree (probe at typical),,,,-0.835,,0.050,,,brc_core_t33.rst,clock pins over 150 ps at typical on the placement estimate 19 (t31) to 0; worst 126.5 ps
 t35,brc_core,t31's placement with output port buffers held at their ports then t34's tree and the antenna repair at global route,5_1 global route,,,,-0.138,,0.051,40,,brc_core_t33.rst,seg0/seg2_rx_tready slew at slow on the placement estimate 2.135/3.396 to 0.064/0.071 ns; 60 port buffers moved; not routed
+rel1.1,ring_engine,release 1.1 (4b0b46d),6_final signoff,34417,738000,,-0.209,-0.595,0.049,343,0 router violations after 12 passes (24 min at 12 threads); repair stage routes clean,release_1_1.rst,SIGNOFF OPEN 28 passed; 128 slew pins; no antenna net; trunk 236 misses; power 60.91 mW typical and 48.97 slow aged
+rel1.1,brc_core,release 1.1 (4b0b46d),6_final signoff,22657,596280,,-0.768,-21.24,0.046,12,0 router violations after 12 passes (1 h 01 min at 12 threads); repair stage routes clean,release_1_1.rst,SIGNOFF FAIL 23 passed (drc and lvs pass with stale pending rows); 523 slew pins; 162 antenna nets; clock slew 260 ps; shift -0.113; trunk 260 misses
+r24,ring_engine,window end taken in two edges (421d6db) from synthesis at 3 threads,5_2 detailed route,,,,-0.161,,0.051,458,0 router violations after 13 passes (1 h 20 min at 3 threads),ring_engine_r24.rst,slack after repair at global route (4 endpoints in the assembler); window end path gone from the worst; stage stopped
+r24g,ring_engine,r24's route through the stage with slew repair and the global route's estimate,5_4 repair after routing,,,,0.065,0.000,0.050,,failed at the first antenna round: script edited on disk during the run,ring_engine_r24.rst,in-session figures only

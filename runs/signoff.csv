@@ -1,7 +1,20 @@
 name,figure,value
-brc_core,hold_slack_ns,0.049554
+brc_core,bench_merge_frame_cycles,190
+brc_core,bench_parser_frame_cycles,190
+brc_core,cell_area_um2,596281
+brc_core,core_area_um2,8.50896e+06
+brc_core,die_area_um2,8.56715e+06
+brc_core,excepted_endpoints,9331
+brc_core,exceptions,18
+brc_core,hold_slack_ns,0.045813
+brc_core,max_delays_ns,7.5
+brc_core,multicycles,9
 brc_core,period_ns,7.5
-brc_core,setup_slack_ns,-0.59453
+brc_core,power_mw,286.734
+brc_core,setup_slack_ns,-0.767758
+brc_core,synth_cells,22657
+brc_core,timed_endpoints,26040
+brc_core,wire_length_um,3.84813e+06
 ring_engine,bench_merge_frame_cycles,190
 ring_engine,bench_parser_frame_cycles,190
 ring_engine,cell_area_um2,736276

@@ -1,0 +1,38 @@
+ring_engine r24: the window end in two edges
+============================================
+
+Release 1.1's partition missed setup by 0.209 ns on 7 endpoints, all on one path family: a window's length
+register into its end value, a 16-bit sum and the carry into the high half, 26 gates and 6.88 ns from clock pin
+to D at slow aged. Sizing could not reach it (r23e, runs/ring_engine_r23.rst). The RTL (421d6db) now takes the
+window end in two edges after a window write: the first takes the low half's sum, its carry and the start's high
+half, the second adds the carry into the high half. The clip's ``end_ready`` follows one edge later. Window writes
+are accepted only while the ring is idle, and the ring is enabled by a later register access, whose response
+comes two edges after its request. That no frame can use a window end within the extra edge is argued from that
+access path; no assertion checks it.
+
+Bench and mutants
+-----------------
+
+``tb/run_bench.sh``: 10 of 10 runs pass. Two hand-made mutants of the change, each run through the whole bench,
+fail the datagrams run: the carry never added into the high half (frame 110, output byte 31 wrong), and the end
+announced to the clip on the first edge instead of the second (segment 0 frame 116, sub-frame byte 22 wrong).
+Sign-off's own mutant and rtl checks have not been run on this RTL.
+
+Flow
+----
+
+r24 is the partition from synthesis with this RTL and the committed flow of the time, at 3 threads beside the
+release run (at lower priority), so its placement differs from the release's, which ran at 12 threads.
+
+- Global route: overflow 458 tracks (release 1.1: 343), -1.583 ns before repair and -0.161 ns after on 4
+  endpoints (the assembler's descriptor queue; release 1.1: -0.028 ns). The window end path is no longer among
+  the worst.
+- Detailed route: 0 violations after 13 passes, 1 h 20 min at 3 threads.
+- Repair stage: r24 started it with the placement estimate and was stopped, to give the machine to the release's
+  sign-off. r24g ran it with the slew repair, a 0.25 ns setup margin and the global route's estimate (the
+  partition's default since 8821e8a) and failed at its first antenna round: the stage's script had been edited
+  on disk during the run (comments only), and the session read a broken line (``can't read
+  "antenna_rounlock]"``). r24h is the same stage again, at 8 threads.
+- r24h before repair, on the extraction: setup -0.799 ns on 391 endpoints (the ring's ``control_enable`` into a
+  window start gate's enable), hold -0.005 ns. The slew repair took setup to -0.799 ns on 55 endpoints; setup and
+  hold repair then reached +0.065 and +0.050 ns in the session, with no endpoint failing.
