@@ -43,8 +43,10 @@ brc_core_ANTENNA_ROUNDS := 0
 ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUTE_REPAIR_PASSES=4 ROUTE_REPAIR_SIZING=1
 # The partition's stage also repairs slew and capacitance, repairs setup to +0.25 ns, and estimates the nets it
 # touches on the global route: on r23's route slew pins went from 128 to 14 and setup from -0.209 to -0.164 ns,
-# and the session's figure came within 0.016 ns of the routed one (r23z; runs/ring_engine_r23.rst). The top keeps
-# the resizing-only stage: with the slew repair its detailed route stopped converging (t33s, 27 violations).
+# and the session's figure came within 0.016 ns of the routed one (r23z; runs/ring_engine_r23.rst). On r24's route
+# it read +0.065 ns in the session and -0.308 ns routed, on window gate enables that the global route read short
+# (r24h; runs/ring_engine_r24.rst). The top keeps the resizing-only stage: with the slew repair its detailed route
+# stopped converging (t33s, 27 violations).
 ring_engine_ROUTE_REPAIR_MODE := ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_SETUP_MARGIN=0.25 ROUTE_REPAIR_ESTIMATE=global_routing
 brc_core_ROUTE_REPAIR_MODE :=
 

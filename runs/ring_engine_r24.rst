@@ -36,3 +36,16 @@ release run (at lower priority), so its placement differs from the release's, wh
 - r24h before repair, on the extraction: setup -0.799 ns on 391 endpoints (the ring's ``control_enable`` into a
   window start gate's enable), hold -0.005 ns. The slew repair took setup to -0.799 ns on 55 endpoints; setup and
   hold repair then reached +0.065 and +0.050 ns in the session, with no endpoint failing.
+- r24h after routing and extraction (the stage's own report; 552 nets routed again, the route clean after 5
+  passes, two antenna rounds with 21 and 3 diodes, both clean): setup -0.308 ns on 46 endpoints, hold +0.049 ns,
+  32 slew pins and one fanout of 9 against 8. The stage took 44 minutes at 8 threads and the final stage and GDS
+  2 minutes. r24h was not signed off: there was no time left in the session for its run.
+
+The window end path is gone: it is not among r24h's failing paths. The worst path is now a window start gate's
+enable (``slot_in_use[1]`` through the ring's idle term and the write decode into
+``u_config/g_window[2].u_start_gate``), whose last gate, an ``sg13g2_o21ai_1`` with no larger size, drives the
+gate's enable at 1.28 ns of slew (1.14 ns of delay); the clock gate stands near the tree's root, so its clock
+arrives at 0.52 ns and leaves the enable 7.34 ns. The same enables stood at 1.2 to 1.35 ns of slew after r23z's
+stage. The stage read the path at +0.065 ns in its session: the global route's estimate read the enable nets
+short, as the placement estimate read the window end's nets short in r23e. r24 is therefore worse than release
+1.1 (-0.209 ns on 7 endpoints) on a different path, from a different placement (3 threads against 12).

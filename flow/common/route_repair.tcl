@@ -57,7 +57,8 @@ global_route -start_incremental -allow_congestion
 # routed nets: r23e's worst path stood at +0.140 ns in the session and -0.197 ns routed. With the global route's
 # estimate (ROUTE_REPAIR_ESTIMATE=global_routing) the same path stood at -0.148 ns in the session and -0.164 ns
 # routed (r23z). That estimate warns of missing routes (EST-0026) on 188 nets, every one a clock net (the trunk
-# and the gated clocks, which repair leaves alone); they keep their extraction.
+# and the gated clocks, which repair leaves alone); they keep their extraction. It still read some nets short:
+# r24h stood at +0.065 ns in the session and -0.308 ns routed, on the window start gates' enables.
 set estimate placement
 if { [info exists ::env(ROUTE_REPAIR_ESTIMATE)] } {
   set estimate $::env(ROUTE_REPAIR_ESTIMATE)
