@@ -39,7 +39,7 @@ release run (at lower priority), so its placement differs from the release's, wh
 - r24h after routing and extraction (the stage's own report; 552 nets routed again, the route clean after 5
   passes, two antenna rounds with 21 and 3 diodes, both clean): setup -0.308 ns on 46 endpoints, hold +0.049 ns,
   32 slew pins and one fanout of 9 against 8. The stage took 44 minutes at 8 threads and the final stage and GDS
-  2 minutes. r24h was not signed off: there was no time left in the session for its run.
+  2 minutes.
 
 The window end path is gone: it is not among r24h's failing paths. The worst path is now a window start gate's
 enable (``slot_in_use[1]`` through the ring's idle term and the write decode into
@@ -49,3 +49,22 @@ arrives at 0.52 ns and leaves the enable 7.34 ns. The same enables stood at 1.2 
 stage. The stage read the path at +0.065 ns in its session: the global route's estimate read the enable nets
 short, as the placement estimate read the window end's nets short in r23e. r24 is therefore worse than release
 1.1 (-0.209 ns on 7 endpoints) on a different path, from a different placement (3 threads against 12).
+
+Sign-off of r24h
+----------------
+
+``signoff run signoff/ring_engine.toml --out build/signoff/r24h -D flow_out=<r24h's results> -j 6`` (25 minutes)::
+
+    OPEN  electrical   slew/func/slow_1p08V_125C_aged: 32 pins over; worst u_buffers/wire21539/A 1.303 ns
+    OPEN  slack        setup/func/slow_1p08V_125C_aged: -0.30796 ns, u_slots/slot_in_use[1] to
+                       u_config/g_window[2].u_start_gate/u_cell/GATE; 48 of 16185 endpoints miss
+    FAIL  record       excepted_endpoints 2093 (recorded 2077), power_mw 61.686 (recorded 59.98),
+                       synth_cells 35489 (recorded 34417)
+    SIGNOFF FAIL ring_engine (not signed off): 27 passed; failed: record; open: slack, electrical
+
+Equivalence, the rtl proof, gate-level simulation, mutants (the same surviving mutations as the release's), routing, LVS,
+DRC, antenna (no net), crossings, clocks, IR drop and power pass, and hold is met at every corner (+0.049 ns).
+The record check compares with release 1.1's figures, which runs/signoff.csv holds; r24h's were not recorded,
+since it is not a release. Against release 1.1 the RTL change costs 1,072 cells after synthesis (35,489 against
+34,417) and 0.78 mW at typical (61.69 against 60.91 mW).
+

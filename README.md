@@ -45,8 +45,8 @@ copies of earlier databases, not from one `make signoff`:
 - The window end is taken in two edges after a window write (RTL `421d6db`): the one-edge sum was 26 gates deep
   and beyond the reach of sizing (r23e). The bench passes, and two hand-made mutants of the change each fail it.
   Partition r24 runs it from synthesis (runs/ring_engine_r24.rst): the window end path is gone, but its worst
-  path is now a window start gate's enable, -0.308 ns on 46 endpoints after the stage (not signed off; release
-  1.1 -0.209 ns).
+  path is now a window start gate's enable: its sign-off reads -0.308 ns on 48 endpoints and 32 slew pins, with
+  everything else passing but the record (release 1.1: -0.209 ns, 128 slew pins).
 - The partition's repair stage now also repairs slew and capacitance, repairs setup to +0.25 ns and estimates the
   nets it touches on the global route (r23z on r23's route: slew pins 128 to 14, setup -0.209 to -0.164 ns).
 - The top runs the antenna repair on its global route (t33: jumpers and diodes, detailed route clean, nets over
