@@ -46,11 +46,26 @@ module ring_config #(
     localparam logic [8:0] LOST_OFFSET = 9'h024;
 
     // IDLE
+    // The idle status is registered: it follows the enable and the slots one edge later. The slots sit in
+    // another unit, and their status reached the window gates' enables through about 6 ns of logic and wire
+    // (partition r24h, -0.308 ns at slow aged). Register accesses are at least two edges apart, so an access
+    // after a change of the enable by the previous access already sees the new status; only a write in the
+    // edge at which the last slot drains is refused where it would have been accepted, and software writes
+    // the table only after it has read the ring idle.
     logic               idle;
+    logic               busy;
     logic [15:0]        window_length [WINDOWS];
     logic [WINDOWS-1:0] window_enable;
 
-    assign idle = ~control_enable & ~(slot_in_use[0] & slot_enable[0]) & ~(slot_in_use[1] & slot_enable[1]);
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= control_enable | (slot_in_use[0] & slot_enable[0]) | (slot_in_use[1] & slot_enable[1]);
+        end
+    end
+
+    assign idle = ~busy;
 
     // DECODE
     logic [8:0]  address;
