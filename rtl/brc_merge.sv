@@ -380,17 +380,49 @@ module brc_merge (
     logic [31:0] start_term;
     logic [31:0] crc_next;
 
-    always_comb begin
-        case (control[7].shift)
-            3'd1: start_term = 32'h6293_2081;
-            3'd2: start_term = 32'h4E3D_5E5C;
-            3'd3: start_term = 32'h39DD_08E2;
-            3'd4: start_term = 32'hDEBB_20E3;
-            3'd5: start_term = 32'h00BE_26ED;
-            3'd6: start_term = 32'hBE26_ED00;
-            3'd7: start_term = 32'h2DFD_1072;
-            default: start_term = 32'h9ADD_2096;
+    // The start constant and every lane's output select are decoded from the control of edge 6 and registered
+    // beside control[7], which they follow exactly, since the control moves every cycle. At edge 8 the FCS
+    // bytes then pass one AND-OR to m8_data, with no shift decode, lane position add or compare in the path
+    // (release 1.1: control[7].shift into m8_data, -0.768 ns at slow aged, 3.3 ns of logic).
+    function automatic logic [31:0] start_constant(logic [2:0] shift);
+        case (shift)
+            3'd1: start_constant = 32'h6293_2081;
+            3'd2: start_constant = 32'h4E3D_5E5C;
+            3'd3: start_constant = 32'h39DD_08E2;
+            3'd4: start_constant = 32'hDEBB_20E3;
+            3'd5: start_constant = 32'h00BE_26ED;
+            3'd6: start_constant = 32'hBE26_ED00;
+            3'd7: start_constant = 32'h2DFD_1072;
+            default: start_constant = 32'h9ADD_2096;
         endcase
+    endfunction
+
+    logic [3:0] take_fcs [8];    // lane takes byte k of the FCS computed in this cycle
+    logic [3:0] take_held [8];   // lane takes byte k of the FCS held in crc_state
+    logic [7:0] take_word;       // lane keeps its byte of the word
+    logic [3:0] next_take_fcs [8];
+    logic [3:0] next_take_held [8];
+    logic [7:0] next_take_word;
+
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            logic [3:0] position;
+            position = 4'(lane) + 4'(control[6].shift);
+            for (int k = 0; k < 4; k++) begin
+                next_take_fcs[lane][k] = control[6].keep[lane] && control[6].fcs_word && (position == 4'(8 + k));
+                next_take_held[lane][k] = control[6].keep[lane] && control[6].fcs_next && (position == 4'(k));
+            end
+            next_take_word[lane] = control[6].keep[lane]
+                && !(control[6].fcs_word && (position >= 4'd8) && (position < 4'd12))
+                && !(control[6].fcs_next && (position < 4'd4));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        start_term <= start_constant(control[6].shift);
+        take_fcs <= next_take_fcs;
+        take_held <= next_take_held;
+        take_word <= next_take_word;
     end
 
     assign crc_next = m7_data_term ^ (control[7].first ? start_term : state_term);
@@ -421,18 +453,13 @@ module brc_merge (
 
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
-            logic [3:0] position;
-            position = 4'(lane) + 4'(control[7].shift);
-            output_data[8*lane +: 8] = m7_word[8*lane +: 8];
-            if (control[7].fcs_word && (position >= 4'd8) && (position < 4'd12)) begin
-                output_data[8*lane +: 8] = fcs_current[8*position[1:0] +: 8];
+            logic [7:0] lane_byte;
+            lane_byte = m7_word[8*lane +: 8] & {8{take_word[lane]}};
+            for (int k = 0; k < 4; k++) begin
+                lane_byte = lane_byte | (fcs_current[8*k +: 8] & {8{take_fcs[lane][k]}})
+                                      | (fcs_held[8*k +: 8] & {8{take_held[lane][k]}});
             end
-            if (control[7].fcs_next && (position < 4'd4)) begin
-                output_data[8*lane +: 8] = fcs_held[8*position[1:0] +: 8];
-            end
-            if (!control[7].keep[lane]) begin
-                output_data[8*lane +: 8] = 8'h00;
-            end
+            output_data[8*lane +: 8] = lane_byte;
         end
     end
 
