@@ -241,6 +241,8 @@ The routed top t18 then found the aligned word's CRC term, the state's term and 
 The path now takes all 9 edges and has no spare edge; the transmit queue grows to ten entries.
 At global route (t20) the state's XOR tree, the FCS insertion and the output selection were still 0.8 ns short, so the state's term (the state advanced over a word of zeros) is registered beside the state, computed from the next state, and edge 8 keeps one XOR ahead of the FCS insertion.
 The CRC is split by linearity into a term of the held state and a term of the aligned word, and a frame's first word swaps the state's term for a constant of its shift.
+Release 1.1 still missed edge 8 by 0.77 ns at the slow aged corner, from the shift through the start constant's decode, the lane position add and compare of the FCS insertion, into the output register.
+The start constant and each lane's byte selects are therefore decoded from the control of edge 6 and registered at edge 7 beside the control, so that the FCS bytes reach the output register through one AND-OR.
 The FCS word takes its FCS bytes from the CRC computed in its own cycle, and the word after it takes the rest from the held state.
 Both latencies are checked by assertions in the RTL, which all bench runs exercise.
 
