@@ -53,3 +53,67 @@ proc pin_guides { net min_level } {
   }
   return $cut
 }
+
+# At the top, the trunk runs from the clock port to each partition's clock pin. The tree builder shares its
+# nets with the top's registers, and the repairs after it insert repeaters whose nets carry no rule (release
+# 1.1: three nets into the partitions without the rule, 2.1 to 2.3 mm long, most of the top's trunk misses).
+# partition_clock_nets returns every net from which a clock pin of a partition instance is reached through
+# repeaters, as the clock-trunk report counts the top's trunk.
+proc is_repeater { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isSequential] } {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} } { continue }
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+      default { return 0 }
+    }
+  }
+  return [expr { $inputs == 1 && $outputs == 1 }]
+}
+
+proc partition_clock_nets { block partition clock_pin } {
+  # Walk up from each partition clock pin through the repeaters that drive it, to the clock port.
+  set found {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $partition } { continue }
+    set iterm [$inst findITerm $clock_pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 961 "Clock trunk: [$inst getName]/$clock_pin is not connected"
+    }
+    set net [$iterm getNet]
+    set steps 0
+    while { $net != "NULL" } {
+      if { [lsearch -exact $found [$net getName]] < 0 } {
+        lappend found [$net getName]
+      }
+      set driver "NULL"
+      foreach candidate [$net getITerms] {
+        if { [$candidate isOutputSignal] } {
+          set driver $candidate
+          break
+        }
+      }
+      if { $driver == "NULL" } { break }
+      set inst_up [$driver getInst]
+      if { ![is_repeater $inst_up] } {
+        utl::error FLW 962 "Clock trunk: [$inst_up getName] drives the clock towards [$inst getName] and is no repeater"
+      }
+      set net "NULL"
+      foreach term [$inst_up getITerms] {
+        if { [$term isInputSignal] && [$term getNet] != "NULL" } {
+          set net [$term getNet]
+        }
+      }
+      if { [incr steps] > 1000 } {
+        utl::error FLW 963 "Clock trunk: no clock port above [$inst getName]/$clock_pin"
+      }
+    }
+  }
+  return $found
+}

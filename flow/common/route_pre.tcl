@@ -22,3 +22,16 @@ foreach name [split [string trim [read $trunk_list]] "\n"] {
 }
 close $trunk_list
 utl::report "Clock trunk: rule restored on $count nets, $cut guides below Metal4 cut back to the pins"
+
+# At the top, every net between the clock port and a partition's clock pin is trunk, however it was built
+set added 0
+foreach name [partition_clock_nets $block ring_engine clk] {
+  set net [$block findNet $name]
+  set old [$net getNonDefaultRule]
+  if { $old != "NULL" && [$old getName] == "clock_trunk" } { continue }
+  $net setNonDefaultRule $rule
+  incr cut [pin_guides $net $trunk_level]
+  incr added
+  utl::report "Clock trunk: rule set on $name, on the way to a partition clock pin"
+}
+utl::report "Clock trunk: rule set on $added more nets towards the partitions' clock pins"
