@@ -50,6 +50,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 1000}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # Output port buffers farther than 500 um from their ports move beside them (flow/common/repair_place.tcl)
 export PORT_BUFFER_MAX_DISTANCE = 500
+# The APB chain's scan enables get a branch of their own from the scan enable's port buffer (t37 at global route:
+# -0.25 to +0.02 ns on their bound)
+export SCAN_ENABLE_BRANCH_CLOCK = pclk
 
 # ROUTING
 # Slew, capacitance, setup and hold are repaired on the global route's parasitics. Without it t14 kept

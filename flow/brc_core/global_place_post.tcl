@@ -165,3 +165,67 @@ foreach bterm [$block getBTerms] {
   utl::report "Scan ports: $name on [$bterm getName]"
 }
 
+
+# CHANNEL MOUTH BUFFERS
+# The ports under the vertical channel (the top's own chains and the scan enables) reach the band only through
+# the channel between the south partitions. Repair placed the repeaters of such a net along whichever leg of the
+# straight route it chose, and in t36 and t38 the net from chain 36's end at the band's east end to scan_out[36]
+# went straight down through the south-east partition, with 134 gcells of global route overflow there. Each of
+# these ports therefore gets a buffer at the channel's mouth on the band's south edge, so that one leg of its net
+# runs along the band and the other down the channel.
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set mouth_x [expr { $die_width / 2 }]
+set mouth_y [expr { $die_height / 2 - $::env(BAND_HEIGHT) / 2 + $::plan(partition_halo) + $row_height }]
+set mouth_master [[ord::get_db] findMaster sg13g2_buf_4]
+set channel_half [expr { $::env(CHANNEL) / 2.0 }]
+set mouths 0
+foreach bterm [$block getBTerms] {
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set px [ord::dbu_to_microns [expr { ([$pin xMin] + [$pin xMax]) / 2 }]]
+  set py [ord::dbu_to_microns [expr { ([$pin yMin] + [$pin yMax]) / 2 }]]
+  if { $py > $die_height / 4 || abs($px - $mouth_x) > $channel_half || [$bterm getSigType] != "SIGNAL" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" } { continue }
+  # The port's own buffer sits at the pin; the mouth buffer goes between it and the band.
+  set port_buffer ""
+  foreach iterm [$net getITerms] {
+    if { [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if { $port_buffer eq "" || [llength [$net getITerms]] != 1 } {
+    utl::report "Channel mouth: [$bterm getName] has no port buffer of its own, left as it is"
+    continue
+  }
+  set name "channel_mouth_[regsub -all {[^0-9a-z_]} [$bterm getName] {}]"
+  set mouth [odb::dbInst_create $block $mouth_master $name]
+  set mouth_net [odb::dbNet_create $block "${name}_net"]
+  if { [$bterm getIoType] == "INPUT" } {
+    # port -> port buffer -> mouth -> loads
+    set inner [[$port_buffer findITerm X] getNet]
+    foreach iterm [$inner getITerms] {
+      if { [$iterm getInst] != $port_buffer } {
+        $iterm disconnect
+        $iterm connect $mouth_net
+      }
+    }
+    [$mouth findITerm A] connect $inner
+    [$mouth findITerm X] connect $mouth_net
+  } else {
+    # driver -> mouth -> port buffer -> port
+    set inner [[$port_buffer findITerm A] getNet]
+    [$port_buffer findITerm A] disconnect
+    [$mouth findITerm A] connect $inner
+    [$mouth findITerm X] connect $mouth_net
+    [$port_buffer findITerm A] connect $mouth_net
+  }
+  $mouth setLocation [ord::microns_to_dbu [expr { $mouth_x - [ord::dbu_to_microns [$mouth_master getWidth]] / 2 }]] \
+    [ord::microns_to_dbu $mouth_y]
+  $mouth setPlacementStatus PLACED
+  incr mouths
+}
+utl::report "Channel mouth: $mouths buffers at x $mouth_x, y $mouth_y um"
