@@ -660,6 +660,7 @@ Core clock
 
 ``clk`` enters at the north edge above the vertical channel and runs down the channel on Metal4 to the band's centre.
 From there it is a balanced tree to the four partition clock pins.
+The holding buffers' clock pins are taken off the balance and clocked about 1 ns ahead of the registers: an SRAM's read takes 5.86 ns from its clock at the slow aged corner, its inputs have over 4 ns to spare, and the tree builder's delay chain had put its clock 1.17 ns after its read registers' (top t39).
 Each partition's clock pin lies 898.56 um from the west side of its abstract, 0.24 um from its centre line, so the clock pins lie at die x = 934.08 um (west partitions, mirrored) and 2,766.24 um (east partitions), 916 um either side of the core clock pin at x = 1,850.10 um.
 Because Metal1 to Metal4 are blocked over the SRAMs, the branches run in the logic rows:
 
@@ -973,6 +974,11 @@ Each chain holds flops of one clock only.
 The plan had four chains in each partition for 2,500 to 3,000 scan flops.
 The synthesized partition has about 5,200, most of them in the clip unit's split window compare and in the assembler's and receiver's queues, so it has eight chains.
 The top's own logic has 3,240 ``clk`` flops, 40 more than four chains of 800 hold, so it has five ``clk`` chains.
+
+The 14 scan pins under the vertical channel reach the band only through the channel between the south partitions.
+Each of them that has a port buffer gets a second buffer at the channel's mouth on the band's south edge, so that its net runs along the band to the mouth and down the channel from there.
+Without it, the repeaters of the net from chain 36's end at the band's east end to ``scan_out[36]`` stood on a straight line through the south-east partition (top t36: 134 gcells of global route overflow on that net).
+``scan_en`` reaches the APB chain's scan enables through a branch of its own from its port buffer, because their bound counts the core clock's mean arrival at the port and leaves about 1.5 ns to cross from the south edge to the APB slave; deep in the enable's fanout tree they missed it by 0.25 ns at global route (t36).
 
 
 Protocol model

@@ -79,6 +79,9 @@ export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_tree.tcl
 # On t31's placement, the probe flow/common/probe_clock_slew.tcl read 19 pins over 150 ps without it and none
 # with it (t34, worst 126.5 ps), and setup after the tree's repair went from -0.738 to -0.835 ns.
 export CTS_MAX_WIRE_LENGTH = 400
+# The holding buffers' SRAM clocks run 1.0 ns ahead of the tree's balance (flow/brc_core/clock_tree.tcl; t40 on
+# t39's placement: the SRAM read path from -0.070 ns at global route out of the worst, setup -0.033 ns)
+export SRAM_CLOCK_ADVANCE = 1.0
 
 # REPORTS
 export REPORT_GROUPS = trunk trunk_* segment seg* apb apb_*
