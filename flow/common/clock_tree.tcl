@@ -60,5 +60,16 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 check_placement -verbose
 
+# A level may move its trunk repeaters clear of the power grid's via columns (TRUNK_COLUMNS_CLEAR,
+# flow/common/trunk_columns.tcl)
+if { [env_var_exists_and_non_empty TRUNK_COLUMNS_CLEAR] && $::env(TRUNK_COLUMNS_CLEAR) } {
+  source [file join [file dirname [info script]] trunk_columns.tcl]
+  trunk_columns_clear $block
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  check_placement -verbose
+}
+
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -24,6 +24,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # CLOCK TREE
 # The designed trunk enters each channel from a spine east of the column instead of crossing the SRAMs.
 export CLOCK_TRUNK_TCL = $(COMMON)/clock_trunk.tcl
+# Trunk repeaters move clear of the core grid's via columns after the tree (flow/common/trunk_columns.tcl; on
+# r25's tree 266 moved, and the trunk routed alone went from 223 to 185 misses, runs/ring_engine_r25.rst)
+export TRUNK_COLUMNS_CLEAR = 1
 
 # ROUTING
 # Slew, capacitance, setup and hold are repaired on the global route's parasitics. Detailed routing made nets
