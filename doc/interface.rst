@@ -701,7 +701,8 @@ A change of the enable therefore takes effect at the next frame.
 
 A ring is idle (STATUS bit 0) when its CONTROL enable is 0 and no slot in use latched the enable as 1.
 The bit is registered: it shows that state as it stood one ``clk`` edge earlier, and window writes are judged on it.
-Register accesses reach the ring at least two edges apart, so an access always sees the effect of the one before it.
+A register access reaches the ring only after the response to the one before it, so it always sees that access's effect.
+A window write takes effect in the table one edge after its request is registered, while the access is still held.
 With a quiet trunk the ring is idle as soon as the enable is cleared.
 Window writes are accepted only while the ring is idle, which keeps the window table fixed while any frame uses it.
 Software clears the enable, polls the idle status, writes the table and sets the enable again.

@@ -105,6 +105,14 @@ class Script:
         self.core.rings[ring].windows[window] = entry
         self.operation(OP_SLAVES, [ring, window, start, entry.length_register()])
 
+    def set_window_start(self, ring, window, start):
+        """Write only a window's start while the ring is idle; its length and enable stay."""
+        old = self.core.rings[ring].windows[window]
+        entry = model.Window(start, old.length, old.enable)
+        self.write(window_start_address(ring, window), start)
+        self.core.rings[ring].windows[window] = entry
+        self.operation(OP_SLAVES, [ring, window, start, entry.length_register()])
+
     def clear_windows(self, ring):
         for window, entry in enumerate(self.core.rings[ring].windows):
             if entry.start or entry.length or entry.enable:
@@ -729,6 +737,16 @@ def run_reconfig():
         script.frame(traffic())
     script.drain()
     script.counters()
+    # a start written alone moves the window's end with it
+    script.set_enable(0, False)
+    script.poll(ring_base(0) + RING_STATUS, 0x1, 0x1)
+    script.set_window_start(0, 0, 0x8010)
+    script.read(window_start_address(0, 0), 0x8010)
+    script.read(window_start_address(0, 0) + 4, 0x80000040)
+    script.set_enable(0, True)
+    for _ in range(3):
+        script.frame(traffic())
+    script.drain()
     # full tables in shuffled address order, written in a random order and rewritten, so that every pair of windows
     # is ranked both ways; every ring owns four bytes of each 32-byte block
     base = 0x40000

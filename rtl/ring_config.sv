@@ -213,8 +213,20 @@ module ring_config #(
         assign window_usable[w] = usable_value;
         assign window_end[w] = end_value;
 
-        assign window_start_write[w] = write_accepted & window_access & ~window_upper & (window_number == w);
-        assign window_length_write[w] = write_accepted & window_access & window_upper & (window_number == w);
+        // The write strobes are registered, so that the gates' enables come straight from a flop: decoded in
+        // the same edge they ran 3 ns of decode into a 1x gate driving the 150 to 320 um to the clock gates,
+        // which the trunk clocks 1.15 ns before the decode's registers (partition r25, -0.800 ns before the
+        // repair stage). The table registers take the write data one edge later, while the access is still
+        // held (a new access comes only after this one's response).
+        always_ff @(posedge clk or negedge reset_n) begin
+            if (!reset_n) begin
+                window_start_write[w] <= 1'b0;
+                window_length_write[w] <= 1'b0;
+            end else begin
+                window_start_write[w] <= write_accepted & window_access & ~window_upper & (window_number == w);
+                window_length_write[w] <= write_accepted & window_access & window_upper & (window_number == w);
+            end
+        end
 
         brc_clock_gate u_start_gate (
             .clk       (clk),

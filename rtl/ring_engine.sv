@@ -143,8 +143,8 @@ module ring_engine #(
         end
     end
 
-    // The write data is held until the next access, so that the clip can rank a written window start
-    // in the cycle after the write.
+    // The write data is held until the next access, so that the table takes it in the cycle after the write
+    // and the clip ranks a written window start in the cycle after that.
     always_ff @(posedge clk) begin
         if (cfg_valid) begin
             access_wdata <= cfg_wdata;
@@ -284,9 +284,10 @@ module ring_engine #(
         .piece_count        (piece_count)
     );
 
-    // The write data must still be held in the cycle after a window start write
-    assert property (@(posedge clk) disable iff (!reset_n) !(cfg_valid && access_valid))
-        else $error("register accesses less than two cycles apart");
+    // The write data must still be held two cycles after a window start write, when the clip ranks it: a new
+    // access comes only after the response to the last one
+    assert property (@(posedge clk) disable iff (!reset_n) !(cfg_valid && (access_valid || $past(access_valid) || $past(access_valid, 2))))
+        else $error("register access before the response to the last one");
 
     // Only logical commands are broadcast
     assert property (@(posedge clk) disable iff (!reset_n) !bc_hdr_valid || bc_hdr_cmd == 8'h0A || bc_hdr_cmd == 8'h0B || bc_hdr_cmd == 8'h0C)
