@@ -22,8 +22,10 @@ proc release_guides { block } {
 # Global routing gives each pin of a net the pin's whole gcell on every layer from the pin up to the net's lowest
 # routing layer. The detailed router saves vias and runs the last microns to a trunk pin on Metal2 or Metal3
 # inside that gcell (partition r21: 857 of the 1,011 clock-trunk misses). pin_guides cuts a net's guides below
-# min_level back to the boxes of its own pins, so that the router leaves each pin on a via stack, and returns
-# how many guides it cut.
+# min_level that hold one of its pins back to the boxes of its pins, so that the router leaves each pin on a via
+# stack, and returns how many guides it cut. A guide below min_level that holds no pin is a stretch of the route
+# itself, which global routing put there; it stays, since without it the guides fall apart (t40: a pclk net
+# rerouted on Metal3 after repair lost its middle, and the detailed router stopped with DRT-0218 on 7 nets).
 proc pin_guides { net min_level } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -32,11 +34,22 @@ proc pin_guides { net min_level } {
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getBBox]
   }
+  set grid [lsort -integer -unique [[[$net getBlock] getGCellGrid] getGridX]]
+  set gcell [expr { [lindex $grid 2] - [lindex $grid 1] }]
   set cut 0
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
     if { [$layer getRoutingLevel] >= $min_level } { continue }
     set box [$guide getBox]
+    set holds_pin 0
+    foreach pin $pins {
+      if { [$box xMin] < [$pin xMax] && [$box xMax] > [$pin xMin] && [$box yMin] < [$pin yMax] && [$box yMax] > [$pin yMin] } {
+        set holds_pin 1
+        break
+      }
+    }
+    # A longer guide that holds a pin is also a stretch of the route, and stays whole
+    if { !$holds_pin || [$box dx] > $gcell || [$box dy] > $gcell } { continue }
     foreach pin $pins {
       set x0 [expr { max([$box xMin], [$pin xMin]) }]
       set y0 [expr { max([$box yMin], [$pin yMin]) }]
