@@ -113,3 +113,10 @@ rel1.1,brc_core,release 1.1 (4b0b46d),6_final signoff,22657,596280,,-0.768,-21.2
 r24,ring_engine,window end taken in two edges (421d6db) from synthesis at 3 threads,5_2 detailed route,,,,-0.161,,0.051,458,0 router violations after 13 passes (1 h 20 min at 3 threads),ring_engine_r24.rst,slack after repair at global route (4 endpoints in the assembler); window end path gone from the worst; stage stopped
 r24g,ring_engine,r24's route through the stage with slew repair and the global route's estimate,5_4 repair after routing,,,,0.065,0.000,0.050,,failed at the first antenna round: script edited on disk during the run,ring_engine_r24.rst,in-session figures only
 r24h,ring_engine,r24's route through the stage with slew repair and the global route's estimate (as r24g),5_4 repair after routing (stage report),,,,-0.308,-2.809,0.049,,0 router violations; two antenna rounds clean,ring_engine_r24.rst,window end path gone; worst a window start gate's enable (o21ai_1 at 1.28 ns slew); 32 slew pins; in the session +0.065; sign-off -0.308 on 48 endpoints, SIGNOFF FAIL 27 passed (record only)
+t36,brc_core,merge output selects decoded at edge 7 (c28b4c9) from synthesis at 3 threads; release 1.1 partition views,5_1 global route,,,,-0.249,,0.027,140,not routed,brc_core_t36.rst,merge edge-8 path off the worst; APB scan enables -0.25 on their bound; overflow in two scan nets forced through the south partitions
+t37,brc_core,t36 with the APB chain's scan enable branch (t36 placement),5_1 global route,,,,-0.071,,0.039,140,not routed,brc_core_t36.rst,APB scan enables +0.02; worst u_merge/m5_carry
+t38,brc_core,t37 with port buffers kept where their way crosses a macro (t36 placement),5_1 global route,,,,-0.015,,0.029,135,not routed,brc_core_t36.rst,21 port buffers kept; overflow still from chain 36's end to scan_out[36]
+t39,brc_core,t38 with buffers at the vertical channel's mouth (from global placement),5_1 global route,,,,-0.070,,0.045,0,not routed,brc_core_t36.rst,first top global route without overflow; worst the holding buffer 1 read (SRAM clock 1.17 ns after its read registers'); routing stopped to route t40
+t40,brc_core,t39 with the SRAM clocks 1.0 ns ahead (t39 placement),5_1 global route,,,,-0.033,,-0.044,0,routing,brc_core_t36.rst,hold +0.04 at fast; -0.044 at slow aged on one SRAM data input; worst u_parser/context_last
+r25,ring_engine,idle status registered (70a1158) from synthesis at 3 threads,5_1 global route,,,,0.056,,0.053,148,see record,ring_engine_r25.rst,r24 -0.161 and overflow 458 on the same flow
+r25n,ring_engine,r25's tree with trunk repeaters clear of the power columns; trunk routed alone (probe),probe,,,,,,,,,ring_engine_r25.rst,trunk report 185 misses in 57 of 238 nets (r25 trunk alone 223 in 65)
