@@ -67,7 +67,7 @@ Pins
 ====
 
 Every signal pin is 0.2 x 0.8 um, on the die edge, at 0.96 um pitch, alternating between two layers.
-The positions are those of release 1.1, which moved holding buffer 0 to the band's north edge (y = 1,175.58 um), the ``trunk_rx_*`` pins under it, to y = 1,091.2 to 1,162.1 um, and the ``trunk_tx_*`` pins by 2.1 um, to y = 1,013.9 to 1,084.9 um (first in run t31).
+The positions are those of releases 1.1 and 1.2; release 1.1 moved holding buffer 0 to the band's north edge (y = 1,175.58 um), the ``trunk_rx_*`` pins under it, to y = 1,091.2 to 1,162.1 um, and the ``trunk_tx_*`` pins by 2.1 um, to y = 1,013.9 to 1,084.9 um (first in run t31).
 
 .. list-table::
    :header-rows: 1
@@ -255,21 +255,21 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - Run
    * - ``ring_engine``
      - 2.0% (24 mV)
-     - 0.092% (1.11 mV)
-     - 0.087% (1.05 mV)
-     - release 1.1
+     - 0.148% (1.78 mV)
+     - 0.082% (0.99 mV)
+     - release 1.2
    * - ``brc_core``, own grid
      - 1.0% (12 mV)
-     - 0.34% (4.06 mV)
-     - 0.33% (3.92 mV)
-     - release 1.1
+     - 0.32% (3.84 mV)
+     - 0.33% (3.93 mV)
+     - release 1.2
    * - both
      - 3.0% (36 mV)
-     - 0.43%
+     - 0.47%
      - 0.41%
-     - release 1.1
+     - release 1.2
 
-DC current density in the grid stays within 70% of the technology LEF's limits: 38.6% at worst in the partition and 56.9% at worst in the top (release 1.1).
+DC current density in the grid stays within 70% of the technology LEF's limits: 45.2% at worst in the partition and 52.3% at worst in the top (release 1.2).
 Every entry of sign-off's current files is matched to a shape of the database.
 
 .. list-table::
@@ -279,13 +279,13 @@ Every entry of sign-off's current files is matched to a shape of the database.
      - One partition
      - Whole block
    * - typical (typ_1p20V_25C)
-     - 60.91 mW
-     - 286.73 mW
+     - 61.69 mW
+     - 290.9 mW
    * - slow aged (slow_1p08V_125C_aged)
-     - 48.97 mW
-     - 230.92 mW
+     - 49.59 mW
+     - 234.3 mW
 
-Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.1's databases.
+Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.2's databases.
 The whole block counts each partition with the partition's own figure at the same corner.
 The typical figures come from the release's sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` in the same ``make signoff``.
 Power is lower at the slow aged corner because its supply is 1.08 V, and leakage is a small share at both corners.
@@ -401,7 +401,7 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from release 1.1 (commit 4b0b46d, one ``make signoff`` from a clean checkout) and the project's own checks.
+These are the misses in signoff/pending from release 1.2 (commit ceaf2c4, one ``make signoff`` from a clean checkout) and the project's own checks.
 The block is delivered from that run's hand-off views, which are not signed off.
 
 .. list-table::
@@ -412,39 +412,39 @@ The block is delivered from that run's hand-off views, which are not signed off.
      - Figure and cause
      - Run
    * - partition setup
-     - setup -0.209 ns at slow aged (7 of 16,137 endpoints, a window's length register into its end value, a 26-gate sum in one edge); hold met at every corner (+0.049 ns at fast). The RTL committed after the release takes the window end in two edges (run r24)
-     - release 1.1
+     - setup -0.308 ns at slow aged (48 of 16,185 endpoints, the window start gates' enables: the slots' idle term and the write decode into a small gate far from the gates); hold met at every corner (+0.049 ns at fast). The RTL committed after the release registers the idle status and the write strobes (runs r25, r27)
+     - release 1.2
    * - partition slew
-     - 128 pins over the slew limit at slow aged (worst 1.67 ns against 0.9 ns, a window start gate's enable driven by a small gate over a routed net); the release's repair stage resizes for timing only
-     - release 1.1
+     - 32 pins over the slew limit at slow aged (worst 1.303 ns against 0.9 ns)
+     - release 1.2
    * - partition reset crossing
      - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
-     - release 1.1
+     - release 1.2
    * - partition clock trunk
-     - 236 misses in 239 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance
-     - release 1.1
+     - 317 misses in 245 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance, and a branch across the SRAM column on TopMetal1
+     - release 1.2
    * - top setup
-     - setup -0.768 ns at slow aged (120 endpoints, the merge's control registers into its m8 data); shift setup -0.113 ns on ``scan_en`` into the APB slave's scan enables; hold met at every corner
-     - release 1.1
+     - setup -0.635 ns at slow aged (168 endpoints, the merge's control registers into its m8 data); shift setup and hold met. The RTL committed after the release decodes these selects a stage early (run t36)
+     - release 1.2
    * - top slew and clocks
-     - 523 pins over the slew limit at slow aged; at typical 10, among them ``seg2_rx_tready`` (1.407 ns) and ``seg0_rx_tready`` (1.272 ns) on 2.6 to 3.5 mm port nets; clock slew 260 ps against 150 ps at typical on 13 of the APB slave's registers; port skew met
-     - release 1.1
+     - 462 pins over the slew limit at slow aged and 8 at typical (worst the output queue's entry gate enables); clock slew met (121.7 ps at typical); port skew 0.535 ns against 0.5 ns on the output queue's entry registers
+     - release 1.2
    * - top antenna
-     - 162 nets over the ratio; the release's top ran no antenna repair
-     - release 1.1
+     - 59 nets over the ratio after the antenna repair on the global route
+     - release 1.2
    * - top clock trunk
-     - 260 misses in 4 of 12 trunk nets
-     - release 1.1
+     - 78 misses in 8 of 26 trunk nets
+     - release 1.2
    * - top congestion
-     - global route overflow 12 tracks, where the check asks for none; the detailed route ended clean
-     - release 1.1
+     - global route overflow 19 tracks, where the check asks for none; the repair stage's route ended clean
+     - release 1.2
    * - flat timing
-     - func setup -0.768 ns at slow aged; hold -0.068 ns at fast from ``u_seg3_rx_slice/out_valid`` into ``u_ring3/rx_valid``, which the top's run on the partition's fast view reads as met
-     - release 1.1
+     - func setup -0.855 ns at slow aged (``seg2_rx_tvalid`` into its receive slice); shift setup -0.106 ns (``scan_en`` into the APB slave's scan enables); hold met at every corner
+     - release 1.2
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
 
-Routing, DRC and LVS pass at both levels in release 1.1.
-The partition's run in release 1.1 is SIGNOFF OPEN (setup and slew), so the top's check of its levels is open as well.
+Routing, DRC and LVS pass at both levels in release 1.2.
+The partition's run in release 1.2 is SIGNOFF FAIL on its record (since recorded) and open on setup and slew, so the top's check of its levels is open as well.
 The run table and a record of each run are in runs/.

@@ -120,3 +120,5 @@ t39,brc_core,t38 with buffers at the vertical channel's mouth (from global place
 t40,brc_core,t39 with the SRAM clocks 1.0 ns ahead (t39 placement),5_1 global route,,,,-0.033,,-0.044,0,routing,brc_core_t36.rst,hold +0.04 at fast; -0.044 at slow aged on one SRAM data input; worst u_parser/context_last
 r25,ring_engine,idle status registered (70a1158) from synthesis at 3 threads,5_1 global route,,,,0.056,,0.053,148,see record,ring_engine_r25.rst,r24 -0.161 and overflow 458 on the same flow
 r25n,ring_engine,r25's tree with trunk repeaters clear of the power columns; trunk routed alone (probe),probe,,,,,,,,,ring_engine_r25.rst,trunk report 185 misses in 57 of 238 nets (r25 trunk alone 223 in 65)
+rel1.2,ring_engine,release 1.2 (ceaf2c4),6_final signoff,35489,748781,,-0.308,-2.809,0.049,458,0 router violations after 14 passes (39 min at 12 threads); repair stage routes clean,release_1_2.rst,SIGNOFF FAIL 27 passed (record only; since recorded); 32 slew pins; no antenna net; trunk 317 misses; power 61.69 mW typical and 49.59 slow aged
+rel1.2,brc_core,release 1.2 (ceaf2c4),6_final signoff,22657,596422,,-0.635,-27.43,0.055,19,27 router violations after 13 passes (59 min at 12 threads); repair stage routes clean,release_1_2.rst,SIGNOFF OPEN 26 passed; 462 slew pins; 59 antenna nets; port skew 0.535; clock slew 121.7 ps; trunk 78 misses; flat func -0.855 and shift -0.106

@@ -8,60 +8,62 @@ two holding buffers, the merge unit and an APB register port. The partition `rin
 sub-frame assembly, segment transmit and receive, round-trip watchdog) is hardened once and placed four times.
 Timing is designed on a derated long-life grade (slow corner 7% slower, 0.9 ns transition limit).
 
-![brc_core routed](runs/release_1_1_top_route.png)
+![brc_core routed](runs/release_1_2_top_route.png)
 
-The picture is the routed core of release 1.1: four partitions in two rows, the west ones mirrored so that every
+The picture is the routed core of release 1.2: four partitions in two rows, the west ones mirrored so that every
 partition's bus pins lie near the die's centre, and the top's logic and wiring in the band between them with a
 holding buffer at each end, holding buffer 0 at the band's north edge.
 
 ## Status
 
-**Release 1.1 is commit `4b0b46d`.** It was built once by `make signoff NUM_CORES=12 SIGNOFF_JOBS=4` from a clean
-clone with an empty `build/`, in 3 h 50 min: both levels from the RTL to GDS with the repair stage after routing,
+**Release 1.2 is commit `ceaf2c4`.** It was built once by `make signoff NUM_CORES=12 SIGNOFF_JOBS=4` from a clean
+clone with an empty `build/`, in 3 h 44 min: both levels from the RTL to GDS with the repair stage after routing,
 `signoff` and the project's own checks on each, power at the slow aged corner, and the 22 hand-off views
-(runs/release_1_1.rst). The design is **not signed off**:
+(runs/release_1_2.rst). The design is **not signed off**:
 
-- `ring_engine`: SIGNOFF OPEN with 28 checks passed. Routing, LVS, DRC, antenna, hold at every corner, gate-level
-  simulation, the rtl proof, mutants, crossings, clocks, IR drop, power and the record pass. Open: setup -0.209 ns
-  at slow aged on 7 endpoints (a window's length into its end value) and 128 pins over the slew limit.
-- `brc_core`: SIGNOFF FAIL with 23 checks passed. Its two failures are bookkeeping: DRC and LVS pass for the first
-  time, and the pending rows that still listed them are removed. Routing is clean (12 passes in 1 h 01 min;
-  release 1.0 left 836 violations), hold and port skew are met. Open: setup -0.768 ns at slow aged on 120
-  endpoints (the merge's control registers into its m8 data), shift setup -0.113 ns on `scan_en`, 162 antenna
-  nets, 523 slew pins, clock slew 260 ps at typical on 13 pins (the APB slave's registers), the partition's run
-  (levels), and the record, mended after the run.
-- Own checks: scan shift at both levels, current density, outline and four-state pass. Both clock trunks (236
-  and 260 misses) and flat timing (func setup -0.768 ns at slow aged, hold -0.068 ns at fast into `u_ring3`) are
-  open.
+- `ring_engine`: SIGNOFF FAIL with 27 checks passed; the failure is the record, which held release 1.1's figures
+  and now holds release 1.2's. Routing, LVS, DRC, antenna, hold at every corner, gate-level simulation, the rtl
+  proof, mutants, crossings, clocks, IR drop and power pass. Open: setup -0.308 ns at slow aged on 48 endpoints
+  (the window start gates' enables) and 32 pins over the slew limit.
+- `brc_core`: SIGNOFF OPEN with 26 checks passed. Routing, LVS, DRC, hold, clock slew (121.7 ps at typical),
+  shift setup and the record pass. Open: setup -0.635 ns at slow aged on 168 endpoints (the merge's edge-8
+  output selection), port skew 0.535 ns against 0.5 (the output queue's entry registers), 462 slew pins, 59
+  antenna nets, and the partition's run (levels).
+- Own checks: scan shift at both levels, current density, outline and four-state pass. Both clock trunks (317
+  and 78 misses) and flat timing (func setup -0.855 ns at slow aged on `seg2_rx_tvalid`, shift -0.106 ns on
+  `scan_en` into the APB chain; hold met) are open.
 
 Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. The pending rows
-follow release 1.1, or a later run where one is named, and the table below follows the release.
+follow release 1.2, or a later run where one is named, and the table below follows the release.
 
-### Since release 1.1
+### Since release 1.2
 
-These changes came after the release and are not in it. Their figures come from the flow's stage commands on
-copies of earlier databases, not from one `make signoff`:
+These changes came after the release and are not in it. Their figures come from the flow's stage commands, at 3
+or 4 threads beside the release, not from one `make signoff`:
 
-- The window end is taken in two edges after a window write (RTL `421d6db`): the one-edge sum was 26 gates deep
-  and beyond the reach of sizing (r23e). The bench passes, and two hand-made mutants of the change each fail it.
-  Partition r24 runs it from synthesis (runs/ring_engine_r24.rst): the window end path is gone, but its worst
-  path is now a window start gate's enable: its sign-off reads -0.308 ns on 48 endpoints and 32 slew pins, with
-  everything else passing but the record (release 1.1: -0.209 ns, 128 slew pins).
-- The partition's repair stage now also repairs slew and capacitance, repairs setup to +0.25 ns and estimates the
-  nets it touches on the global route (r23z on r23's route: slew pins 128 to 14, setup -0.209 to -0.164 ns).
-- The top runs the antenna repair on its global route (t33: jumpers and diodes, detailed route clean, nets over
-  the ratio after detailed routing 174 to 73), puts repeaters on clock wires over 400 um (t34: clock pins over
-  150 ps at typical on the placed tree 19 to 0) and holds output port buffers at their ports (t35:
-  `seg2_rx_tready` 3.396 to 0.071 ns at slow on the placement estimate). Records runs/brc_core_t33.rst.
-- Tried and not taken: the top's stage with the slew repair (t33s, its route did not converge).
+- Partition RTL: the idle status registered (`70a1158`) and the window write strobes registered (`bb98ce3`), so
+  that the window gates' enables no longer run the slots' status and the write decode into a weak gate far from
+  them. r25 (idle only) reached +0.056 ns at global route and -0.388 ns on 9 endpoints through the stage, its
+  worst the write decode that `bb98ce3` then registers; r27 runs both (runs/ring_engine_r25.rst). The bench passes;
+  hand-made mutants of each change fail it, and one that survived got a new check in the reconfig run.
+- Partition trunk: repeaters move clear of the core grid's via columns after the tree. With the trunk routed
+  alone (a probe), misses went from 223 to 185; the rest are router jogs that are not yet explained.
+- Top RTL: the merge's edge-8 selects decoded at edge 7 (`c28b4c9`), which takes release 1.2's worst path out
+  (t36: the worst `m8_data` endpoint +0.41 ns at global route).
+- Top flow: a scan enable branch for the APB chain, port buffers kept where their way crosses a macro, buffers at
+  the vertical channel's mouth, the SRAM clocks 1.0 ns ahead of the balance, the trunk rule on every net to a
+  partition's clock pin, and the guides' cut kept to pin gcells. t40 (runs/brc_core_t36.rst): global route
+  overflow 0 (release 1.2: 19) and setup -0.033 ns after repair (release 1.2: -0.044 ns), hold -0.044 ns at slow
+  aged on one SRAM input; being routed.
+- Tried and not taken: the partition's clock trunk routed alone before every other net (no gain by itself).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns | -0.209 ns routed and extracted, 7 of 16,137 endpoints (a window's length into its end value; release 1.0 -0.460 ns) | release 1.1 |
-| hold, partition | no miss at any corner | met at every corner, +0.049 ns at worst (fast) | release 1.1 |
-| core clock at the slow aged corner, top | as above | -0.768 ns routed and extracted, 120 endpoints (the merge's control registers into its m8 data; release 1.0 -1.988 ns); shift -0.113 ns on `scan_en` | release 1.1 |
-| hold, top | no miss at any corner | met at every corner, +0.046 ns at worst (release 1.0 -0.379 ns) | release 1.1 |
-| flat timing across both levels | no miss | func setup -0.768 ns at slow aged; hold -0.068 ns at fast, `u_seg3_rx_slice` into `u_ring3`; shift setup met | release 1.1, scripts/flat_timing.tcl |
+| core clock at the slow aged corner, partition | 7.5 ns | -0.308 ns routed and extracted, 48 of 16,185 endpoints (a window start gate's enable; release 1.1 -0.209 ns) | release 1.2 |
+| hold, partition | no miss at any corner | met at every corner, +0.049 ns at worst (fast) | release 1.2 |
+| core clock at the slow aged corner, top | as above | -0.635 ns routed and extracted, 168 endpoints (the merge's control registers into its m8 data; release 1.1 -0.768 ns); shift met (release 1.1 -0.113 ns) | release 1.2 |
+| hold, top | no miss at any corner | met at every corner, +0.055 ns at worst | release 1.2 |
+| flat timing across both levels | no miss | func setup -0.855 ns at slow aged (`seg2_rx_tvalid` into its receive slice); shift setup -0.106 ns (`scan_en` into the APB chain); hold met at every corner (release 1.1 -0.068 ns at fast) | release 1.2, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | windows per ring | 8 to 20, planned 16 | 8 | runs/sizing.rst |
@@ -69,35 +71,35 @@ copies of earlier databases, not from one `make signoff`:
 | top cells of its own | about 13,000 | 19,419 (flow synthesis) | brc_core t13 |
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
-| scan chains | none longer than 800 flops | partition 8 chains, 5,183 flops, longest 648; top 38 chains, 24,496 flops through both levels, longest 736; shift simulation passes at both levels | release 1.1 |
-| global route overflow | none | partition 343, top 12 | release 1.1 |
-| detailed routing | no violations | partition 0 after 12 passes; top 0 after 12 passes (release 1.0 836) | release 1.1 |
-| antenna | no net over the ratio | partition none; top 162 nets | release 1.1 |
-| LVS, equivalence | pass | pass at both levels | release 1.1 |
-| DRC | pass | pass at both levels (density not checked by the command) | release 1.1 |
-| static IR drop | partition 2.0%, top 1.0% | partition 0.092%, top 0.34% | release 1.1 |
-| grid current density | at most 70% of the LEF limits | partition 38.6%, top 56.9% at worst, every entry matched to its shape | release 1.1, scripts/check_current_density.py |
-| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 236 misses in 239 trunk nets; top 260 in 4 of 12 | release 1.1, scripts/clock_trunk_report.py |
-| power, activity of the workload run | | typical: partition 60.91 mW, top 286.73 mW; slow aged: partition 48.97 mW, top 230.92 mW | release 1.1 |
-| bench runs | all pass | 10 of 10; gate-level runs pass at both levels | release 1.1 |
-| coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.7% branches | release 1.1 |
-| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | release 1.1 |
-| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release 1.1, runs/mutants.rst |
+| scan chains | none longer than 800 flops | partition 8 chains, 5,199 flops, longest 650; top 38 chains, 24,560 flops through both levels, longest 736; shift simulation passes at both levels | release 1.2 |
+| global route overflow | none | partition 458, top 19; top t40 0 (not in a release) | release 1.2, brc_core t40 |
+| detailed routing | no violations | partition 0 after 14 passes; top 27 left after 13 passes, 0 after the repair stage's route | release 1.2 |
+| antenna | no net over the ratio | partition none; top 59 nets (release 1.1 162) | release 1.2 |
+| LVS, equivalence | pass | pass at both levels | release 1.2 |
+| DRC | pass | pass at both levels (density not checked by the command) | release 1.2 |
+| static IR drop | partition 2.0%, top 1.0% | partition 0.148%, top 0.327% | release 1.2 |
+| grid current density | at most 70% of the LEF limits | partition 45.2%, top 52.3% at worst, every entry matched to its shape | release 1.2, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 317 misses in 245 trunk nets (release 1.1 236); top 78 in 8 of 26 (release 1.1 260) | release 1.2, scripts/clock_trunk_report.py |
+| power, activity of the workload run | | typical: partition 61.69 mW, top 290.9 mW; slow aged: partition 49.59 mW, top 234.3 mW | release 1.2 |
+| bench runs | all pass | 10 of 10; gate-level runs pass at both levels | release 1.2 |
+| coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.7% branches | release 1.2 |
+| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | release 1.2 |
+| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release 1.2, runs/mutants.rst |
 
-The figures marked release 1.1 come from its one `make signoff` run on commit `4b0b46d` (runs/release_1_1.rst,
-the run table in runs/runs.csv); release 1.0 (`e5ec0a4`, runs/release_1_0.rst) is named where a figure is compared
+The figures marked release 1.2 come from its one `make signoff` run on commit `ceaf2c4` (runs/release_1_2.rst,
+the run table in runs/runs.csv); release 1.1 (`4b0b46d`, runs/release_1_1.rst) is named where a figure is compared
 with it, and the other rows name their own runs, whose records are in runs/. The power figures are signoff's,
 from the bench's workload run (1,518-byte frames), at typical from the whole runs and at slow aged from `make
 power-slow-ring power-slow-top` in the same `make signoff`; the top counts each partition with the partition's
 own figure at that corner.
 
-The RTL is frozen at commit `7fccbc0` (partition RTL unchanged from `25094f1` to release 1.1): from here on it changes only
+The RTL is frozen at commit `7fccbc0` (partition RTL unchanged from `25094f1` to release 1.1; release 1.2 adds `421d6db`): from here on it changes only
 for a fault found by a test, a review or a report, each named in its commit. Changes since the freeze: the
 top's core reset (`9972bf8`, a gate-level bench failure), the merge's split CRC and the APB reset from power-up
 (`e5f588c`, t13's timing report and the start-up gap of the APB domain), and the parser's constant last-lane
 bit (`4ed49c8`, the rtl check). Since then: the merge's CRC term of the aligned word registered at edge 7,
 its state's term registered beside the state, and the APB reset stage (`c8e85c7`, `b13aaa3`; t18's timing
-report and crossing check), and the reset-release assertions (`2cda081`). Later: the partition's input stages loaded through clock gates (`8340f5b`, r20's timing report) and the output queue's one-hot lane selects (`f391c2e`, t26's and t27's timing reports). After release 1.1: the window end taken in two edges after a window write (`421d6db`, r23d's and r23e's timing reports).
+report and crossing check), and the reset-release assertions (`2cda081`). Later: the partition's input stages loaded through clock gates (`8340f5b`, r20's timing report) and the output queue's one-hot lane selects (`f391c2e`, t26's and t27's timing reports). After release 1.1: the window end taken in two edges after a window write (`421d6db`, r23d's and r23e's timing reports). After release 1.2: the ring's idle status registered (`70a1158`, r24h's timing report), the merge's edge-8 selects decoded at edge 7 (`c28b4c9`, release 1.1's timing report) and the ring's window write strobes registered (`bb98ce3`, r25's timing report).
 
 ## Using it
 
