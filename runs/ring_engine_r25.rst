@@ -97,3 +97,13 @@ priority beside the release.
 
 - Trunk columns: 279 trunk repeaters moved, none left under a column.
 - Global route: overflow 166 tracks, -0.039 ns after repair, hold +0.050 ns.
+- Detailed route: 0 violations after 12 passes.
+- Repair stage (the stage's own report): before repair -0.721 ns on 182 endpoints, hold -0.008 ns; in the session
+  -0.081 ns on one endpoint; 487 nets routed again, two antenna rounds; after routing and extraction -0.309 ns on
+  8 endpoints (r25: 9, release 1.2: 48), hold +0.050 ns.
+- The window gates are off the worst paths. The worst is now ``u_receiver/data_read_pointer`` into
+  ``u_buffers/g_slot[0].return_stage_mask[3]``: 3.3 ns of fanout buffering of the read pointer (eight buffers in
+  a row), an ``sg13g2_o21ai_1`` at 0.92 ns slew, and 1.9 ns of wire through six repeaters from the receiver to the
+  return buffer's staging register. Not yet worked on.
+- Clock-trunk report on r27's routed database: 279 misses in 246 trunk nets, none on TopMetal1 (release 1.2: 317,
+  among them a branch across the SRAM column on TopMetal1).

@@ -118,7 +118,8 @@ t37,brc_core,t36 with the APB chain's scan enable branch (t36 placement),5_1 glo
 t38,brc_core,t37 with port buffers kept where their way crosses a macro (t36 placement),5_1 global route,,,,-0.015,,0.029,135,not routed,brc_core_t36.rst,21 port buffers kept; overflow still from chain 36's end to scan_out[36]
 t39,brc_core,t38 with buffers at the vertical channel's mouth (from global placement),5_1 global route,,,,-0.070,,0.045,0,not routed,brc_core_t36.rst,first top global route without overflow; worst the holding buffer 1 read (SRAM clock 1.17 ns after its read registers'); routing stopped to route t40
 t40,brc_core,t39 with the SRAM clocks 1.0 ns ahead (t39 placement),5_1 global route,,,,-0.033,,-0.044,0,routing,brc_core_t36.rst,hold +0.04 at fast; -0.044 at slow aged on one SRAM data input; worst u_parser/context_last
-r25,ring_engine,idle status registered (70a1158) from synthesis at 3 threads,5_1 global route,,,,0.056,,0.053,148,see record,ring_engine_r25.rst,r24 -0.161 and overflow 458 on the same flow
+r25,ring_engine,idle status registered (70a1158) from synthesis at 3 threads,5_4 repair after routing (stage report),,,,-0.388,-1.298,0.026,148,0 router violations after 11 passes; three antenna rounds,ring_engine_r25.rst,global route +0.056 after repair (r24 -0.161); worst the write decode into a window start gate enable
 r25n,ring_engine,r25's tree with trunk repeaters clear of the power columns; trunk routed alone (probe),probe,,,,,,,,,ring_engine_r25.rst,trunk report 185 misses in 57 of 238 nets (r25 trunk alone 223 in 65)
 rel1.2,ring_engine,release 1.2 (ceaf2c4),6_final signoff,35489,748781,,-0.308,-2.809,0.049,458,0 router violations after 14 passes (39 min at 12 threads); repair stage routes clean,release_1_2.rst,SIGNOFF FAIL 27 passed (record only; since recorded); 32 slew pins; no antenna net; trunk 317 misses; power 61.69 mW typical and 49.59 slow aged
 rel1.2,brc_core,release 1.2 (ceaf2c4),6_final signoff,22657,596422,,-0.635,-27.43,0.055,19,27 router violations after 13 passes (59 min at 12 threads); repair stage routes clean,release_1_2.rst,SIGNOFF OPEN 26 passed; 462 slew pins; 59 antenna nets; port skew 0.535; clock slew 121.7 ps; trunk 78 misses; flat func -0.855 and shift -0.106
+r27,ring_engine,window write strobes registered (bb98ce3) with idle registered and trunk repeaters clear of the power columns; from synthesis at 3 threads,5_4 repair after routing (stage report),,,,-0.309,-0.756,0.050,166,0 router violations after 12 passes; two antenna rounds,ring_engine_r25.rst,window gates off the worst; worst the receiver's read pointer fanout into the return buffer's mask staging; trunk 279 misses

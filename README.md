@@ -44,10 +44,13 @@ or 4 threads beside the release, not from one `make signoff`:
 - Partition RTL: the idle status registered (`70a1158`) and the window write strobes registered (`bb98ce3`), so
   that the window gates' enables no longer run the slots' status and the write decode into a weak gate far from
   them. r25 (idle only) reached +0.056 ns at global route and -0.388 ns on 9 endpoints through the stage, its
-  worst the write decode that `bb98ce3` then registers; r27 runs both (runs/ring_engine_r25.rst). The bench passes;
+  worst the write decode that `bb98ce3` then registers. r27, with both, reads -0.309 ns on 8 endpoints after the
+  stage (release 1.2: 48), the window gates off the worst paths; its worst is now the receiver's read pointer fanout
+  into the return buffer's mask staging (runs/ring_engine_r25.rst). The bench passes;
   hand-made mutants of each change fail it, and one that survived got a new check in the reconfig run.
 - Partition trunk: repeaters move clear of the core grid's via columns after the tree. With the trunk routed
-  alone (a probe), misses went from 223 to 185; the rest are router jogs that are not yet explained.
+  alone (a probe), misses went from 223 to 185; routed in r27, 279 (release 1.2: 317). The rest are router jogs
+  that are not yet explained.
 - Top RTL: the merge's edge-8 selects decoded at edge 7 (`c28b4c9`), which takes release 1.2's worst path out
   (t36: the worst `m8_data` endpoint +0.41 ns at global route).
 - Top flow: a scan enable branch for the APB chain, port buffers kept where their way crosses a macro, buffers at
