@@ -75,9 +75,14 @@ on t39's placement.
 - 10 delay buffers out; SRAM clocks 4.346 and 4.540 ns to 3.278 and 3.424 ns.
 - Global route overflow 0; setup after repair -0.033 ns (``u_parser/context_last[9]``), the read path out of the
   worst; hold at fast +0.04 ns; hold at slow aged -0.044 ns on ``u_holding_buffers/u_buffer1/u_macro/A_DIN[63]``.
-- t40 is being routed (4 threads) with the committed route stage, which now also gives the trunk rule to every
-  net between the clock port and a partition's clock pin (4 nets more than the list: ``net9456``, ``net9454``,
-  ``delaynet_10_clk``, ``net9516``).
+- Detailed route, at 4 threads under heavy load, with the committed route stage, which now also gives the trunk
+  rule to every net between the clock port and a partition's clock pin (4 nets more than the list: ``net9456``,
+  ``net9454``, ``delaynet_10_clk``, ``net9516``). The first attempt stopped at once with DRT-0218 ("guide is not
+  connected to design") on 7 listed clock nets: their global route ran a stretch on Metal3 in its middle after the
+  repair's reroute (``net9528``: 29 um at y 1,303 um), and the guides' cut below Metal4 had removed it. With the
+  cut kept to pin gcells (693e44e) the route ran: 13 violations left after its 13 passes (40,964, 14,276, 13,006,
+  2,284, 826, 453, 230, 205, 159, 157, 22, 13, 13) in 2 h 04 min; release 1.2 left 27. The repair stage was still
+  running when this record was written; t40 has no routed timing or sign-off yet.
 
 What the runs show
 ------------------

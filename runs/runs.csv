@@ -117,7 +117,7 @@ t36,brc_core,merge output selects decoded at edge 7 (c28b4c9) from synthesis at 
 t37,brc_core,t36 with the APB chain's scan enable branch (t36 placement),5_1 global route,,,,-0.071,,0.039,140,not routed,brc_core_t36.rst,APB scan enables +0.02; worst u_merge/m5_carry
 t38,brc_core,t37 with port buffers kept where their way crosses a macro (t36 placement),5_1 global route,,,,-0.015,,0.029,135,not routed,brc_core_t36.rst,21 port buffers kept; overflow still from chain 36's end to scan_out[36]
 t39,brc_core,t38 with buffers at the vertical channel's mouth (from global placement),5_1 global route,,,,-0.070,,0.045,0,not routed,brc_core_t36.rst,first top global route without overflow; worst the holding buffer 1 read (SRAM clock 1.17 ns after its read registers'); routing stopped to route t40
-t40,brc_core,t39 with the SRAM clocks 1.0 ns ahead (t39 placement),5_1 global route,,,,-0.033,,-0.044,0,routing,brc_core_t36.rst,hold +0.04 at fast; -0.044 at slow aged on one SRAM data input; worst u_parser/context_last
+t40,brc_core,t39 with the SRAM clocks 1.0 ns ahead (t39 placement),5_1 global route,,,,-0.033,,-0.044,0,13 router violations after 13 passes (2 h 04 min at 4 threads); stage not finished,brc_core_t36.rst,hold +0.04 at fast; -0.044 at slow aged on one SRAM data input; worst u_parser/context_last
 r25,ring_engine,idle status registered (70a1158) from synthesis at 3 threads,5_4 repair after routing (stage report),,,,-0.388,-1.298,0.026,148,0 router violations after 11 passes; three antenna rounds,ring_engine_r25.rst,global route +0.056 after repair (r24 -0.161); worst the write decode into a window start gate enable
 r25n,ring_engine,r25's tree with trunk repeaters clear of the power columns; trunk routed alone (probe),probe,,,,,,,,,ring_engine_r25.rst,trunk report 185 misses in 57 of 238 nets (r25 trunk alone 223 in 65)
 rel1.2,ring_engine,release 1.2 (ceaf2c4),6_final signoff,35489,748781,,-0.308,-2.809,0.049,458,0 router violations after 14 passes (39 min at 12 threads); repair stage routes clean,release_1_2.rst,SIGNOFF FAIL 27 passed (record only; since recorded); 32 slew pins; no antenna net; trunk 317 misses; power 61.69 mW typical and 49.59 slow aged

@@ -57,8 +57,10 @@ or 4 threads beside the release, not from one `make signoff`:
   the vertical channel's mouth, the SRAM clocks 1.0 ns ahead of the balance, the trunk rule on every net to a
   partition's clock pin, and the guides' cut kept to pin gcells. t40 (runs/brc_core_t36.rst): global route
   overflow 0 (release 1.2: 19) and setup -0.033 ns after repair (release 1.2: -0.044 ns), hold -0.044 ns at slow
-  aged on one SRAM input; being routed.
-- Tried and not taken: the partition's clock trunk routed alone before every other net (no gain by itself).
+  aged on one SRAM input; its detailed route left 13 violations for the repair stage, not yet finished.
+- Tried and not taken: the partition's clock trunk routed alone before every other net (no gain by itself), and
+  the bound on `scan_en` into the APB chain without clock latencies (it read -0.654 ns on release 1.1's database,
+  since the port's input delay keeps the core clock's mean arrival).
 
 | target | specification | measured | run |
 |---|---|---|---|
