@@ -107,3 +107,9 @@ priority beside the release.
   return buffer's staging register. Not yet worked on.
 - Clock-trunk report on r27's routed database: 279 misses in 246 trunk nets, none on TopMetal1 (release 1.2: 317,
   among them a branch across the SRAM column on TopMetal1).
+- Whole sign-off of r27 (``signoff run signoff/ring_engine.toml -D flow_out=<r27 results>``, 4 jobs): SIGNOFF FAIL
+  with 27 passed, failed only on the record (``excepted_endpoints`` 2,110 against release 1.2's 2,093; r27 is not
+  recorded). Open: setup -0.30947 ns on 8 of 16,236 endpoints (the path above) and 23 slew pins at slow aged
+  (worst ``u_receiver/_8728_/A2`` 1.065 ns). Pass: routing, LVS, DRC, antenna, equivalence, the rtl proof,
+  gate-level simulation, mutants (27 of 30, 18 of 20), crossings, clocks, IR drop (0.089%), hold (+0.050 ns) and
+  power (62.02 mW at typical; release 1.2 61.69 mW).

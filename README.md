@@ -46,7 +46,8 @@ or 4 threads beside the release, not from one `make signoff`:
   them. r25 (idle only) reached +0.056 ns at global route and -0.388 ns on 9 endpoints through the stage, its
   worst the write decode that `bb98ce3` then registers. r27, with both, reads -0.309 ns on 8 endpoints after the
   stage (release 1.2: 48), the window gates off the worst paths; its worst is now the receiver's read pointer fanout
-  into the return buffer's mask staging (runs/ring_engine_r25.rst). The bench passes;
+  into the return buffer's mask staging. r27's whole sign-off fails only on the record (not recorded), with setup
+  and 23 slew pins open and rtl, equivalence, gate-level simulation and mutants passing (runs/ring_engine_r25.rst). The bench passes;
   hand-made mutants of each change fail it, and one that survived got a new check in the reconfig run.
 - Partition trunk: repeaters move clear of the core grid's via columns after the tree. With the trunk routed
   alone (a probe), misses went from 223 to 185; routed in r27, 279 (release 1.2: 317). The rest are router jogs
