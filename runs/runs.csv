@@ -122,4 +122,4 @@ r25,ring_engine,idle status registered (70a1158) from synthesis at 3 threads,5_4
 r25n,ring_engine,r25's tree with trunk repeaters clear of the power columns; trunk routed alone (probe),probe,,,,,,,,,ring_engine_r25.rst,trunk report 185 misses in 57 of 238 nets (r25 trunk alone 223 in 65)
 rel1.2,ring_engine,release 1.2 (ceaf2c4),6_final signoff,35489,748781,,-0.308,-2.809,0.049,458,0 router violations after 14 passes (39 min at 12 threads); repair stage routes clean,release_1_2.rst,SIGNOFF FAIL 27 passed (record only; since recorded); 32 slew pins; no antenna net; trunk 317 misses; power 61.69 mW typical and 49.59 slow aged
 rel1.2,brc_core,release 1.2 (ceaf2c4),6_final signoff,22657,596422,,-0.635,-27.43,0.055,19,27 router violations after 13 passes (59 min at 12 threads); repair stage routes clean,release_1_2.rst,SIGNOFF OPEN 26 passed; 462 slew pins; 59 antenna nets; port skew 0.535; clock slew 121.7 ps; trunk 78 misses; flat func -0.855 and shift -0.106
-r27,ring_engine,window write strobes registered (bb98ce3) with idle registered and trunk repeaters clear of the power columns; from synthesis at 3 threads,6_final signoff,,,,-0.309,-0.756,0.050,166,0 router violations after 12 passes; two antenna rounds,ring_engine_r25.rst,window gates off the worst; worst the receiver's read pointer fanout into the return buffer's mask staging; trunk 279 misses; SIGNOFF FAIL 27 passed (record only, not recorded); 23 slew pins; power 62.02 mW
+r27,ring_engine,window write strobes registered (bb98ce3) with idle registered and trunk repeaters clear of the power columns; from synthesis at 3 threads,6_final signoff,,,,-0.309,-0.756,0.050,166,0 router violations after 12 passes; two antenna rounds,ring_engine_r25.rst,window gates off the worst; worst the receiver's read pointer fanout into the return buffer's mask staging; trunk 279 misses; SIGNOFF FAIL 27 passed (record only; not recorded); 23 slew pins; power 62.02 mW
