@@ -112,7 +112,7 @@ rel1.1,ring_engine,release 1.1 (4b0b46d),6_final signoff,34417,738000,,-0.209,-0
 rel1.1,brc_core,release 1.1 (4b0b46d),6_final signoff,22657,596280,,-0.768,-21.24,0.046,12,0 router violations after 12 passes (1 h 01 min at 12 threads); repair stage routes clean,release_1_1.rst,SIGNOFF FAIL 23 passed (drc and lvs pass with stale pending rows); 523 slew pins; 162 antenna nets; clock slew 260 ps; shift -0.113; trunk 260 misses
 r24,ring_engine,window end taken in two edges (421d6db) from synthesis at 3 threads,5_2 detailed route,,,,-0.161,,0.051,458,0 router violations after 13 passes (1 h 20 min at 3 threads),ring_engine_r24.rst,slack after repair at global route (4 endpoints in the assembler); window end path gone from the worst; stage stopped
 r24g,ring_engine,r24's route through the stage with slew repair and the global route's estimate,5_4 repair after routing,,,,0.065,0.000,0.050,,failed at the first antenna round: script edited on disk during the run,ring_engine_r24.rst,in-session figures only
-r24h,ring_engine,r24's route through the stage with slew repair and the global route's estimate (as r24g),5_4 repair after routing (stage report),,,,-0.308,-2.809,0.049,,0 router violations; two antenna rounds clean,ring_engine_r24.rst,window end path gone; worst a window start gate's enable (o21ai_1 at 1.28 ns slew); 32 slew pins; in the session +0.065; sign-off -0.308 on 48 endpoints, SIGNOFF FAIL 27 passed (record only)
+r24h,ring_engine,r24's route through the stage with slew repair and the global route's estimate (as r24g),5_4 repair after routing (stage report),,,,-0.308,-2.809,0.049,,0 router violations; two antenna rounds clean,ring_engine_r24.rst,window end path gone; worst a window start gate's enable (o21ai_1 at 1.28 ns slew); 32 slew pins; in the session +0.065; sign-off -0.308 on 48 endpoints; SIGNOFF FAIL 27 passed (record only)
 t36,brc_core,merge output selects decoded at edge 7 (c28b4c9) from synthesis at 3 threads; release 1.1 partition views,5_1 global route,,,,-0.249,,0.027,140,not routed,brc_core_t36.rst,merge edge-8 path off the worst; APB scan enables -0.25 on their bound; overflow in two scan nets forced through the south partitions
 t37,brc_core,t36 with the APB chain's scan enable branch (t36 placement),5_1 global route,,,,-0.071,,0.039,140,not routed,brc_core_t36.rst,APB scan enables +0.02; worst u_merge/m5_carry
 t38,brc_core,t37 with port buffers kept where their way crosses a macro (t36 placement),5_1 global route,,,,-0.015,,0.029,135,not routed,brc_core_t36.rst,21 port buffers kept; overflow still from chain 36's end to scan_out[36]
