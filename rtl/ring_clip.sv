@@ -84,7 +84,10 @@ module ring_clip #(
     logic [WINDOWS-1:0] ranks_before [WINDOWS];  // [i][j]: window i ranks before window j
 
     for (genvar w = 0; w < WINDOWS; w++) begin : g_order
-        assign write_below[w] = window_start[w] > write_data;
+        logic [1:0] write_order;
+
+        assign write_order = magnitude(window_start[w], write_data);
+        assign write_below[w] = write_order[1];
     end
 
     always_ff @(posedge clk or negedge reset_n) begin

@@ -434,15 +434,21 @@ module ring_receiver #(
     end
 
     // RETURN BUFFER WRITE QUEUE
+    // The read pointer is held in four equal copies, one for each group of the head's fields, because
+    // a single pointer drove all 81 selects through eight buffers (3.3 ns at the slow aged corner).
     data_t      data_queue [DATA_DEPTH];
     logic       data_write_pointer;
-    logic       data_read_pointer;
+    logic [3:0] data_read_pointer;
     logic [1:0] data_count;
     data_t      data_head;
     logic       data_pop;
     logic       data_drop;
 
-    assign data_head = data_queue[data_read_pointer];
+    assign data_head.slot = data_queue[data_read_pointer[0]].slot;
+    assign data_head.word = data_queue[data_read_pointer[1]].word;
+    assign data_head.byte_mask = data_queue[data_read_pointer[1]].byte_mask;
+    assign data_head.data[31:0] = data_queue[data_read_pointer[2]].data[31:0];
+    assign data_head.data[63:32] = data_queue[data_read_pointer[3]].data[63:32];
     assign data_drop = (data_count != '0) & ~live[data_head.slot];
     assign data_request = (data_count != '0) & live[data_head.slot];
     assign data_slot = data_head.slot;
@@ -460,7 +466,7 @@ module ring_receiver #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             data_write_pointer <= 1'b0;
-            data_read_pointer <= 1'b0;
+            data_read_pointer <= '0;
             data_count <= '0;
         end else begin
             if (data_push) begin
@@ -629,6 +635,8 @@ module ring_receiver #(
         else $error("returned byte written into the piece table");
     assert property (@(posedge clk) disable iff (!reset_n) !(data_push && data_count == 2'(DATA_DEPTH) && !data_pop))
         else $error("return write queue overflow");
+    assert property (@(posedge clk) disable iff (!reset_n) data_read_pointer == {4{data_read_pointer[0]}})
+        else $error("return write queue read pointer copies differ");
     assert property (@(posedge clk) disable iff (!reset_n) (mask_count_next <= 3'(MASK_DEPTH)))
         else $error("mask queue overflow");
 
