@@ -62,7 +62,9 @@ module brc_stream_slice #(
 
     // The sink's ready only enables the loads. The head takes the tail, or the input while the tail is empty,
     // and an empty tail takes the input in every cycle, so both data selects come from registers.
-    assign head_load = head_valid ? out_ready : push;
+    // Without input latency an empty head takes the input in every cycle too, so that the input valid, which
+    // comes from a port up to 3.5 mm away, reaches only the valid flags and ready.
+    assign head_load = head_valid ? out_ready : (INPUT_LATENCY ? push : 1'b1);
     assign tail_load = !tail_valid || out_ready;
 
     // Data registers are cleared too, so that the port's last and data bits are never unknown after reset
