@@ -196,6 +196,20 @@ module brc_merge (
         end
     end
 
+    // MASK QUARTER SELECTS (edge 3)
+    // Each ring's mask quarter is picked by a one-hot select of its own, registered beside control[3] with the
+    // ring's ok folded in, because the two word bits fanned out to all 64 selects through eight buffers. The
+    // ok keeps the four copies apart in synthesis, and a ring that is not ok returns an empty mask.
+    logic [3:0] quarter_select [4];
+
+    always_ff @(posedge clk) begin
+        for (int ring = 0; ring < 4; ring++) begin
+            for (int quarter = 0; quarter < 4; quarter++) begin
+                quarter_select[ring][quarter] <= control[2].ok[ring] && (control[2].word[1:0] == 2'(quarter));
+            end
+        end
+    end
+
     // MERGE INPUT REGISTERS (edge 4)
     logic [63:0] returned_data [4];
     logic [15:0] returned_mask [4];
@@ -205,7 +219,10 @@ module brc_merge (
         held <= control[3].slot ? read_data_1 : read_data_0;
         for (int ring = 0; ring < 4; ring++) begin
             returned_data[ring] <= rr_data[64*ring +: 64];
-            returned_mask[ring] <= rr_mask[64*ring + 16*int'(control[3].word[1:0]) +: 16];
+            returned_mask[ring] <= (rr_mask[64*ring +: 16] & {16{quarter_select[ring][0]}})
+                                 | (rr_mask[64*ring + 16 +: 16] & {16{quarter_select[ring][1]}})
+                                 | (rr_mask[64*ring + 32 +: 16] & {16{quarter_select[ring][2]}})
+                                 | (rr_mask[64*ring + 48 +: 16] & {16{quarter_select[ring][3]}});
         end
     end
 
@@ -229,7 +246,7 @@ module brc_merge (
             lane_byte = held[8*lane +: 8];
             for (int ring = 0; ring < 4; ring++) begin
                 increment[ring] = 8'h00;
-                if (control[4].ok[ring] && returned_mask[ring][8 + lane]) begin
+                if (returned_mask[ring][8 + lane]) begin
                     counter_lane[lane] = 1'b1;
                     increment[ring] = returned_data[ring][8*lane +: 8];
                 end
@@ -240,7 +257,7 @@ module brc_merge (
 
             // lowest-numbered ring wins
             for (int ring = 3; ring >= 0; ring--) begin
-                if (control[4].ok[ring] && returned_mask[ring][lane]) begin
+                if (returned_mask[ring][lane]) begin
                     selected = 1'b1;
                     lane_byte = returned_data[ring][8*lane +: 8];
                 end
