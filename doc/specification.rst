@@ -114,6 +114,7 @@ Units of the top level
 - **Segment port slices.**
   There is a two-entry register slice on each segment stream, at the die's east end.
   The slices convert between the partition's registered streams and AXI4-Stream at the chip ports.
+  The west partitions' segment pins lie up to 3.5 mm from their ports, so on a receive stream the port's valid reaches only the slice's valid flags and ready, and an empty head takes the port's data in every cycle.
 - **Reset synchronizers.**
   There is one for each clock.
 
@@ -244,6 +245,9 @@ The CRC is split by linearity into a term of the held state and a term of the al
 Release 1.1 still missed edge 8 by 0.77 ns at the slow aged corner, from the shift through the start constant's decode, the lane position add and compare of the FCS insertion, into the output register.
 The start constant and each lane's byte selects are therefore decoded from the control of edge 6 and registered at edge 7 beside the control, so that the FCS bytes reach the output register through one AND-OR.
 The FCS word takes its FCS bytes from the CRC computed in its own cycle, and the word after it takes the rest from the held state.
+At edge 4 each ring's 16 mask bits are picked from its 64 by a one-hot select of the word's low bits, registered at edge 3 with the ring's ok flag folded in, one copy for each ring.
+The routed top t41 had found the two word bits driving all 64 selects through eight buffers, 1.5 ns short.
+A ring that is not ok for the frame therefore returns an empty mask.
 Both latencies are checked by assertions in the RTL, which all bench runs exercise.
 
 The partition boundary is registered on both sides.
