@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: bench model cases-check fail-demos function-top function-ring early-ring early-top floorplan-ring ci scan-shift-ring-placed own-ring own-top \
+.PHONY: bench model cases-check equivalent-mutants fail-demos function-top function-ring early-ring early-top floorplan-ring ci scan-shift-ring-placed own-ring own-top \
         signoff signoff-ring signoff-top
 
 bench:
@@ -16,6 +16,10 @@ model:
 
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
+
+# Proofs that three surviving mutants of the sign-off's draw change no output, with two controls that must fail
+equivalent-mutants:
+	EQUIVALENT_OUT=build/equivalent_mutants sh tests/equivalent_mutants.sh
 
 # Own checks shown to fail on a bad input
 fail-demos: $(GRADE)
@@ -55,7 +59,7 @@ floorplan-ring: ci-ring-place $(ring_engine_RESULTS)/3_place.odb
 scan-shift-ring-placed: $(GRADE) $(ring_engine_RESULTS)/3_place.odb
 	$(MAKE) scan-shift-ring SCAN_RING_NETLIST=$(ring_engine_RESULTS)/3_place.odb
 
-ci: $(GRADE) cases-check fail-demos simulation-fail-demos layout-fail-demos four-state function-top function-ring \
+ci: $(GRADE) cases-check equivalent-mutants fail-demos simulation-fail-demos layout-fail-demos four-state function-top function-ring \
     early-ring floorplan-ring outline-ring scan-shift-ring-placed early-top
 	@echo "CI PASS"
 

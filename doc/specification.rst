@@ -1067,3 +1067,37 @@ Besides the bench, these runs and scripts cover the rest of the plan:
 - a four-state simulation (Icarus) in which no control output is unknown after reset.
 
 Sign-off is the installed ``signoff`` command, configured in signoff/ for ``ring_engine`` and ``brc_core``.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutants check on release 1.2 left five of its draw alive at the partition and four at the top.
+Each was applied by hand and run through all ten bench runs, which all passed.
+Three change no output, and ``tests/equivalent_mutants.sh`` (``make equivalent-mutants``, part of CI) proves it: the mutant's register is built beside the real one and ABC's pdr proves that the two agree in every cycle in which the register is read.
+Two controls in the same script, with a change that is not equivalent, must fail their proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Why it survives
+   * - ``u_receiver.end_slot`` never reset
+     - Equivalent, proved. It is read only through the final mask entry of a return, and the return's last byte loads it first.
+   * - ``first_data`` held value inverted in the header (top, ring 0)
+     - Equivalent, proved. It is read only with a data-region byte, and the ninth header byte sets it in both versions.
+   * - ``u_parser.verdict_length_q`` loaded in every cycle
+     - Equivalent, proved: ``bc_verdict_length`` agrees whenever ``bc_verdict_valid`` is high. That the rings read it only then was found by reading ``ring_slots``, not proved.
+   * - assembler push count bit 0 stuck at 1
+     - One extra word of zeros is written past a frame's last word, which nothing reads, and the slot's writes drain one cycle later. Only the timing of the trunk output moves, which the specification leaves free.
+   * - receiver ``busy`` without ``item_valid`` (partition, and ring 2 at the top)
+     - Busy falls for the other slot in the cycle of a return's first data byte, so a retired slot can be reported lost one return earlier. Only the cycle of ``sl_done`` moves.
+   * - ``rx_ready`` compares the mask count with 0 instead of 1
+     - ``seg_rx_tready`` falls whenever a mask entry waits. The lows get shorter and more frequent, and stay within the 120-cycle bound, the only one the specification gives.
+   * - APB core-reset flag clears with a request still up
+     - The flag can fall one ``pclk`` cycle early, in the edge where an access ends with an error. The specification says only that accesses in the first few ``pclk`` cycles after a core reset are refused.
+   * - ``value_skip`` without ``mask_head.entry < next_entry``
+     - It acts only on a return whose datagram length or more bit differ from the sub-frame that was sent. Such a return passes acceptance, which checks only the tag, length, FCS and ``tuser``, and the specification does not say what the merge produces from it, so no test can be derived yet.
+
+A hand-made mutant of the window ranking also survives the bench: a written window ranked before windows with an equal start instead of after them.
+No case has two windows with equal starts, so the ranking rule for that tie is not tested.
