@@ -1100,4 +1100,7 @@ Two controls in the same script, with a change that is not equivalent, must fail
      - It acts only on a return whose datagram length or more bit differ from the sub-frame that was sent. Such a return passes acceptance, which checks only the tag, length, FCS and ``tuser``, and the specification does not say what the merge produces from it, so no test can be derived yet.
 
 A hand-made mutant of the window ranking also survives the bench: a written window ranked before windows with an equal start instead of after them.
-No case has two windows with equal starts, so the ranking rule for that tie is not tested.
+The ranking is read only among windows that a header overlaps, which are enabled and have a nonzero length.
+Two such windows of one ring with an equal start overlap each other, which software must not set up and for which the interface specification leaves the sub-frames undefined.
+With at most one usable window at each start both versions give the same order, so no allowed table tells them apart.
+A probe with disabled and empty windows at the same starts as a usable one, written before and after it, passed with both versions.
