@@ -111,6 +111,26 @@ if { [env_var_equals ROUTE_REPAIR_SIZING 1] } {
 if { ![env_var_equals ROUTE_REPAIR_SIZING 1] || [env_var_equals ROUTE_REPAIR_DESIGN 1] } {
   repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
   summary design
+
+  # repair_design buffers on the route's estimate and leaves nets whose extracted route runs longer: r27 kept 23
+  # pins over the slew limit after it, on flop outputs and small buffers driving detoured routes. Each net within
+  # the slew margin of the limit gets a buffer beside its driver, or its driving buffer a larger size
+  # (flow/common/driver_buffers.tcl). On r27's route this left one pin over, at 0.92 ns, without the margin.
+  source [file join [file dirname [info script]] driver_buffers.tcl]
+  set slow_nets [slow_driver_nets [expr { $::env(ROUTE_REPAIR_SLEW_MARGIN) / 100.0 }]]
+  set upsized 0
+  foreach net $slow_nets {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } { continue }
+    set inst [$driver getInst]
+    if { [regexp {^sg13g2_buf_(1|2|4)$} [[$inst getMaster] getName]] } {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+      incr upsized
+    }
+  }
+  set driver_buffers [buffer_drivers $slow_nets sg13g2_buf_8]
+  utl::report "Driver buffers: $driver_buffers inserted, $upsized buffers upsized, of [llength $slow_nets] nets"
+  summary driver_buffers
 }
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 if { [info exists ::env(ROUTE_REPAIR_SETUP_MARGIN)] } {
