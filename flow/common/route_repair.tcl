@@ -128,6 +128,28 @@ if { ![env_var_equals ROUTE_REPAIR_SIZING 1] || [env_var_equals ROUTE_REPAIR_DES
       incr upsized
     }
   }
+  # A new net has no route to estimate from yet, so repair_design may leave a small buffer on a long one: on r28
+  # an sg13g2_buf_1 that it put in drove loads 525 um apart, and read 2.4 ns of slew once routed. Its own
+  # buffers on nets over 200 um across take the larger size too.
+  foreach inst [$block getInsts] {
+    if { [dict exists $inst_state [$inst getName]] } { continue }
+    if { ![regexp {^sg13g2_buf_(1|2|4)$} [[$inst getMaster] getName]] } { continue }
+    set net [[$inst findITerm X] getNet]
+    if { $net == "NULL" } { continue }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } { lassign [[$iterm getInst] getLocation] x y }
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]
+    if { [ord::dbu_to_microns $span] > 200 } {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+      incr upsized
+    }
+  }
   set driver_buffers [buffer_drivers $slow_nets sg13g2_buf_8]
   utl::report "Driver buffers: $driver_buffers inserted, $upsized buffers upsized, of [llength $slow_nets] nets"
   summary driver_buffers
