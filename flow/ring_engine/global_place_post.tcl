@@ -243,4 +243,22 @@ foreach {lower upper} $srams {
     [dict size $cells] [$lower getName] [$upper getName] $area $first_row $last_row [expr { 100.0 * $area / $capacity }]]
 }
 
+# OUTPUT PORT BUFFERS
+# Every output drives a top wire of up to 1.6 mm, which the top cannot repair since its driver is inside the
+# partition. With the sg13g2_buf_1 that buffer_ports puts in, the partition's outputs read up to 1.3 ns of slew
+# at the top in its repair stage (t41), so the output port buffers take sg13g2_buf_8.
+set buffer_8 [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" } { continue }
+  set driver [[$bterm getNet] getFirstOutput]
+  if { $driver eq "NULL" } { continue }
+  set inst [$driver getInst]
+  if { [[$inst getMaster] getName] eq "sg13g2_buf_1" } {
+    $inst swapMaster $buffer_8
+    incr upsized
+  }
+}
+utl::report "Output port buffers: $upsized take sg13g2_buf_8"
+
 source [file dirname [info script]]/../common/global_place_post.tcl
