@@ -67,7 +67,7 @@ Pins
 ====
 
 Every signal pin is 0.2 x 0.8 um, on the die edge, at 0.96 um pitch, alternating between two layers.
-The positions are those of releases 1.1 and 1.2; release 1.1 moved holding buffer 0 to the band's north edge (y = 1,175.58 um), the ``trunk_rx_*`` pins under it, to y = 1,091.2 to 1,162.1 um, and the ``trunk_tx_*`` pins by 2.1 um, to y = 1,013.9 to 1,084.9 um (first in run t31).
+The positions are those of releases 1.1 to 1.3; release 1.1 moved holding buffer 0 to the band's north edge (y = 1,175.58 um), the ``trunk_rx_*`` pins under it, to y = 1,091.2 to 1,162.1 um, and the ``trunk_tx_*`` pins by 2.1 um, to y = 1,013.9 to 1,084.9 um (first in run t31).
 
 .. list-table::
    :header-rows: 1
@@ -255,21 +255,21 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - Run
    * - ``ring_engine``
      - 2.0% (24 mV)
-     - 0.148% (1.78 mV)
-     - 0.082% (0.99 mV)
-     - release 1.2
+     - 0.089% (1.07 mV)
+     - 0.081% (0.97 mV)
+     - release 1.3
    * - ``brc_core``, own grid
      - 1.0% (12 mV)
-     - 0.32% (3.84 mV)
-     - 0.33% (3.93 mV)
-     - release 1.2
+     - 0.33% (4.01 mV)
+     - 0.32% (3.79 mV)
+     - release 1.3
    * - both
      - 3.0% (36 mV)
-     - 0.47%
-     - 0.41%
-     - release 1.2
+     - 0.42%
+     - 0.40%
+     - release 1.3
 
-DC current density in the grid stays within 70% of the technology LEF's limits: 45.2% at worst in the partition and 52.3% at worst in the top (release 1.2).
+DC current density in the grid stays within 70% of the technology LEF's limits: 36.6% at worst in the partition and 64.9% at worst in the top (release 1.3).
 Every entry of sign-off's current files is matched to a shape of the database.
 
 .. list-table::
@@ -279,13 +279,13 @@ Every entry of sign-off's current files is matched to a shape of the database.
      - One partition
      - Whole block
    * - typical (typ_1p20V_25C)
-     - 61.69 mW
-     - 290.9 mW
+     - 62.02 mW
+     - 292.3 mW
    * - slow aged (slow_1p08V_125C_aged)
-     - 49.59 mW
-     - 234.3 mW
+     - 49.85 mW
+     - 235.4 mW
 
-Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.2's databases.
+Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.3's databases.
 The whole block counts each partition with the partition's own figure at the same corner.
 The typical figures come from the release's sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` in the same ``make signoff``.
 Power is lower at the slow aged corner because its supply is 1.08 V, and leakage is a small share at both corners.
@@ -401,7 +401,7 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from release 1.2 (commit ceaf2c4, one ``make signoff`` from a clean checkout) and the project's own checks.
+These are the misses in signoff/pending from release 1.3 (commit 62d2af1, one ``make signoff`` from a clean checkout) and the project's own checks.
 The block is delivered from that run's hand-off views, which are not signed off.
 
 .. list-table::
@@ -412,39 +412,39 @@ The block is delivered from that run's hand-off views, which are not signed off.
      - Figure and cause
      - Run
    * - partition setup
-     - setup -0.308 ns at slow aged (48 of 16,185 endpoints, the window start gates' enables: the slots' idle term and the write decode into a small gate far from the gates); hold met at every corner (+0.049 ns at fast). The RTL committed after the release registers the idle status and the write strobes (runs r25, r27)
-     - release 1.2
+     - setup -0.309 ns at slow aged (8 endpoints, the return write queue's read pointer fanout); hold met at every corner (+0.050 ns at fast). The RTL committed after the release meets setup (runs r28 and r28e: +0.007 and +0.047 ns at sign-off)
+     - release 1.3
    * - partition slew
-     - 32 pins over the slew limit at slow aged (worst 1.303 ns against 0.9 ns)
-     - release 1.2
+     - 23 pins over the slew limit at slow aged (worst 1.065 ns against 0.9 ns); 4 at 0.915 ns in r28e
+     - release 1.3
    * - partition reset crossing
      - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
-     - release 1.2
+     - release 1.3
    * - partition clock trunk
-     - 317 misses in 245 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance, and a branch across the SRAM column on TopMetal1
-     - release 1.2
+     - 279 misses in 246 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance
+     - release 1.3
    * - top setup
-     - setup -0.635 ns at slow aged (168 endpoints, the merge's control registers into its m8 data); shift setup and hold met. The RTL committed after the release decodes these selects a stage early (run t36)
-     - release 1.2
-   * - top slew and clocks
-     - 462 pins over the slew limit at slow aged and 8 at typical (worst the output queue's entry gate enables); clock slew met (121.7 ps at typical); port skew 0.535 ns against 0.5 ns on the output queue's entry registers
-     - release 1.2
+     - setup -0.473 ns at slow aged (43 endpoints, the merge's mask quarter select); shift setup and hold met. The RTL committed after the release registers the selects a stage early (run t43)
+     - release 1.3
+   * - top slew
+     - 386 pins over the slew limit at slow aged, none at typical (worst the output queue's entry gate enables, and partition outputs driven by the partition's ``sg13g2_buf_1`` port buffers); clock slew and port skew met
+     - release 1.3
    * - top antenna
-     - 59 nets over the ratio after the antenna repair on the global route
-     - release 1.2
+     - 44 nets over the ratio after the antenna repair on the global route, most of them partition outputs into the configuration bridge
+     - release 1.3
+   * - top short
+     - one Metal2 short between a clock tree net and a parser net, which fails routing, DRC (M2.b) and LVS; its cause is not yet traced
+     - release 1.3
    * - top clock trunk
-     - 78 misses in 8 of 26 trunk nets
-     - release 1.2
-   * - top congestion
-     - global route overflow 19 tracks, where the check asks for none; the repair stage's route ended clean
-     - release 1.2
+     - 53 misses in 26 trunk nets
+     - release 1.3
    * - flat timing
-     - func setup -0.855 ns at slow aged (``seg2_rx_tvalid`` into its receive slice); shift setup -0.106 ns (``scan_en`` into the APB slave's scan enables); hold met at every corner
-     - release 1.2
+     - func setup -0.499 ns at slow aged (a partition output through its ``sg13g2_buf_1`` port buffer and a 2.9 ns top wire into ``u_seg0_rx_slice``); shift setup -0.006 ns (``scan_en`` into the APB slave); hold met at every corner
+     - release 1.3
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
 
-Routing, DRC and LVS pass at both levels in release 1.2.
-The partition's run in release 1.2 is SIGNOFF FAIL on its record (since recorded) and open on setup and slew, so the top's check of its levels is open as well.
+Routing, DRC and LVS pass at the partition in release 1.3, and fail at the top on the one short.
+The partition's run in release 1.3 is SIGNOFF FAIL on its record (since recorded) and open on setup and slew, so the top's check of its levels is open as well.
 The run table and a record of each run are in runs/.

@@ -123,3 +123,11 @@ r25n,ring_engine,r25's tree with trunk repeaters clear of the power columns; tru
 rel1.2,ring_engine,release 1.2 (ceaf2c4),6_final signoff,35489,748781,,-0.308,-2.809,0.049,458,0 router violations after 14 passes (39 min at 12 threads); repair stage routes clean,release_1_2.rst,SIGNOFF FAIL 27 passed (record only; since recorded); 32 slew pins; no antenna net; trunk 317 misses; power 61.69 mW typical and 49.59 slow aged
 rel1.2,brc_core,release 1.2 (ceaf2c4),6_final signoff,22657,596422,,-0.635,-27.43,0.055,19,27 router violations after 13 passes (59 min at 12 threads); repair stage routes clean,release_1_2.rst,SIGNOFF OPEN 26 passed; 462 slew pins; 59 antenna nets; port skew 0.535; clock slew 121.7 ps; trunk 78 misses; flat func -0.855 and shift -0.106
 r27,ring_engine,window write strobes registered (bb98ce3) with idle registered and trunk repeaters clear of the power columns; from synthesis at 3 threads,6_final signoff,,,,-0.309,-0.756,0.050,166,0 router violations after 12 passes; two antenna rounds,ring_engine_r25.rst,window gates off the worst; worst the receiver's read pointer fanout into the return buffer's mask staging; trunk 279 misses; SIGNOFF FAIL 27 passed (record only; not recorded); 23 slew pins; power 62.02 mW
+rel1.3,ring_engine,release 1.3 (62d2af1),6_final signoff,35667,748390,,-0.309,-0.756,0.050,166,0 router violations after 12 passes (17 min at 12 threads); repair stage routes clean,release_1_3.rst,SIGNOFF FAIL 27 passed (record only; partition since recorded from r28e); 23 slew pins; no antenna net; trunk 279 misses; power 62.02 mW typical and 49.85 slow aged
+rel1.3,brc_core,release 1.3 (62d2af1),6_final signoff,22403,,,-0.473,-4.934,0.054,0,10 router violations after 13 passes (1 h 41 min at 12 threads); repair stage routes to 0 but one Metal2 short at sign-off,release_1_3.rst,SIGNOFF FAIL 22 passed (routing drc and lvs on one short; clocks on a stale pending row; record); 386 slew pins; 44 antenna nets; port skew 0.414 passes; trunk 53 misses; flat func -0.499 and shift -0.006
+r27d,ring_engine,r27's route through the stage with driver buffers after repair_design (no margin),5_4 route repair,,,,-0.176,-0.554,0.050,166,0 after the stage's route,ring_engine_r28.rst,stage report only; slew pins 23 to 1 (0.92 ns)
+r28,ring_engine,read pointer copies and ranking magnitude tree (60cd31d); from synthesis at 3 threads,6_final signoff,35442,747108,65.0,0.007,0.000,0.051,175,0 router violations after 9 passes (1 h 07 min),ring_engine_r28.rst,SIGNOFF FAIL 27 passed (stale slack row and record); setup met; 18 slew pins and 1 capacitance pin (a repair buf_1 on a 525 um net); power 62.45 mW
+r28e,ring_engine,r28's route through the stage with driver buffers and repair's long-net buffers upsized (fc17d39),6_final signoff,35442,,,0.047,0.000,0.023,175,0 after the stage's route (two antenna rounds),ring_engine_r28.rst,SIGNOFF FAIL 27 passed (stale slack row and record; since recorded); 4 slew pins at 0.915 ns; power 62.45 mW
+r29,ring_engine,r28's RTL with output port buffers at sg13g2_buf_8 (10d7c06); from synthesis at 3 threads,5_1 global route,,,,0.033,,0.051,170,not run,ring_engine_r28.rst,178 output port buffers at buf_8; not routed
+t41,brc_core,t40's route through the partition's stage mode,5_4 route repair (stopped),,,,-0.399,-2.091,0.047,0,94 left after 9 passes of the stage's route (stopped),brc_core_t41.rst,session figures only; 220 slew pins left after repair_design; not taken
+t43,brc_core,receive slices' head load (cce03f5) and mask quarter selects (ec00ffe); from synthesis on release 1.2 views,5_1 global route,,,,0.004,,0.052,0,38 left after 13 passes (2 h 54 min at 3 threads),brc_core_t41.rst,stage not finished at this record

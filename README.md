@@ -8,68 +8,71 @@ two holding buffers, the merge unit and an APB register port. The partition `rin
 sub-frame assembly, segment transmit and receive, round-trip watchdog) is hardened once and placed four times.
 Timing is designed on a derated long-life grade (slow corner 7% slower, 0.9 ns transition limit).
 
-![brc_core routed](runs/release_1_2_top_route.png)
+![brc_core routed](runs/release_1_3_top_route.png)
 
-The picture is the routed core of release 1.2: four partitions in two rows, the west ones mirrored so that every
+The picture is the routed core of release 1.3: four partitions in two rows, the west ones mirrored so that every
 partition's bus pins lie near the die's centre, and the top's logic and wiring in the band between them with a
 holding buffer at each end, holding buffer 0 at the band's north edge.
 
 ## Status
 
-**Release 1.2 is commit `ceaf2c4`.** It was built once by `make signoff NUM_CORES=12 SIGNOFF_JOBS=4` from a clean
-clone with an empty `build/`, in 3 h 44 min: both levels from the RTL to GDS with the repair stage after routing,
-`signoff` and the project's own checks on each, power at the slow aged corner, and the 22 hand-off views
-(runs/release_1_2.rst). The design is **not signed off**:
+**Release 1.3 is commit `62d2af1`.** It was built once by `make signoff NUM_CORES=12 SIGNOFF_JOBS=4` from a clean
+clone with an empty `build/`: both levels from the RTL to GDS with the repair stage after routing, `signoff` and
+the project's own checks on each, power at the slow aged corner, and the hand-off views (runs/release_1_3.rst).
+The design is **not signed off**:
 
-- `ring_engine`: SIGNOFF FAIL with 27 checks passed; the failure is the record, which held release 1.1's figures
-  and now holds release 1.2's. Routing, LVS, DRC, antenna, hold at every corner, gate-level simulation, the rtl
-  proof, mutants, crossings, clocks, IR drop and power pass. Open: setup -0.308 ns at slow aged on 48 endpoints
-  (the window start gates' enables) and 32 pins over the slew limit.
-- `brc_core`: SIGNOFF OPEN with 26 checks passed. Routing, LVS, DRC, hold, clock slew (121.7 ps at typical),
-  shift setup and the record pass. Open: setup -0.635 ns at slow aged on 168 endpoints (the merge's edge-8
-  output selection), port skew 0.535 ns against 0.5 (the output queue's entry registers), 462 slew pins, 59
-  antenna nets, and the partition's run (levels).
-- Own checks: scan shift at both levels, current density, outline and four-state pass. Both clock trunks (317
-  and 78 misses) and flat timing (func setup -0.855 ns at slow aged on `seg2_rx_tvalid`, shift -0.106 ns on
-  `scan_en` into the APB chain; hold met) are open.
+- `ring_engine`: SIGNOFF FAIL with 27 checks passed; the failure is the record. Routing, LVS, DRC, antenna, hold
+  at every corner, gate-level simulation, the rtl proof, mutants, crossings, clocks, IR drop and power pass.
+  Open: setup -0.309 ns at slow aged on 8 endpoints (the receiver's read pointer fanout) and 23 pins over the slew
+  limit.
+- `brc_core`: SIGNOFF FAIL with 22 checks passed. Global route overflow is 0, and the port skew (0.414 ns) and
+  clock slew pass. Failed: one Metal2 short between a trunk-rule clock net and a parser net (routing, DRC and
+  LVS), the clocks item's stale pending row (since removed) and the record (since recorded). Open: setup
+  -0.473 ns at slow aged on 43 endpoints (the merge's mask quarter select), 386 slew pins, 44 antenna nets, and
+  the partition's run (levels).
+- Own checks: scan shift at both levels, current density (36.6% and 64.9% of the limit), outline and four-state
+  pass. Both clock trunks (279 and 53 misses) and flat timing (func setup -0.499 ns at slow aged, from a
+  partition output through its `sg13g2_buf_1` port buffer; shift -0.006 ns) are open.
 
 Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. The pending rows
-follow release 1.2, or a later run where one is named, and the table below follows the release.
+follow release 1.3, or a later run where one is named, and the table below follows the release.
 
-### Since release 1.2
+### Since release 1.3
 
-These changes came after the release and are not in it. Their figures come from the flow's stage commands, at 3
-or 4 threads beside the release, not from one `make signoff`:
+These changes came after the release and are not in it. Their figures come from the flow's stage commands at 3
+threads beside the release, not from one `make signoff`:
 
-- Partition RTL: the idle status registered (`70a1158`) and the window write strobes registered (`bb98ce3`), so
-  that the window gates' enables no longer run the slots' status and the write decode into a weak gate far from
-  them. r25 (idle only) reached +0.056 ns at global route and -0.388 ns on 9 endpoints through the stage, its
-  worst the write decode that `bb98ce3` then registers. r27, with both, reads -0.309 ns on 8 endpoints after the
-  stage (release 1.2: 48), the window gates off the worst paths; its worst is now the receiver's read pointer fanout
-  into the return buffer's mask staging. r27's whole sign-off fails only on the record (not recorded), with setup
-  and 23 slew pins open and rtl, equivalence, gate-level simulation and mutants passing (runs/ring_engine_r25.rst). The bench passes;
-  hand-made mutants of each change fail it, and one that survived got a new check in the reconfig run.
-- Partition trunk: repeaters move clear of the core grid's via columns after the tree. With the trunk routed
-  alone (a probe), misses went from 223 to 185; routed in r27, 279 (release 1.2: 317). The rest are router jogs
-  that are not yet explained.
-- Top RTL: the merge's edge-8 selects decoded at edge 7 (`c28b4c9`), which takes release 1.2's worst path out
-  (t36: the worst `m8_data` endpoint +0.41 ns at global route).
-- Top flow: a scan enable branch for the APB chain, port buffers kept where their way crosses a macro, buffers at
-  the vertical channel's mouth, the SRAM clocks 1.0 ns ahead of the balance, the trunk rule on every net to a
-  partition's clock pin, and the guides' cut kept to pin gcells. t40 (runs/brc_core_t36.rst): global route
-  overflow 0 (release 1.2: 19) and setup -0.033 ns after repair (release 1.2: -0.044 ns), hold -0.044 ns at slow
-  aged on one SRAM input; its detailed route left 13 violations for the repair stage, not yet finished.
-- Tried and not taken: the partition's clock trunk routed alone before every other net (no gain by itself), and
-  the bound on `scan_en` into the APB chain without clock latencies (it read -0.654 ns on release 1.1's database,
-  since the port's input delay keeps the core clock's mean arrival).
+- Partition RTL (`60cd31d`): the return write queue's read pointer in four equal copies, one for each group of
+  the head's fields, and the window ranking compare as a magnitude tree. r28, from synthesis: setup met at
+  sign-off for the first time (+0.007 ns at slow aged, hold +0.051 ns), with routing, LVS, DRC, antenna, rtl,
+  equivalence, gate-level simulation and mutants passing; open 18 slew pins and one capacitance pin, a buffer
+  that the stage's own repair put on a 525 um net (runs/ring_engine_r28.rst).
+- Partition stage (`0f324ba`, `fc17d39`): nets left within the slew margin after repair_design get a buffer
+  beside the driver or a larger driving buffer, and repair's own small buffers on nets over 200 um take
+  `sg13g2_buf_8`. r28e (r28's route): setup +0.047 ns and hold +0.023 ns at sign-off, 4 slew pins at 0.915 ns
+  (against 0.9), which the antenna rounds' diodes push over after the repair; every other item passes but the
+  record and the stale slack row.
+- Partition flow (`10d7c06`): the output port buffers take `sg13g2_buf_8`, since the top cannot repair a net
+  driven from inside the partition (up to 1.3 ns of slew at the top, and release 1.3's worst flat path). r29 at
+  global route: +0.033 ns, overflow 170; not routed.
+- Top RTL: the receive slices load an empty head in every cycle, so the port's valid reaches only the valid
+  flags (`cce03f5`, release 1.2's flat worst path), and each ring's mask quarter is picked by a one-hot select
+  registered at edge 3 (`ec00ffe`, release 1.3's worst path). t43, from synthesis on release 1.2's partition
+  views: global route overflow 0, +0.004 ns and hold +0.052 ns after repair (t40: -0.033 and -0.044 ns);
+  detailed route left 38 violations after 13 passes (runs/brc_core_t41.rst).
+- Verification: three of the sign-off's surviving mutants are proved to change no output (`make
+  equivalent-mutants`, in CI), and the reasons the others survive are listed in the specification's
+  verification plan.
+- Tried and not taken: the partition's stage mode at the top (t41: 220 slew pins left in its session, and its
+  incremental route had 94 violations left after 9 passes).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns | -0.308 ns routed and extracted, 48 of 16,185 endpoints (a window start gate's enable; release 1.1 -0.209 ns) | release 1.2 |
-| hold, partition | no miss at any corner | met at every corner, +0.049 ns at worst (fast) | release 1.2 |
-| core clock at the slow aged corner, top | as above | -0.635 ns routed and extracted, 168 endpoints (the merge's control registers into its m8 data; release 1.1 -0.768 ns); shift met (release 1.1 -0.113 ns) | release 1.2 |
-| hold, top | no miss at any corner | met at every corner, +0.055 ns at worst | release 1.2 |
-| flat timing across both levels | no miss | func setup -0.855 ns at slow aged (`seg2_rx_tvalid` into its receive slice); shift setup -0.106 ns (`scan_en` into the APB chain); hold met at every corner (release 1.1 -0.068 ns at fast) | release 1.2, scripts/flat_timing.tcl |
+| core clock at the slow aged corner, partition | 7.5 ns | -0.309 ns routed and extracted, 8 of 16,236 endpoints (the receiver's read pointer fanout; release 1.2 -0.308 ns on 48); met after it, +0.047 ns in r28e | release 1.3, ring_engine r28e |
+| hold, partition | no miss at any corner | met at every corner, +0.050 ns at worst (fast) | release 1.3 |
+| core clock at the slow aged corner, top | as above | -0.473 ns routed and extracted, 43 endpoints (the merge's mask quarter select; release 1.2 -0.635 ns); shift met | release 1.3 |
+| hold, top | no miss at any corner | met at every corner, +0.054 ns at worst | release 1.3 |
+| flat timing across both levels | no miss | func setup -0.499 ns at slow aged (a partition output through its `sg13g2_buf_1` port buffer into `u_seg0_rx_slice`; release 1.2 -0.855 ns); shift setup -0.006 ns (`scan_en` into the APB slave); hold met at every corner | release 1.3, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | windows per ring | 8 to 20, planned 16 | 8 | runs/sizing.rst |
@@ -77,23 +80,23 @@ or 4 threads beside the release, not from one `make signoff`:
 | top cells of its own | about 13,000 | 19,419 (flow synthesis) | brc_core t13 |
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
-| scan chains | none longer than 800 flops | partition 8 chains, 5,199 flops, longest 650; top 38 chains, 24,560 flops through both levels, longest 736; shift simulation passes at both levels | release 1.2 |
-| global route overflow | none | partition 458, top 19; top t40 0 (not in a release) | release 1.2, brc_core t40 |
-| detailed routing | no violations | partition 0 after 14 passes; top 27 left after 13 passes, 0 after the repair stage's route | release 1.2 |
-| antenna | no net over the ratio | partition none; top 59 nets (release 1.1 162) | release 1.2 |
-| LVS, equivalence | pass | pass at both levels | release 1.2 |
-| DRC | pass | pass at both levels (density not checked by the command) | release 1.2 |
-| static IR drop | partition 2.0%, top 1.0% | partition 0.148%, top 0.327% | release 1.2 |
-| grid current density | at most 70% of the LEF limits | partition 45.2%, top 52.3% at worst, every entry matched to its shape | release 1.2, scripts/check_current_density.py |
-| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 317 misses in 245 trunk nets (release 1.1 236); top 78 in 8 of 26 (release 1.1 260) | release 1.2, scripts/clock_trunk_report.py |
-| power, activity of the workload run | | typical: partition 61.69 mW, top 290.9 mW; slow aged: partition 49.59 mW, top 234.3 mW | release 1.2 |
-| bench runs | all pass | 10 of 10; gate-level runs pass at both levels | release 1.2 |
-| coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.7% branches | release 1.2 |
-| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | release 1.2 |
-| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release 1.2, runs/mutants.rst |
+| scan chains | none longer than 800 flops | partition 8 chains, 5,216 flops, longest 652; top 38 chains, 24,685 flops through both levels, longest 748; shift simulation passes at both levels | release 1.3 |
+| global route overflow | none | partition 166, top 0 | release 1.3 |
+| detailed routing | no violations | partition 0 after 12 passes; top 10 left after 13 passes, 0 after the repair stage's route, but one Metal2 short at sign-off | release 1.3 |
+| antenna | no net over the ratio | partition none; top 44 nets (release 1.2 59) | release 1.3 |
+| LVS, equivalence | pass | partition passes; top equivalence passes, LVS fails on the one short | release 1.3 |
+| DRC | pass | partition passes; top fails M2.b twice at the short (density not checked by the command) | release 1.3 |
+| static IR drop | partition 2.0%, top 1.0% | partition 0.089%, top 0.334% | release 1.3 |
+| grid current density | at most 70% of the LEF limits | partition 36.6%, top 64.9% at worst, every entry matched to its shape | release 1.3, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 279 misses in 246 trunk nets (release 1.2 317); top 53 in 26 (release 1.2 78) | release 1.3, scripts/clock_trunk_report.py |
+| power, activity of the workload run | | typical: partition 62.02 mW, top 292.3 mW; slow aged: partition 49.85 mW, top 235.4 mW | release 1.3 |
+| bench runs | all pass | 10 of 10; gate-level runs pass at both levels | release 1.3 |
+| coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.7% branches | release 1.3 |
+| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three survivors of release 1.2's draw proved equivalent | release 1.3, tests/equivalent_mutants.sh |
+| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release 1.3, runs/mutants.rst |
 
-The figures marked release 1.2 come from its one `make signoff` run on commit `ceaf2c4` (runs/release_1_2.rst,
-the run table in runs/runs.csv); release 1.1 (`4b0b46d`, runs/release_1_1.rst) is named where a figure is compared
+The figures marked release 1.3 come from its one `make signoff` run on commit `62d2af1` (runs/release_1_3.rst,
+the run table in runs/runs.csv); release 1.2 (`ceaf2c4`, runs/release_1_2.rst) is named where a figure is compared
 with it, and the other rows name their own runs, whose records are in runs/. The power figures are signoff's,
 from the bench's workload run (1,518-byte frames), at typical from the whole runs and at slow aged from `make
 power-slow-ring power-slow-top` in the same `make signoff`; the top counts each partition with the partition's
@@ -105,7 +108,7 @@ top's core reset (`9972bf8`, a gate-level bench failure), the merge's split CRC 
 (`e5f588c`, t13's timing report and the start-up gap of the APB domain), and the parser's constant last-lane
 bit (`4ed49c8`, the rtl check). Since then: the merge's CRC term of the aligned word registered at edge 7,
 its state's term registered beside the state, and the APB reset stage (`c8e85c7`, `b13aaa3`; t18's timing
-report and crossing check), and the reset-release assertions (`2cda081`). Later: the partition's input stages loaded through clock gates (`8340f5b`, r20's timing report) and the output queue's one-hot lane selects (`f391c2e`, t26's and t27's timing reports). After release 1.1: the window end taken in two edges after a window write (`421d6db`, r23d's and r23e's timing reports). After release 1.2: the ring's idle status registered (`70a1158`, r24h's timing report), the merge's edge-8 selects decoded at edge 7 (`c28b4c9`, release 1.1's timing report) and the ring's window write strobes registered (`bb98ce3`, r25's timing report).
+report and crossing check), and the reset-release assertions (`2cda081`). Later: the partition's input stages loaded through clock gates (`8340f5b`, r20's timing report) and the output queue's one-hot lane selects (`f391c2e`, t26's and t27's timing reports). After release 1.1: the window end taken in two edges after a window write (`421d6db`, r23d's and r23e's timing reports). After release 1.2: the ring's idle status registered (`70a1158`, r24h's timing report), the merge's edge-8 selects decoded at edge 7 (`c28b4c9`, release 1.1's timing report) and the ring's window write strobes registered (`bb98ce3`, r25's timing report). After release 1.3: the receiver's read pointer copies and the ranking compare's magnitude tree (`60cd31d`, r27's timing report), the receive slices' head load (`cce03f5`, release 1.2's flat timing) and the merge's mask quarter selects (`ec00ffe`, t41's timing report).
 
 ## Using it
 
@@ -113,8 +116,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It builds the grade, checks the generated cases against their generator, shows the project's own checks
-failing on bad inputs, runs `signoff` on the RTL and bench (design, bench, mutants and coverage at both
+It builds the grade, checks the generated cases against their generator, proves three of the sign-off's
+surviving mutants equivalent (with two controls that must fail), shows the project's own checks failing on bad
+inputs, runs `signoff` on the RTL and bench (design, bench, mutants and coverage at both
 levels), runs the four-state simulation, places the partition with the landing checks, holds it to the
 floorplan, outline and scan targets, shifts through its scan chains, and runs `signoff --early` on the placed
 partition and the synthesized top. Other targets:
@@ -123,6 +127,7 @@ partition and the synthesized top. Other targets:
 |---|---|
 | `make grade` | writes the aged corner, clock-trunk rule and current-density table into build/grade |
 | `make bench` | builds the bench with Verilator and runs every run (`tb/run_bench.sh RUN` for one) |
+| `make equivalent-mutants` | the proofs that three surviving mutants change no output (tests/equivalent_mutants.sh, Yosys and ABC's pdr) |
 | `make model` | model-checks the slot and tag protocol with Rumur (outside CI, about 5 minutes) |
 | `make ring-place`, `ring-cts`, `ring-grt`, `ring-route`, `ring-final` | the partition through each stage, to GDS |
 | `make ring-handoff` | the partition's netlist, GDS, LEF (with the pin edge strip opened on Metal3 and Metal5), SPEF, SDC and one timing view for each corner, in build/ring_engine |
@@ -138,7 +143,7 @@ partition and the synthesized top. Other targets:
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with OpenROAD and
-Yosys (read_slang), Verilator 5, Icarus Verilog, KLayout, Python 3 and Rumur, xvfb-run (Debian's xvfb) for the layout pictures, and the IHP SG13G2 kit in
+Yosys (read_slang, and yosys-abc for the mutant proofs), Verilator 5, Icarus Verilog, KLayout, Python 3 and Rumur, xvfb-run (Debian's xvfb) for the layout pictures, and the IHP SG13G2 kit in
 `$PDK_ROOT`. Only SIGNOFF PASS counts as signed off.
 
 ## Contents
