@@ -197,6 +197,31 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+
+# Nets that the detailed route left in a violation are routed again too. Release 1.3's top kept a Metal2 short
+# between a clock net with the trunk rule and a parser net from its detailed route, and the stage's route, which
+# holds the clock net as a fixed wire, reported none. Of each pair, the nets without a non-default rule go.
+set leftover 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [file exists $drc_report] } {
+  set stream [open $drc_report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $lines {
+    if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } { continue }
+    foreach source [split [string trim $sources] " "] {
+      if { ![regsub {^net:} $source {} name] } { continue }
+      set net [$block findNet $name]
+      if { $net eq "NULL" } { set net [$block findNet [string map {\\ {}} $name]] }
+      if { $net eq "NULL" || [$net getNonDefaultRule] ne "NULL" } { continue }
+      if { ![dict exists $touched [$net getName]] } {
+        dict set touched [$net getName] 1
+        incr leftover
+      }
+    }
+  }
+}
+puts "ROUTE_REPAIR leftover_nets $leftover"
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
