@@ -433,7 +433,7 @@ The block is delivered from that run's hand-off views, which are not signed off.
      - 44 nets over the ratio after the antenna repair on the global route, most of them partition outputs into the configuration bridge
      - release 1.3
    * - top short
-     - one Metal2 short between a clock tree net and a parser net, which fails routing, DRC (M2.b) and LVS; its cause is not yet traced
+     - one Metal2 short between a clock tree net and a parser net, which fails routing, DRC (M2.b) and LVS; the detailed route left it, and the repair stage did not route either net again
      - release 1.3
    * - top clock trunk
      - 53 misses in 26 trunk nets

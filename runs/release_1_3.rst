@@ -84,8 +84,11 @@ ps at typical; its failure is the pending row, now removed.
 
 The short is new. It lies between a clock tree net with the trunk rule (``clknet_3_2_1_clk_regs``, one of the
 536 nets the repair stage holds as FIXED wires with the rule's outline) and a parser net, 14 um from the clock
-buffer's output pin. The stage's own detailed route ended with no violation, so the conflict is not in the
-router's view of the wires; the cause is not yet traced.
+buffer's output pin. The detailed route's report of its 10 leftover violations names the same pair at the same
+place (``5_route_drc.rpt``: Metal Spacing, ``u_parser/net4517`` and ``clknet_3_2_1_clk_regs``). The repair stage
+routes again only the nets that its repair touched; this pair was not among them, and its route, with the clock
+net held, reported no violation. The stage now also routes again every net without a non-default rule that the
+detailed route's report names (3819a32); t44 runs the release's top route through it (runs/brc_core_t41.rst).
 
 .. list-table::
    :header-rows: 1

@@ -60,6 +60,10 @@ threads beside the release, not from one `make signoff`:
   registered at edge 3 (`ec00ffe`, release 1.3's worst path). t43, from synthesis on release 1.2's partition
   views: global route overflow 0, +0.004 ns and hold +0.052 ns after repair (t40: -0.033 and -0.044 ns);
   detailed route left 38 violations after 13 passes (runs/brc_core_t41.rst).
+- Top stage (`3819a32`): the repair stage also routes again every net without a non-default rule that the
+  detailed route's report of leftover violations names. Release 1.3's short was one of those leftovers, next
+  to a clock net that the stage holds as a fixed wire, and no repair touched it. t44 runs the release's route
+  through it (runs/brc_core_t41.rst).
 - Verification: three of the sign-off's surviving mutants are proved to change no output (`make
   equivalent-mutants`, in CI), and the reasons the others survive are listed in the specification's
   verification plan.
