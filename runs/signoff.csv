@@ -1,31 +1,31 @@
 name,figure,value
 brc_core,bench_merge_frame_cycles,190
 brc_core,bench_parser_frame_cycles,190
-brc_core,cell_area_um2,596422
+brc_core,cell_area_um2,591663
 brc_core,core_area_um2,8.50896e+06
 brc_core,die_area_um2,8.56715e+06
-brc_core,excepted_endpoints,9331
+brc_core,excepted_endpoints,9445
 brc_core,exceptions,18
-brc_core,hold_slack_ns,0.055469
+brc_core,hold_slack_ns,0.054104
 brc_core,max_delays_ns,7.5
 brc_core,multicycles,9
 brc_core,period_ns,7.5
-brc_core,power_mw,290.905
-brc_core,setup_slack_ns,-0.634675
-brc_core,synth_cells,22657
-brc_core,timed_endpoints,26040
-brc_core,wire_length_um,3.83688e+06
+brc_core,power_mw,292.257
+brc_core,setup_slack_ns,-0.473207
+brc_core,synth_cells,22403
+brc_core,timed_endpoints,26382
+brc_core,wire_length_um,3.71712e+06
 ring_engine,bench_merge_frame_cycles,190
 ring_engine,bench_parser_frame_cycles,190
-ring_engine,cell_area_um2,748781
+ring_engine,cell_area_um2,747355
 ring_engine,core_area_um2,1.72345e+06
 ring_engine,die_area_um2,1.7463e+06
-ring_engine,excepted_endpoints,2093
+ring_engine,excepted_endpoints,2113
 ring_engine,exceptions,5
-ring_engine,hold_slack_ns,0.049388
+ring_engine,hold_slack_ns,0.023156
 ring_engine,period_ns,7.5
-ring_engine,power_mw,61.6859
-ring_engine,setup_slack_ns,-0.307963
-ring_engine,synth_cells,35489
-ring_engine,timed_endpoints,34812
-ring_engine,wire_length_um,3.23069e+06
+ring_engine,power_mw,62.4506
+ring_engine,setup_slack_ns,0.046724
+ring_engine,synth_cells,35442
+ring_engine,timed_endpoints,34952
+ring_engine,wire_length_um,3.19319e+06
