@@ -72,6 +72,26 @@ release 1.2's partition views, at 2 threads to global route and 3 in detailed ro
      - +0.052 ns
 
 Before repair t43 read -0.961 ns; the repair and the driver buffers (7) left no pin over the slew limit on the
-global route's estimate. The detailed route went 41,876, 14,505, 13,731, 2,348, 1,031, 733, 698, 538, 500, 500 and
-94 violations in its first 11 passes. It had not ended at the time of this record, so t43 has no stage figures and
+global route's estimate. The detailed route left 38 violations after its 13 passes (41,876 to 38) in 2 h 54 min at
+3 threads.
+
+The repair stage (top defaults, 6 threads) read -1.153 ns on 192 endpoints before repair (release 1.3:
+-1.719 ns on 194) and -0.465 ns on 17 endpoints in its session (release 1.3: -0.486 ns), hold +0.059 ns, with
+372 nets to route again. The mask quarter path is gone from the worst. The worst is now a partition output:
+``u_ring0/seg_tx_tvalid`` leaves the partition 3.74 ns after the clock edge at 1.16 ns slew, since the
+partition's ``sg13g2_buf_1`` port buffer drives 171 fF of top wire, and then crosses 3.5 mm to
+``u_seg0_tx_slice`` at the east edge. The partition's output port buffers at ``sg13g2_buf_8`` (10d7c06) are meant
+for this and are not yet in the partition views the top reads.
+
+The stage was stopped during its incremental route (2,112 to 47 violations in 4 passes), because the stage
+script was edited on disk while it ran (3819a32), and a running OpenROAD session reads its script as it goes:
+r28f, in the same situation, failed with an invalid command at the edited place. t43 has no routed figures and
 no sign-off.
+
+t44: release 1.3's route through the stage that routes the leftover nets again
+----------------------------------------------------------------------------------
+
+Release 1.3's top has one Metal2 short, a leftover of its detailed route between a held trunk-rule clock net and
+a parser net (runs/release_1_3.rst). t44 copies the release's detailed route and its report of leftover
+violations and runs the repair stage of 3819a32 with the top's defaults at 4 threads: the stage found the 4 nets
+without a non-default rule in the report and routed them again with the 456 nets its repair touched.

@@ -107,3 +107,8 @@ buffer; r28e superseded it.
 
 r28e's four pins are loads of one flop output (``u_buffers/tx_data[42]``) and one gate, at 0.91 ns against 0.9.
 They were under the margin in the session; the stage's antenna rounds come after the slew repair and add diodes.
+
+r28f, the same as r28e with a slew margin of 20% (``ROUTE_REPAIR_SLEW_MARGIN=20``, for repair_design and the
+driver buffers: 4 buffers inserted, 17 upsized), failed at the end of its stage with an invalid command in the
+stage script, which had been edited on disk while it ran (3819a32). Its figures are not taken, and the partition
+keeps the margin of 10%.

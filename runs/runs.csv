@@ -130,4 +130,5 @@ r28,ring_engine,read pointer copies and ranking magnitude tree (60cd31d); from s
 r28e,ring_engine,r28's route through the stage with driver buffers and repair's long-net buffers upsized (fc17d39),6_final signoff,35442,,,0.047,0.000,0.023,175,0 after the stage's route (two antenna rounds),ring_engine_r28.rst,SIGNOFF FAIL 27 passed (stale slack row and record; since recorded); 4 slew pins at 0.915 ns; power 62.45 mW
 r29,ring_engine,r28's RTL with output port buffers at sg13g2_buf_8 (10d7c06); from synthesis at 3 threads,5_1 global route,,,,0.033,,0.051,170,not run,ring_engine_r28.rst,178 output port buffers at buf_8; not routed
 t41,brc_core,t40's route through the partition's stage mode,5_4 route repair (stopped),,,,-0.399,-2.091,0.047,0,94 left after 9 passes of the stage's route (stopped),brc_core_t41.rst,session figures only; 220 slew pins left after repair_design; not taken
-t43,brc_core,receive slices' head load (cce03f5) and mask quarter selects (ec00ffe); from synthesis on release 1.2 views,5_1 global route,,,,0.004,,0.052,0,38 left after 13 passes (2 h 54 min at 3 threads),brc_core_t41.rst,stage not finished at this record
+t43,brc_core,receive slices' head load (cce03f5) and mask quarter selects (ec00ffe); from synthesis on release 1.2 views,5_4 route repair (stopped),,,,-0.465,-2.796,0.059,0,38 left after 13 passes (2 h 54 min at 3 threads); stage route stopped at 47,brc_core_t41.rst,global route +0.004 and hold +0.052; stage session figures only (stopped: script edited under it); worst now a partition output through its buf_1 port buffer
+r28f,ring_engine,as r28e with a 20% slew margin in the stage,5_4 route repair (failed),,,,,,,175,not run,ring_engine_r28.rst,failed at the end of the stage: script edited on disk while it ran; figures not taken
