@@ -59,7 +59,9 @@ threads beside the release, not from one `make signoff`:
   flags (`cce03f5`, release 1.2's flat worst path), and each ring's mask quarter is picked by a one-hot select
   registered at edge 3 (`ec00ffe`, release 1.3's worst path). t43, from synthesis on release 1.2's partition
   views: global route overflow 0, +0.004 ns and hold +0.052 ns after repair (t40: -0.033 and -0.044 ns);
-  detailed route left 38 violations after 13 passes (runs/brc_core_t41.rst).
+  detailed route left 38 violations after 13 passes; in the repair stage's session -0.465 ns, the worst now a
+  partition output through the partition's `sg13g2_buf_1` port buffer, which `10d7c06` addresses. The stage was
+  stopped before its route ended (runs/brc_core_t41.rst).
 - Top stage (`3819a32`): the repair stage also routes again every net without a non-default rule that the
   detailed route's report of leftover violations names. Release 1.3's short was one of those leftovers, next
   to a clock net that the stage holds as a fixed wire, and no repair touched it. t44 runs the release's route
