@@ -47,7 +47,8 @@ valid reaches only the valid flags and ``in_ready``. A head that is empty holds 
 the data it took. The transmit slices are unchanged.
 
 - Bench: 10 of 10 runs pass; the four-state simulation passes.
-- Not yet checked by a mutant of its own.
+- A hand-made mutant that also reloads a receive slice's full head while its sink is not ready fails 8 of the 10
+  runs (the first error in the backpressure run: the drain timed out with 16 outputs missing).
 
 t43: both RTL changes from synthesis
 ------------------------------------
