@@ -11,7 +11,7 @@ off: the figures below are the release's, and every miss stands in ``signoff/pen
 ::
 
     git clone <repository> release && cd release && ln -s <empty folder> build
-    make signoff NUM_CORES=12 SIGNOFF_JOBS=4        # started 2026-12-25T18:15:34Z
+    make signoff NUM_CORES=12 SIGNOFF_JOBS=4        # started 2026-12-25T18:15:34Z, ended 22:16:59Z
 
 The thread count is pinned on the command line. Other runs used the machine's spare cores beside it at lower
 priority (``nice``), and at times more threads were asked for than the machine has; the routers' results at a
@@ -121,10 +121,14 @@ Power at the slow aged corner and hand-off
 ------------------------------------------
 
 ``make power-slow-ring power-slow-top`` in the same run: partition 49.85 mW, top 235.4 mW at slow aged (typical
-62.02 and 292.3 mW).
+62.02 and 292.3 mW). ``make handoff`` ended with ``HANDOFF PASS: 22 views in build/handoff``; the views are build
+outputs and are not committed.
 
 What is open
 ------------
+
+The whole run took 4 h 01 min and ended with make's status 2: both levels' sign-off runs failed, and three own
+checks (both clock trunks and flat timing) did not pass.
 
 - Partition: setup -0.309 ns on 8 endpoints (the receiver's read pointer fanout), 23 slew pins, 279 trunk misses.
 - Top: setup -0.473 ns (the merge's mask quarter select), 386 slew pins, 44 antenna nets, one Metal2 short, 53

@@ -17,8 +17,8 @@ holding buffer at each end, holding buffer 0 at the band's north edge.
 ## Status
 
 **Release 1.3 is commit `62d2af1`.** It was built once by `make signoff NUM_CORES=12 SIGNOFF_JOBS=4` from a clean
-clone with an empty `build/`: both levels from the RTL to GDS with the repair stage after routing, `signoff` and
-the project's own checks on each, power at the slow aged corner, and the hand-off views (runs/release_1_3.rst).
+clone with an empty `build/`, in 4 h 01 min: both levels from the RTL to GDS with the repair stage after routing, `signoff` and
+the project's own checks on each, power at the slow aged corner, and the 22 hand-off views (runs/release_1_3.rst).
 The design is **not signed off**:
 
 - `ring_engine`: SIGNOFF FAIL with 27 checks passed; the failure is the record. Routing, LVS, DRC, antenna, hold
@@ -40,7 +40,7 @@ follow release 1.3, or a later run where one is named, and the table below follo
 ### Since release 1.3
 
 These changes came after the release and are not in it. Their figures come from the flow's stage commands at 3
-threads beside the release, not from one `make signoff`:
+to 6 threads beside the release, not from one `make signoff`:
 
 - Partition RTL (`60cd31d`): the return write queue's read pointer in four equal copies, one for each group of
   the head's fields, and the window ranking compare as a magnitude tree. r28, from synthesis: setup met at
