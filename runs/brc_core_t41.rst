@@ -95,4 +95,8 @@ t44: release 1.3's route through the stage that routes the leftover nets again
 Release 1.3's top has one Metal2 short, a leftover of its detailed route between a held trunk-rule clock net and
 a parser net (runs/release_1_3.rst). t44 copies the release's detailed route and its report of leftover
 violations and runs the repair stage of 3819a32 with the top's defaults at 4 threads: the stage found the 4 nets
-without a non-default rule in the report and routed them again with the 456 nets its repair touched.
+without a non-default rule in the report and routed them again with the 456 nets its repair touched. Its repair
+repeated the release's figures (-1.719 ns before, -0.486 ns on 16 endpoints in the session, hold +0.053 ns). Its
+incremental route went 3,377, 563, 458, 60, 48 and 48 violations in 5 passes and 55 min (the release's stage
+route: 3,338, 565, 441, 88, 69 and on to 0 after 20 passes) and was still running at the time of this record, so
+whether the short is gone has not been checked; t44 has no sign-off.

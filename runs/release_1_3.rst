@@ -88,7 +88,7 @@ buffer's output pin. The detailed route's report of its 10 leftover violations n
 place (``5_route_drc.rpt``: Metal Spacing, ``u_parser/net4517`` and ``clknet_3_2_1_clk_regs``). The repair stage
 routes again only the nets that its repair touched; this pair was not among them, and its route, with the clock
 net held, reported no violation. The stage now also routes again every net without a non-default rule that the
-detailed route's report names (3819a32); t44 runs the release's top route through it (runs/brc_core_t41.rst).
+detailed route's report names (3819a32); t44, the release's top route through it, had not finished at the time of this record (runs/brc_core_t41.rst).
 
 .. list-table::
    :header-rows: 1

@@ -65,7 +65,8 @@ to 6 threads beside the release, not from one `make signoff`:
 - Top stage (`3819a32`): the repair stage also routes again every net without a non-default rule that the
   detailed route's report of leftover violations names. Release 1.3's short was one of those leftovers, next
   to a clock net that the stage holds as a fixed wire, and no repair touched it. t44 runs the release's route
-  through it (runs/brc_core_t41.rst).
+  through it; its route had 48 violations left after 5 passes and was still running, so the fix is not yet
+  checked (runs/brc_core_t41.rst).
 - Verification: three of the sign-off's surviving mutants are proved to change no output (`make
   equivalent-mutants`, in CI), and the reasons the others survive are listed in the specification's
   verification plan.
