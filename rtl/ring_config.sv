@@ -168,7 +168,9 @@ module ring_config #(
     // The gates also open during reset, so that the table is cleared even if the reset has no falling edge.
     // The window end is taken in two edges after a start or length write: the first takes the low half's sum
     // with its carry and the start's high half, the second adds the carry into the high half. In one edge the
-    // sum was 26 gates deep and missed the period at slow aged (partition r23e, -0.197 ns).
+    // sum was 26 gates deep and missed the period at slow aged (partition r23e, -0.197 ns). The low half's sum
+    // takes its carries in log steps: as a plain add it was a 20-gate chain from the start register, -0.249 ns
+    // at slow aged in release 1.4's partition.
     logic [WINDOWS-1:0] window_length_write;
     logic [WINDOWS-1:0] window_end_update;
     logic [WINDOWS-1:0] window_end_finish;
@@ -195,6 +197,24 @@ module ring_config #(
             end
         end
         return result;
+    endfunction
+
+    // Sum of two 16-bit values with its carry out. Each bit's carry is formed in four log steps from the bits'
+    // generate and propagate terms (a Kogge-Stone prefix), not along a ripple chain.
+    function automatic logic [16:0] prefix_sum(logic [15:0] a, logic [15:0] b);
+        logic [15:0] half_sum;
+        logic [15:0] carry;
+        logic [15:0] propagate;
+        half_sum = a ^ b;
+        carry = a & b;
+        propagate = half_sum;
+        for (int step = 1; step < 16; step = step * 2) begin
+            for (int i = 15; i >= step; i--) begin
+                carry[i] = carry[i] | (propagate[i] & carry[i-step]);
+                propagate[i] = propagate[i] & propagate[i-step];
+            end
+        end
+        return {carry[15], half_sum ^ {carry[14:0], 1'b0}};
     endfunction
 
     for (genvar w = 0; w < WINDOWS; w++) begin : g_window
@@ -275,7 +295,7 @@ module ring_config #(
         logic        end_carry;
         logic [16:0] end_high_ones;
 
-        assign end_low_sum = {1'b0, start_value[15:0]} + {1'b0, length_value};
+        assign end_low_sum = prefix_sum(start_value[15:0], length_value);
 
         assign end_high_ones = prefix_and({end_value[31:16], 1'b1});
 
