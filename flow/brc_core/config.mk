@@ -62,6 +62,9 @@ export GLOBAL_ROUTE_REPAIR = 1
 # than the global route: t24 had 114 pins over the slew limit after repair at global route and 1,864 at sign-off.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# The antenna repair on the global route keeps half of the ratio in hand (20% at the partition): on release 1.3's
+# top it left no net over the ratio on the global route at 20%, and the detailed route then left 42.
+export GLOBAL_ROUTE_ANTENNA_MARGIN = 50
 
 # Antenna diodes beside the partitions' inputs and the gates they drive, placed ahead of global routing
 export BLOCK_ANTENNA_TCL = $(FLOW_DIR)/block_antenna.tcl

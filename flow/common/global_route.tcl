@@ -76,8 +76,13 @@ source [file join [file dirname [info script]] guides.tcl]
 # enough, legalizing them itself. At the top, t22's repair left 8 diodes where the placement check refused them
 # (DPL-0010), and the top ran without it; on t33 (t31's tree) it put in 148 jumpers and 42 diodes, all legal, and
 # left no net over the ratio on the global route.
+# The ratio margin is 20% unless the level sets GLOBAL_ROUTE_ANTENNA_MARGIN.
+set antenna_margin 20
+if { [info exists ::env(GLOBAL_ROUTE_ANTENNA_MARGIN)] } {
+  set antenna_margin $::env(GLOBAL_ROUTE_ANTENNA_MARGIN)
+}
 if { ![env_var_equals GLOBAL_ROUTE_ANTENNA_REPAIR 0] } {
-  repair_antennas -iterations 3 -ratio_margin 20 -allow_congestion
+  repair_antennas -iterations 3 -ratio_margin $antenna_margin -allow_congestion
   utl::report "Antenna repair: [release_guides [ord::get_db_block]] guides released"
   check_placement -verbose
   estimate_parasitics -global_routing
