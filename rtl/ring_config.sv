@@ -169,8 +169,9 @@ module ring_config #(
     // The window end is taken in two edges after a start or length write: the first takes the low half's sum
     // with its carry and the start's high half, the second adds the carry into the high half. In one edge the
     // sum was 26 gates deep and missed the period at slow aged (partition r23e, -0.197 ns). The low half's sum
-    // takes its carries in log steps: as a plain add it was a 20-gate chain from the start register, -0.249 ns
-    // at slow aged in release 1.4's partition.
+    // takes its carries in four log steps (a Kogge-Stone prefix), each step's carries and propagates kept as
+    // signals: as a plain add, and as the same prefix without them, synthesis mapped it into a chain of 20 gates
+    // from the start register (-0.249 ns at slow aged in release 1.4's partition, -0.592 ns in r30 before repair).
     logic [WINDOWS-1:0] window_length_write;
     logic [WINDOWS-1:0] window_end_update;
     logic [WINDOWS-1:0] window_end_finish;
@@ -197,24 +198,6 @@ module ring_config #(
             end
         end
         return result;
-    endfunction
-
-    // Sum of two 16-bit values with its carry out. Each bit's carry is formed in four log steps from the bits'
-    // generate and propagate terms (a Kogge-Stone prefix), not along a ripple chain.
-    function automatic logic [16:0] prefix_sum(logic [15:0] a, logic [15:0] b);
-        logic [15:0] half_sum;
-        logic [15:0] carry;
-        logic [15:0] propagate;
-        half_sum = a ^ b;
-        carry = a & b;
-        propagate = half_sum;
-        for (int step = 1; step < 16; step = step * 2) begin
-            for (int i = 15; i >= step; i--) begin
-                carry[i] = carry[i] | (propagate[i] & carry[i-step]);
-                propagate[i] = propagate[i] & propagate[i-step];
-            end
-        end
-        return {carry[15], half_sum ^ {carry[14:0], 1'b0}};
     endfunction
 
     for (genvar w = 0; w < WINDOWS; w++) begin : g_window
@@ -294,8 +277,30 @@ module ring_config #(
         logic [16:0] end_low_sum;
         logic        end_carry;
         logic [16:0] end_high_ones;
+        (* keep *) logic [15:0] sum_carry [0:4];
+        (* keep *) logic [15:0] sum_propagate [0:4];
 
-        assign end_low_sum = prefix_sum(start_value[15:0], length_value);
+        // sum_carry[step][i] is the carry out of bit i over bits i - 2^step + 1 to i, and sum_propagate[step][i]
+        // whether those bits pass a carry in. A propagate that no later step reads (bits below 2^step at step
+        // 1 to 3, all of step 4) is the step before's, so that no gate is left without a load.
+        assign sum_carry[0] = start_value[15:0] & length_value;
+        assign sum_propagate[0] = start_value[15:0] ^ length_value;
+        for (genvar step = 0; step < 4; step++) begin : g_step
+            for (genvar i = 0; i < 16; i++) begin : g_bit
+                if (i >= (1 << step)) begin : g_carry
+                    assign sum_carry[step+1][i] = sum_carry[step][i]
+                                                  | (sum_propagate[step][i] & sum_carry[step][i-(1<<step)]);
+                end else begin : g_carry_pass
+                    assign sum_carry[step+1][i] = sum_carry[step][i];
+                end
+                if (i >= (2 << step)) begin : g_propagate
+                    assign sum_propagate[step+1][i] = sum_propagate[step][i] & sum_propagate[step][i-(1<<step)];
+                end else begin : g_propagate_pass
+                    assign sum_propagate[step+1][i] = sum_propagate[step][i];
+                end
+            end
+        end
+        assign end_low_sum = {sum_carry[4][15], sum_propagate[0] ^ {sum_carry[4][14:0], 1'b0}};
 
         assign end_high_ones = prefix_and({end_value[31:16], 1'b1});
 
