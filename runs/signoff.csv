@@ -1,20 +1,20 @@
 name,figure,value
 brc_core,bench_merge_frame_cycles,190
 brc_core,bench_parser_frame_cycles,190
-brc_core,cell_area_um2,591663
+brc_core,cell_area_um2,575569
 brc_core,core_area_um2,8.50896e+06
 brc_core,die_area_um2,8.56715e+06
-brc_core,excepted_endpoints,9445
+brc_core,excepted_endpoints,9459
 brc_core,exceptions,18
-brc_core,hold_slack_ns,0.054104
+brc_core,hold_slack_ns,0.056402
 brc_core,max_delays_ns,7.5
 brc_core,multicycles,9
 brc_core,period_ns,7.5
-brc_core,power_mw,292.257
-brc_core,setup_slack_ns,-0.473207
-brc_core,synth_cells,22403
-brc_core,timed_endpoints,26382
-brc_core,wire_length_um,3.71712e+06
+brc_core,power_mw,287.681
+brc_core,setup_slack_ns,-0.301979
+brc_core,synth_cells,22808
+brc_core,timed_endpoints,26419
+brc_core,wire_length_um,3.68511e+06
 ring_engine,bench_merge_frame_cycles,190
 ring_engine,bench_parser_frame_cycles,190
 ring_engine,cell_area_um2,747355
