@@ -386,11 +386,14 @@ module brc_merge (
     end
 
     // CRC STATE (edge 8)
-    // A frame's first word swaps the state's term for a constant, so that its select stays off the trees. The
-    // constant is the standard start value advanced over 8 - shift zero bytes. The state's term (the state
-    // advanced over one word of zeros) is registered beside the state itself, computed from the next state, so
-    // that the FCS insertion behind crc_next sees one XOR and no tree (t20 at global route: m7 to m8_data
-    // 0.8 ns short with the tree in the path).
+    // A frame's first word takes a constant in place of the state's term. The constant is the standard start
+    // value advanced over 8 - shift zero bytes. The state's term (the state advanced over one word of zeros) is
+    // registered beside the state itself, computed from the next state, so that the FCS insertion behind
+    // crc_next sees one XOR and no tree (t20 at global route: m7 to m8_data 0.8 ns short with the tree in the
+    // path). Neither term is selected at edge 8: when a frame's first word reaches edge 7, the state's term is
+    // cleared and the start term holds the constant, and otherwise the start term is zero, so crc_next is the
+    // XOR of three registers. A select by control[7].first drove 32 bits through four buffers ahead of the tree
+    // (release 1.4's worst path at the top, -0.302 ns at slow aged).
     logic [31:0] crc_state;
     logic [31:0] state_term;
     logic [31:0] next_state_term;
@@ -436,13 +439,13 @@ module brc_merge (
     end
 
     always_ff @(posedge clk) begin
-        start_term <= start_constant(control[6].shift);
+        start_term <= (control_valid[6] && control[6].first) ? start_constant(control[6].shift) : 32'd0;
         take_fcs <= next_take_fcs;
         take_held <= next_take_held;
         take_word <= next_take_word;
     end
 
-    assign crc_next = m7_data_term ^ (control[7].first ? start_term : state_term);
+    assign crc_next = m7_data_term ^ start_term ^ state_term;
 
     brc_crc32_word u_crc_state (
         .state_in  (crc_next),
@@ -453,6 +456,10 @@ module brc_merge (
     always_ff @(posedge clk) begin
         if (control_valid[7] && control[7].crc_include) begin
             crc_state <= crc_next;
+        end
+        if (control_valid[6] && control[6].first) begin
+            state_term <= 32'd0;
+        end else if (control_valid[7] && control[7].crc_include) begin
             state_term <= next_state_term;
         end
     end
