@@ -42,15 +42,25 @@ module ring_watchdog (
     end
 
     // POST-RESET HOLD
-    // Sub-frames sent before the reset may still be on the ring and would match the new tags.
+    // Sub-frames sent before the reset may still be on the ring and would match the new tags. hold_active is
+    // registered as the next count's nonzero flag (the count above 1, or still reset), so it equals
+    // hold_count != 0 in every cycle without the count's compare behind it: as a compare it shared the
+    // decrement's borrow chain and reached the transmitter's counters through the slots, 14 gates from
+    // hold_count (partition r31 at global route, -0.291 ns).
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             hold_count <= HOLD_CYCLES;
-        end else if (hold_count != '0) begin
-            hold_count <= hold_count - 16'd1;
+            hold_active <= 1'b1;
+        end else begin
+            if (hold_count != '0) begin
+                hold_count <= hold_count - 16'd1;
+            end
+            hold_active <= hold_count[15:1] != '0;
         end
     end
 
-    assign hold_active = hold_count != '0;
+    // CHECKS
+    assert property (@(posedge clk) disable iff (!reset_n) hold_active == (hold_count != '0))
+        else $error("hold_active differs from the hold count");
 
 endmodule
