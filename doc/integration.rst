@@ -255,21 +255,21 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - Run
    * - ``ring_engine``
      - 2.0% (24 mV)
-     - 0.089% (1.07 mV)
-     - 0.081% (0.97 mV)
-     - release 1.3
+     - 0.109% (1.31 mV)
+     - 0.069% (0.83 mV)
+     - release 1.4
    * - ``brc_core``, own grid
      - 1.0% (12 mV)
-     - 0.33% (4.01 mV)
-     - 0.32% (3.79 mV)
-     - release 1.3
+     - 0.29% (3.53 mV)
+     - 0.29% (3.53 mV)
+     - release 1.4
    * - both
      - 3.0% (36 mV)
-     - 0.42%
      - 0.40%
-     - release 1.3
+     - 0.36%
+     - release 1.4
 
-DC current density in the grid stays within 70% of the technology LEF's limits: 36.6% at worst in the partition and 64.9% at worst in the top (release 1.3).
+DC current density in the grid stays within 70% of the technology LEF's limits: 38.2% of that derated limit at worst in the partition and 73.5% at worst in the top, that is 26.7% and 51.5% of the LEF's limits (release 1.4).
 Every entry of sign-off's current files is matched to a shape of the database.
 
 .. list-table::
@@ -279,13 +279,13 @@ Every entry of sign-off's current files is matched to a shape of the database.
      - One partition
      - Whole block
    * - typical (typ_1p20V_25C)
-     - 62.02 mW
-     - 292.3 mW
+     - 61.49 mW
+     - 287.7 mW
    * - slow aged (slow_1p08V_125C_aged)
-     - 49.85 mW
-     - 235.4 mW
+     - 49.44 mW
+     - 231.8 mW
 
-Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.3's databases.
+Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.4's databases.
 The whole block counts each partition with the partition's own figure at the same corner.
 The typical figures come from the release's sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` in the same ``make signoff``.
 Power is lower at the slow aged corner because its supply is 1.08 V, and leakage is a small share at both corners.
@@ -401,7 +401,7 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from release 1.3 (commit 62d2af1, one ``make signoff`` from a clean checkout) and the project's own checks.
+These are the misses in signoff/pending from release 1.4 (commit b32971f, one ``make signoff`` from a clean checkout) and the project's own checks.
 The block is delivered from that run's hand-off views, which are not signed off.
 
 .. list-table::
@@ -412,39 +412,36 @@ The block is delivered from that run's hand-off views, which are not signed off.
      - Figure and cause
      - Run
    * - partition setup
-     - setup -0.309 ns at slow aged (8 endpoints, the return write queue's read pointer fanout); hold met at every corner (+0.050 ns at fast). The RTL committed after the release meets setup (runs r28 and r28e: +0.007 and +0.047 ns at sign-off)
-     - release 1.3
+     - setup -0.249 ns at slow aged (5 endpoints, the window end's 16-bit sum from the start register); hold met at every corner (+0.051 ns at fast)
+     - release 1.4
    * - partition slew
-     - 23 pins over the slew limit at slow aged (worst 1.065 ns against 0.9 ns); 4 at 0.915 ns in r28e
-     - release 1.3
+     - 10 pins over the slew limit at slow aged (worst 1.042 ns against 0.9 ns, the loads of two transmit data registers)
+     - release 1.4
    * - partition reset crossing
      - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
-     - release 1.3
+     - release 1.4
    * - partition clock trunk
-     - 279 misses in 246 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance
-     - release 1.3
+     - 218 misses in 74 of 245 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance, and some Metal3 jogs along the trunk
+     - release 1.4
    * - top setup
-     - setup -0.473 ns at slow aged (43 endpoints, the merge's mask quarter select); shift setup and hold met. The RTL committed after the release registers the selects a stage early (run t43)
-     - release 1.3
+     - setup -0.302 ns at slow aged (32 endpoints, the merge's CRC state behind the first-word select); shift setup and hold met. The RTL committed after the release removes the select (run t47: +0.044 ns at global route)
+     - release 1.4
    * - top slew
-     - 386 pins over the slew limit at slow aged, none at typical (worst the output queue's entry gate enables, and partition outputs driven by the partition's ``sg13g2_buf_1`` port buffers); clock slew and port skew met
-     - release 1.3
+     - 340 pins over the slew limit at slow aged, none at typical (265 in the merge; worst the output queue's entry gate enables); clock slew and port skew met
+     - release 1.4
    * - top antenna
-     - 44 nets over the ratio after the antenna repair on the global route, most of them partition outputs into the configuration bridge
-     - release 1.3
-   * - top short
-     - one Metal2 short between a clock tree net and a parser net, which fails routing, DRC (M2.b) and LVS; the detailed route left it, and the repair stage did not route either net again
-     - release 1.3
+     - 45 nets over the ratio, each with a long run on one layer that the global route's antenna repair did not see
+     - release 1.4
    * - top clock trunk
-     - 53 misses in 26 trunk nets
-     - release 1.3
+     - 59 misses in 12 of 26 trunk nets
+     - release 1.4
    * - flat timing
-     - func setup -0.499 ns at slow aged (a partition output through its ``sg13g2_buf_1`` port buffer and a 2.9 ns top wire into ``u_seg0_rx_slice``); shift setup -0.006 ns (``scan_en`` into the APB slave); hold met at every corner
-     - release 1.3
+     - func setup -0.302 ns at slow aged (the top's worst path; the worst partition crossing -0.206 ns); shift setup -0.130 ns (``scan_en`` into the APB slave's request registers, timed against ``pclk``); hold met at every corner
+     - release 1.4
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
 
-Routing, DRC and LVS pass at the partition in release 1.3, and fail at the top on the one short.
-The partition's run in release 1.3 is SIGNOFF FAIL on its record (since recorded) and open on setup and slew, so the top's check of its levels is open as well.
+Routing, DRC and LVS pass at both levels in release 1.4.
+The partition's run in release 1.4 is SIGNOFF FAIL on setup and its record and open on slew, so the top's check of its levels is open as well.
 The run table and a record of each run are in runs/.

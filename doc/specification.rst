@@ -245,6 +245,9 @@ The CRC is split by linearity into a term of the held state and a term of the al
 Release 1.1 still missed edge 8 by 0.77 ns at the slow aged corner, from the shift through the start constant's decode, the lane position add and compare of the FCS insertion, into the output register.
 The start constant and each lane's byte selects are therefore decoded from the control of edge 6 and registered at edge 7 beside the control, so that the FCS bytes reach the output register through one AND-OR.
 The FCS word takes its FCS bytes from the CRC computed in its own cycle, and the word after it takes the rest from the held state.
+Release 1.4 missed edge 8 by 0.30 ns from the first-word flag through the 32-bit select of the start constant or the state's term into the state's tree.
+When a frame's first word reaches edge 7, the state's term is therefore cleared and the start term takes the constant, and at other words the start term is zero, so that edge 8 XORs three registers with no select ahead of the tree.
+A frame's first word always counts in the CRC, so a cleared term is never read with a word of the previous frame.
 At edge 4 each ring's 16 mask bits are picked from its 64 by a one-hot select of the word's low bits, registered at edge 3 with the ring's ok flag folded in, one copy for each ring.
 The routed top t41 had found the two word bits driving all 64 selects through eight buffers, 1.5 ns short.
 A ring that is not ok for the frame therefore returns an empty mask.

@@ -17,15 +17,15 @@ brc_core,timed_endpoints,26419
 brc_core,wire_length_um,3.68511e+06
 ring_engine,bench_merge_frame_cycles,190
 ring_engine,bench_parser_frame_cycles,190
-ring_engine,cell_area_um2,747355
+ring_engine,cell_area_um2,747682
 ring_engine,core_area_um2,1.72345e+06
 ring_engine,die_area_um2,1.7463e+06
 ring_engine,excepted_endpoints,2113
 ring_engine,exceptions,5
-ring_engine,hold_slack_ns,0.023156
+ring_engine,hold_slack_ns,0.050864
 ring_engine,period_ns,7.5
-ring_engine,power_mw,62.4506
-ring_engine,setup_slack_ns,0.046724
+ring_engine,power_mw,61.4948
+ring_engine,setup_slack_ns,-0.249125
 ring_engine,synth_cells,35442
 ring_engine,timed_endpoints,34952
-ring_engine,wire_length_um,3.19319e+06
+ring_engine,wire_length_um,3.19541e+06
