@@ -158,6 +158,6 @@ Record
 ------
 
 The record check failed at both levels on the recorded figures (release 1.3's at the top, r28e's at the
-partition). The top's release 1.4 figures were recorded from the release's own databases after the run
-(``signoff run signoff/brc_core.toml --only bench,size,placement,routing,power,slack,constrained,exceptions
---record`` in the release's checkout).
+partition). Both levels' release 1.4 figures were recorded from the release's own databases after the run
+(``signoff run signoff/<level>.toml --only bench,size,placement,routing,power,slack,constrained,exceptions
+--record`` in the release's checkout), and runs/signoff.csv holds them.

@@ -24,7 +24,7 @@ clone with an empty `build/`, in 2 h 59 min: both levels from the RTL to GDS wit
 - `ring_engine`: SIGNOFF FAIL with 27 checks passed. Routing, LVS, DRC, antenna, hold at every corner, gate-level
   simulation, the rtl proof, mutants, crossings, clocks, IR drop and power pass. Failed: setup -0.249 ns at slow
   aged on 5 endpoints (the window end's 16-bit sum; its pending row had been removed when r28e met setup) and the
-  record. Open: 10 pins over the slew limit.
+  record (since recorded from the release). Open: 10 pins over the slew limit.
 - `brc_core`: SIGNOFF FAIL with 23 checks passed. Routing, LVS and DRC are clean (release 1.3's short is gone);
   they fail only on the pending rows written for the short, since removed. Global route overflow is 0, hold is
   met at every corner and shift setup, port skew and clock slew pass. Open: setup -0.302 ns at slow aged on 32
