@@ -105,10 +105,26 @@ The slew margin does what it aims at, five times fewer pins over the limit on th
 routing and setup: the detailed route did not end clean, the stage's route went 2,463, 493, 395, 122, 104, 78
 and 78 violations and then sat in stubborn-tiles passes, and t46's worst path in the session is a partition
 output into ``u_merge/returned_mask[2][15]`` (-0.532 ns), which the release met. The antenna margin's effect
-cannot be told apart from the slew margin's here (40 nets against 45). The slew margin stays at 20% in the flow;
-the antenna margin (e4e1aa0) stays committed for the next release, where it is judged alone.
+cannot be told apart from the slew margin's here (40 nets against 45 after the detailed route, 42 against 45 at
+sign-off). The slew margin stays at 20% in the flow: five times fewer slew pins do not pay for a detailed route
+that does not end clean and 0.27 ns more setup miss. The antenna margin (e4e1aa0) stays committed for the next
+release, where it is judged alone.
 
-The stage was still in its route at the time of this record.
+The stage's route then ended clean after 13 passes (2,463 to 0, 55 min at 8 threads), and after routing and
+extraction read -0.567 ns on 33 endpoints, hold +0.053 ns. ``signoff run signoff/brc_core.toml --only
+routing,antenna,slack,electrical`` on t46's databases (release 1.4's partition views)::
+
+    OPEN  antenna      42 nets break an antenna rule: rr_mask[76] on Metal3 at u_merge/_08031_/B (ratio 237.89) and 41 more
+    PASS  routing      6 of 6 items passed
+    OPEN  electrical   slew/func/slow_1p08V_125C_aged: 94 pins over; worst u_merge/returned_data[2][39]$_DFF_P_/D 1.342 ns
+                       slew/func/typ_1p20V_25C: 2 pins over (the same net, 1.105 ns); fast: 2 pins over (0.933 ns)
+    OPEN  slack        setup/func/slow_1p08V_125C_aged: -0.5672 ns, u_ring2/rr_mask[31] to u_merge/returned_mask[2][15];
+                       33 of 12547 endpoints miss
+
+Against release 1.4 at sign-off: slew pins at slow aged 340 to 94, but 2 at typical and fast where the release
+had none (one net from a partition output, 1.342 ns at slow aged); antenna nets 45 to 42; setup -0.302 to
+-0.567 ns, on a partition output into the merge's returned mask. DRC, LVS and the other checks were not run on
+t46.
 
 t47 and t48: the merge's CRC state without its select
 -----------------------------------------------------

@@ -68,7 +68,8 @@ plain compare (one cycle late) fails it. Bench 10 of 10.
 r32 ran main at c96e497 from synthesis at 4 threads. At global route after repair +0.034 ns, hold +0.049 ns,
 overflow 190; the worst endpoints are the transmit buffer's SRAM inputs and the clip unit, and the watchdog path
 is gone from them. Its first detailed route was stopped after 2 passes to free the machine and started again
-from the same global route; it was still running at the time of this record.
+from the same global route; the second stood at 5 violations after 7 passes (23,165 to 5, 38 min at 4 threads)
+when it was stopped so that the session's work could land. r32 has no routed figure.
 
 The setup margin at global route
 --------------------------------

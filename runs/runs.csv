@@ -136,10 +136,11 @@ t44,brc_core,release 1.3's route through the stage that routes the detailed rout
 rel1.4,ring_engine,release 1.4 (b32971f),6_final signoff,35442,747682,65,-0.249,-0.425,0.051,170,0 router violations after 11 passes (21 min at 12 threads); repair stage routes clean,release_1_4.rst,SIGNOFF FAIL 27 passed (slack on a removed pending row; record); setup on the window end's 16-bit sum; 10 slew pins; no antenna net; trunk 218 misses; power 61.49 mW typical and 49.44 slow aged
 rel1.4,brc_core,release 1.4 (b32971f),6_final signoff,22808,575570,,-0.302,-3.953,0.056,0,0 router violations after 11 passes (1 h 10 min at 12 threads); repair stage routes clean in 4 passes; routing LVS and DRC clean,release_1_4.rst,SIGNOFF FAIL 23 passed (routing drc and lvs on stale pending rows; record); worst path the merge's CRC state; 340 slew pins; 45 antenna nets; trunk 59 misses; flat func -0.302 and shift -0.130
 t45a,brc_core,release 1.3's repair-stage checkpoint through antenna rounds (probe_antenna_round.tcl),5_5 antenna round (stopped),,,,,,,0,20 left after 8 passes (1 h 12 min at 3 threads; stubborn passes of 30 min),brc_core_t45.rst,44 nets got 59 diodes; the round's route did not converge; not taken
-t46,brc_core,main at e4e1aa0 with SLEW_MARGIN=45 and the 50% antenna margin; release 1.4 views,5_4 route repair (running),,,,-0.532,-2.140,0.052,19,63 left after 12 passes (8 threads); stage route at 78,brc_core_t45.rst,session figures; 190 slew pins routed before the stage against release 1.4's 1038; 40 antenna nets after the detailed route (45); slew margin not taken
+t46,brc_core,main at e4e1aa0 with SLEW_MARGIN=45 and the 50% antenna margin; release 1.4 views,6_final signoff (routing antenna slack electrical),,,,-0.567,-5.998,0.053,19,63 left after 12 passes (8 threads); the stage routes clean after 13 passes,brc_core_t45.rst,94 slew pins at slow aged (release 1.4 340) but 2 at typical and fast; 42 antenna nets (45); setup on a partition output into returned_mask; slew margin not taken
 t47,brc_core,crc_next without the first-word select (43792c9); release 1.4 views,5_1 global route,,,,0.044,,0.053,0,not run,brc_core_t45.rst,global route after repair (release 1.4 -0.002 on the same path); not routed
 t48,brc_core,t47 with SLEW_MARGIN=45; release 1.4 views,5_1 global route,,,,-0.278,,0.051,,not run,brc_core_t45.rst,one endpoint at -0.261 after timing repair (u_top_registers/rx_frames[7]); the slew margin costs setup at global route as in t46
 r30,ring_engine,window end's sum as a prefix function (91c8ff0),5_4 route repair,35461,,,-0.310,-0.535,0.049,219,0 after 17 passes (1 h 08 min at 3 threads),ring_engine_r30.rst,stage figures; synthesis rebuilt the ripple (21 gates); 2 slew pins in the stage's last report
 r30m,ring_engine,r30's route through the stage at 20% slew and capacitance margins,5_4 route repair,35461,,,-0.254,-0.574,0.047,219,0 (stage route and 3 antenna rounds),ring_engine_r30.rst,stage figures; 977 nets routed again (683); 5 slew pins in its last report (2); not taken
 r31,ring_engine,window end's prefix with its steps kept (96d9806),5_4 route repair,36381,,,-0.316,-3.269,0.036,154,0 after 8 passes (37 min at 4 threads),ring_engine_r30.rst,stage figures; the sum 12 gates and off the worst paths; worst the watchdog's hold flag into the transmitter; 5 slew pins and one fanout pin in its last report
 r31g,ring_engine,r31's clock tree database with SETUP_SLACK_MARGIN=0.4 at global route,5_1 global route,36381,,,-1.155,,0.052,154,not run,ring_engine_r30.rst,the repair stopped on u_watchdog/hold_count[10] (r31 with 0.05: -0.291); not taken
+r32,ring_engine,the post-reset hold flag registered (c96e497),5_2 detailed route (stopped),,,,0.034,,0.049,190,5 left after 7 passes of its second start (38 min at 4 threads),ring_engine_r30.rst,global route after repair; the watchdog path gone from the worst; stopped unfinished to land; no routed figure

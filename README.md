@@ -48,18 +48,17 @@ to 8 threads beside the release, not from one `make signoff`:
   (21 before) and off the worst paths, but setup -0.316 ns after the stage on a new worst path, the watchdog's
   hold flag into the transmitter's counters (runs/ring_engine_r30.rst).
 - Partition RTL, the hold flag (`c96e497`): `hold_active` registered from the next count, with an assertion,
-  proved from reset, that it equals `hold_count != 0`. r32 (r31 with it) reached global route at +0.034 ns after repair, overflow 190, the watchdog path gone from the worst; its detailed route was still running at the time of this record.
+  proved from reset, that it equals `hold_count != 0`. r32 (r31 with it) reached global route at +0.034 ns after repair, overflow 190, the watchdog path gone from the worst; its detailed route was stopped at 5 violations after 7 passes, so it has no routed figure.
 - Top RTL (`43792c9`): the merge's `crc_next` is an XOR of three registers, the state's term cleared and the
   start term loaded when a frame's first word reaches edge 7, so no select stands ahead of the CRC tree (release
   1.4's worst path). Bench 10 of 10, four-state passes. t47, from synthesis to global route on release 1.4's
   partition views: +0.044 ns after repair (the release: -0.002 ns on the same path), overflow 0; not routed
   (runs/brc_core_t45.rst).
 - Top flow (`e4e1aa0`): the antenna repair on the global route keeps a 50% ratio margin (20% before). t46
-  (with a 45% slew margin as well, on release 1.4's partition views): its detailed route left 40 nets over the
-  ratio (release 1.4: 45). The 45% slew margin left 190 pins over the slew limit on the routed database before
-  the repair stage (release 1.4: 1,038), but the detailed route left 63 violations after 12 passes (release 1.4:
-  0 after 11), setup read -0.532 ns in the stage's session (release 1.4: -0.248 ns), and the stage's route stood
-  at 78 violations; the slew margin stays at 20% (runs/brc_core_t45.rst).
+  (with a 45% slew margin as well, on release 1.4's partition views), at sign-off: 42 antenna nets (release 1.4:
+  45), 94 slew pins at slow aged (340) but 2 at typical and fast (none), setup -0.567 ns (-0.302 ns), routing
+  clean after the repair stage; its detailed route had left 63 violations after 12 passes (release 1.4: 0). The
+  slew margin stays at 20% (runs/brc_core_t45.rst).
 - Tried and not taken: antenna rounds after routing at the top (t45a on release 1.3's route: 20 violations left
   after 8 passes), the partition's stage at 20% slew and capacitance margins (r30m: no fewer slew pins), and a
   0.4 ns setup margin for the partition's repair at global route (r31g: the repair stopped at -1.155 ns).
