@@ -101,7 +101,7 @@ incremental route went 3,377, 563, 458, 60, 48 and 48 violations in 5 passes and
 route: 3,338, 565, 441, 88, 69 and on to 0 after 20 passes) and was still running at the time of this record, so
 whether the short is gone has not been checked; t44 has no sign-off.
 
-The session's end stopped t44 in its eighth pass, with 3 violations left after the sixth and seventh (the sixth,
+t44 was stopped in its eighth pass, with 3 violations left after the sixth and seventh (the sixth,
 a stubborn-tiles pass, took 32 min). Its route never ended, so it gives no answer about the short. Release 1.4,
 which carries the stage, had a detailed route with no leftover violation, so its stage routed no leftover net;
 its routing, LVS and DRC are clean (runs/release_1_4.rst).

@@ -69,12 +69,12 @@ r32 ran main at c96e497 from synthesis at 4 threads. At global route after repai
 overflow 190; the worst endpoints are the transmit buffer's SRAM inputs and the clip unit, and the watchdog path
 is gone from them. Its first detailed route was stopped after 2 passes to free the machine and started again
 from the same global route; the second stood at 5 violations after 7 passes (23,165 to 5, 38 min at 4 threads)
-when it was stopped so that the session's work could land. r32 has no routed figure.
+when it was stopped so that the work could be committed. r32 has no routed figure.
 
 The setup margin at global route
 --------------------------------
 
-Each routed partition of this session read setup 0.2 to 0.65 ns worse before the stage's repair than its own
+Each routed partition of this record, and release 1.4's, read setup 0.2 to 0.65 ns worse before the stage's repair than its own
 global route did after repair: release 1.4 +0.033 to -0.473 ns, r30 +0.062 to -0.592 ns, r31 -0.291 to
 -0.475 ns. The repair at global route works to a 0.05 ns margin (``SETUP_SLACK_MARGIN``). r31g took r31's clock
 tree database through global route with a 0.4 ns margin for that repair, at 3 threads.

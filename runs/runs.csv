@@ -132,7 +132,7 @@ r29,ring_engine,r28's RTL with output port buffers at sg13g2_buf_8 (10d7c06); fr
 t41,brc_core,t40's route through the partition's stage mode,5_4 route repair (stopped),,,,-0.399,-2.091,0.047,0,94 left after 9 passes of the stage's route (stopped),brc_core_t41.rst,session figures only; 220 slew pins left after repair_design; not taken
 t43,brc_core,receive slices' head load (cce03f5) and mask quarter selects (ec00ffe); from synthesis on release 1.2 views,5_4 route repair (stopped),,,,-0.465,-2.796,0.059,0,38 left after 13 passes (2 h 54 min at 3 threads); stage route stopped at 47,brc_core_t41.rst,global route +0.004 and hold +0.052; stage session figures only (stopped: script edited under it); worst now a partition output through its buf_1 port buffer
 r28f,ring_engine,as r28e with a 20% slew margin in the stage,5_4 route repair (failed),,,,,,,175,not run,ring_engine_r28.rst,failed at the end of the stage: script edited on disk while it ran; figures not taken
-t44,brc_core,release 1.3's route through the stage that routes the detailed route's leftover nets again (3819a32),5_4 route repair (stopped),,,,-0.486,-2.460,0.053,0,3 left after 7 passes of the stage's route; stopped by the session's end in the 8th,brc_core_t41.rst,session figures equal the release's; 4 leftover nets routed again; route never ended so the short was not checked
+t44,brc_core,release 1.3's route through the stage that routes the detailed route's leftover nets again (3819a32),5_4 route repair (stopped),,,,-0.486,-2.460,0.053,0,3 left after 7 passes of the stage's route; stopped in the 8th,brc_core_t41.rst,session figures equal the release's; 4 leftover nets routed again; route never ended so the short was not checked
 rel1.4,ring_engine,release 1.4 (b32971f),6_final signoff,35442,747682,65,-0.249,-0.425,0.051,170,0 router violations after 11 passes (21 min at 12 threads); repair stage routes clean,release_1_4.rst,SIGNOFF FAIL 27 passed (slack on a removed pending row; record); setup on the window end's 16-bit sum; 10 slew pins; no antenna net; trunk 218 misses; power 61.49 mW typical and 49.44 slow aged
 rel1.4,brc_core,release 1.4 (b32971f),6_final signoff,22808,575570,,-0.302,-3.953,0.056,0,0 router violations after 11 passes (1 h 10 min at 12 threads); repair stage routes clean in 4 passes; routing LVS and DRC clean,release_1_4.rst,SIGNOFF FAIL 23 passed (routing drc and lvs on stale pending rows; record); worst path the merge's CRC state; 340 slew pins; 45 antenna nets; trunk 59 misses; flat func -0.302 and shift -0.130
 t45a,brc_core,release 1.3's repair-stage checkpoint through antenna rounds (probe_antenna_round.tcl),5_5 antenna round (stopped),,,,,,,0,20 left after 8 passes (1 h 12 min at 3 threads; stubborn passes of 30 min),brc_core_t45.rst,44 nets got 59 diodes; the round's route did not converge; not taken
