@@ -1102,7 +1102,7 @@ Two controls in the same script, with a change that is not equivalent, must fail
    * - ``value_skip`` without ``mask_head.entry < next_entry``
      - It acts only on a return whose datagram length or more bit differ from the sub-frame that was sent. Such a return passes acceptance, which checks only the tag, length, FCS and ``tuser``, and the specification does not say what the merge produces from it, so no test can be derived yet.
    * - a step-4 propagate of the window end's prefix inverted (top, ring 2, window 7; drawn on the RTL after release 1.4, in the CI run of commit 1fa2841)
-     - Open: no test yet. The inverted net is a propagate that a later step of the prefix reads, so the mutant is observable: ring 2's window 7 gets a wrong end for a start and length whose low halves carry through that step in one particular way. The bench's window tables do not give that window such values.
+     - Open: no test yet. The inverted net is a propagate that a later step of the prefix reads, so the mutant is observable: ring 2's window 7 gets a wrong end for a start and length whose low halves carry through that step in one particular way. The bench, which it survived, gives that window no such values.
    * - assembler ``data_window``: the wrap term of one word and lane stuck at 0 (partition; drawn in the same run)
      - Open: no test yet. Which of the 32 word and lane instances was drawn has not been read from the mutated netlist. A guess, not checked: the drawn instance is one of the last word's, which only the largest data shifts reach and the bench's random datagrams seldom give.
 
