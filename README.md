@@ -61,8 +61,9 @@ to 8 threads beside the release, not from one `make signoff`:
   slew margin stays at 20% (runs/brc_core_t45.rst).
 - Verification: on the RTL after the release the sign-off's mutant draw leaves two new survivors, an inverted
   propagate of the window end's prefix (ring 2, window 7) and one wrap term of the assembler's data window, both
-  observable and both without a test yet (listed in the specification's verification plan). The mutants check
-  still passes: 27 of 30 and 18 of 20 at the partition, 28 of 30 and 17 of 20 at the top (CI run of `1fa2841`).
+  without a test yet; the first is observable, the second not yet analysed (both listed in the specification's
+  verification plan). The mutants check still passes: 27 of 30 and 18 of 20 at the partition, 28 of 30 and 17
+  of 20 at the top (CI run of `1fa2841`).
 - Tried and not taken: antenna rounds after routing at the top (t45a on release 1.3's route: 20 violations left
   after 8 passes), the partition's stage at 20% slew and capacitance margins (r30m: no fewer slew pins), and a
   0.4 ns setup margin for the partition's repair at global route (r31g: the repair stopped at -1.155 ns).
