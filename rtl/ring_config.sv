@@ -24,7 +24,7 @@ module ring_config #(
     input  logic               event_rx_fcs_error,
     input  logic               event_rx_tag_error,
     input  logic               event_rx_length_error,
-    input  logic               event_lost,
+    input  logic [1:0]         event_lost,
 
     output logic               control_enable,
     output logic [23:0]        watchdog_limit,
@@ -343,8 +343,8 @@ module ring_config #(
             if (event_rx_length_error) begin
                 rx_length_errors <= rx_length_errors + 32'd1;
             end
-            if (event_lost) begin
-                lost <= lost + 32'd1;
+            if (event_lost != 2'd0) begin
+                lost <= lost + 32'(event_lost);
             end
         end
     end

@@ -194,7 +194,7 @@ module ring_engine #(
     logic               event_rx_fcs_error;
     logic               event_rx_tag_error;
     logic               event_rx_length_error;
-    logic               event_lost;
+    logic [1:0]         event_lost;
 
     ring_config #(
         .WINDOWS (WINDOWS)

@@ -36,7 +36,7 @@ module ring_slots (
     output logic [1:0]  slot_enable,
     output logic [1:0]  slot_waiting,
     output logic [10:0] trunk_length [2],
-    output logic        event_lost,
+    output logic [1:0]  event_lost,
 
     output logic [1:0]  done,
     output logic [1:0]  ok
@@ -93,12 +93,12 @@ module ring_slots (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             oldest <= 1'b0;
-            event_lost <= 1'b0;
+            event_lost <= 2'd0;
         end else begin
             if (release_valid) begin
                 oldest <= ~oldest;
             end
-            event_lost <= lost[0] | lost[1];
+            event_lost <= {1'b0, lost[0]} + {1'b0, lost[1]};
         end
     end
 
