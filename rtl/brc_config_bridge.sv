@@ -190,7 +190,8 @@ module brc_config_bridge (
 
     assign in_reset = !reset_n;
 
+    // Judged only when reset_n was high at each of the three edges that it reads back.
     ring_answers_in_time: assert property (@(posedge clk) disable iff (in_reset)
-        (cfg_ready & waiting_rings) == $past(cfg_valid, 3));
+        &{$past(reset_n, 1), $past(reset_n, 2), $past(reset_n, 3)} |-> (cfg_ready & waiting_rings) == $past(cfg_valid, 3));
 
 endmodule

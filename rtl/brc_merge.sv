@@ -521,7 +521,10 @@ module brc_merge (
     // Edge 0 issue, 3 holding buffer data, 4 merge input, 5 lane select and counter sums, 6 carry and byte
     // alignment, 7 CRC data term, 8 CRC state and output selection, 9 output register; the queue adds nothing
     // when empty.
+    // A property that reads n edges back is judged only when reset_n was high at each of them: a core reset
+    // clears the state that the older edges describe.
     read_reaches_queue_in_eight_edges: assert property (@(posedge clk) disable iff (in_reset)
+        &{$past(reset_n, 1), $past(reset_n, 2), $past(reset_n, 3), $past(reset_n, 4), $past(reset_n, 5), $past(reset_n, 6), $past(reset_n, 7), $past(reset_n, 8)} |->
         control_valid[8] == $past(mr_valid, 8));
 
     logic lone_read;
@@ -529,7 +532,7 @@ module brc_merge (
     assign lone_read = mr_valid && !trunk_tx_tvalid && (control_valid[8:1] == 8'd0);
 
     read_reaches_output_register_in_nine_edges: assert property (@(posedge clk) disable iff (in_reset)
-        $past(lone_read, 9) |-> (trunk_tx_tvalid && (trunk_tx_tdata == $past(m8_data, 1))));
+        (&{$past(reset_n, 1), $past(reset_n, 2), $past(reset_n, 3), $past(reset_n, 4), $past(reset_n, 5), $past(reset_n, 6), $past(reset_n, 7), $past(reset_n, 8), $past(reset_n, 9)} && $past(lone_read, 9)) |-> (trunk_tx_tvalid && (trunk_tx_tdata == $past(m8_data, 1))));
 
     one_word_per_cycle_issue: assert property (@(posedge clk) disable iff (in_reset)
         (issuing && space_available) |=> (mr_valid && (mr_word == $past(issue_word))));

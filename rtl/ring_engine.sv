@@ -286,7 +286,7 @@ module ring_engine #(
 
     // The write data must still be held two cycles after a window start write, when the clip ranks it: a new
     // access comes only after the response to the last one
-    assert property (@(posedge clk) disable iff (!reset_n) !(cfg_valid && (access_valid || $past(access_valid) || $past(access_valid, 2))))
+    assert property (@(posedge clk) disable iff (!reset_n) !(&{$past(reset_n, 1), $past(reset_n, 2)} && cfg_valid && (access_valid || $past(access_valid) || $past(access_valid, 2))))
         else $error("register access before the response to the last one");
 
     // Only logical commands are broadcast
@@ -294,13 +294,14 @@ module ring_engine #(
         else $error("broadcast header with a command other than LRD, LWR or LRW");
 
     // HEADER TO DESCRIPTOR TIMING
+    // A check that reads two edges back is judged only when reset_n was high at both.
     // Header registered at edge 1, window compare at edge 2, clipped range at edge 3, descriptor
     // written into the assembler's queue at edge 4.
     assert property (@(posedge clk) disable iff (!reset_n) !$past(header_valid) || compare_valid)
         else $error("window compare is not at edge 2");
-    assert property (@(posedge clk) disable iff (!reset_n) !$past(header_valid, 2) || range_valid)
+    assert property (@(posedge clk) disable iff (!reset_n) !(&{$past(reset_n, 1), $past(reset_n, 2)} && $past(header_valid, 2)) || range_valid)
         else $error("clipped range is not at edge 3");
-    assert property (@(posedge clk) disable iff (!reset_n) !$past(header_valid, 2) || descriptor_valid)
+    assert property (@(posedge clk) disable iff (!reset_n) !(&{$past(reset_n, 1), $past(reset_n, 2)} && $past(header_valid, 2)) || descriptor_valid)
         else $error("descriptor is not written at edge 4");
 
     // ASSEMBLER

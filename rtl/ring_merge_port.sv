@@ -57,7 +57,8 @@ module ring_merge_port (
     // Request registered at edge 1, buffers capture the address at edge 2, rr_ registers load at edge 3.
     assert property (@(posedge clk) disable iff (!reset_n) !$past(merge_valid) || (capture && capture_slot == $past(merge_slot)))
         else $error("merge read data is not captured at edge 3");
-    assert property (@(posedge clk) disable iff (!reset_n) !$past(merge_valid, 2) || (rr_data == $past(return_selected) && rr_mask == $past(transmit_selected)))
+    // The second check reads two edges back and is judged only when reset_n was high at both.
+    assert property (@(posedge clk) disable iff (!reset_n) !(&{$past(reset_n, 1), $past(reset_n, 2)} && $past(merge_valid, 2)) || (rr_data == $past(return_selected) && rr_mask == $past(transmit_selected)))
         else $error("rr_ registers do not hold the buffer words after edge 3");
 
 endmodule
