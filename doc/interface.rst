@@ -262,7 +262,7 @@ The port names carry the ring number, for example ``seg2_rx_tuser``.
 
 No chain is longer than 800 flops.
 In the RTL each partition's ``scan_out`` equals its ``scan_in``, the top joins bits 31 to 0 to the partitions' scan ports, and bits 37 to 32 of ``scan_out`` equal those of ``scan_in``. Scan insertion stitches the chains in place of these wires, and ``scan_en`` is used only by the scan flops it inserts.
-``scan_mode`` is held low in functional operation.
+``scan_en`` and ``scan_mode`` are held low in functional operation.
 
 
 Streams
@@ -369,6 +369,9 @@ A bad frame is counted in exactly one error counter, the first that applies in t
      - EtherCAT frames
      - RX_MALFORMED
 
+For the FCS and N, every lane of a beat before ``tlast`` counts whatever ``tkeep`` says.
+The last beat counts its set ``tkeep`` bits when they run from lane 0, and eight lanes otherwise, with the lanes whose bit is clear taken as zero.
+
 A frame longer than 2,048 bytes is taken up to its ``tlast`` and is bad.
 The length field of the EtherCAT header and the circulating bits are not checked.
 
@@ -463,12 +466,14 @@ A slot's tag is live on a ring from the start of its sub-frame until the ring ac
 Both slots can have a live tag at once, and their returns may arrive in either order.
 The ring accepts a returned frame when all of these hold:
 
-- byte 10 is {7'b0, slot} and byte 11 is the sequence number, for a slot whose tag is live,
+- byte 10 is {7'b0, slot} and byte 11 is the sequence number, for a slot whose tag is live when byte 11 arrives and still live at the last byte,
 - its length is exactly that of the sub-frame as sent, padding included,
 - its FCS is correct,
 - ``tuser`` is low on its last beat.
 
 Bytes 0 to 9 are not checked, because slaves may change the source address.
+A return carries the datagram headers of its sub-frame, apart from the IRQ field and the circulating bit.
+What the merge makes of any other return is undefined.
 Every other returned frame is discarded and counted in exactly one ring counter, the first that applies in this order:
 
 #. RX_FCS_ERRORS for a bad FCS or ``tuser`` set,
@@ -482,7 +487,7 @@ A later good return for the slot rewrites all of them, and a slot that ends lost
 Two rules on the segments bound the age of a return, because an older one could match a new tag:
 
 - a return must arrive within the time of 255 sub-frame starts of its ring, or never, because the sequence number repeats after 256,
-- a return must arrive within 0x8000 ``clk`` cycles of its sub-frame's start, or never, even when WATCHDOG is set larger, because a core reset restarts the sequence numbers and the post-reset hold discards returns for only that long.
+- a return must end within 0x8000 ``clk`` cycles of its sub-frame's start, or never arrive, even when WATCHDOG is set larger, because a core reset restarts the sequence numbers and the post-reset hold discards returns for only that long.
 
 
 Flow control and backpressure
@@ -499,7 +504,7 @@ Flow control and backpressure
        Low for the two cycles after every beat with ``tlast``.
        Inside a frame the input still takes one word a cycle, so a 1,518-byte frame takes 190 cycles.
        Low for one cycle inside a frame where two datagram headers would end in adjacent words, which only datagrams shorter than about 4 bytes cause.
-       Low at the first beat of a frame while both slots are taken, until the merge has sent or dropped the oldest frame and the rings have cleared its slot.
+       Low at the first beat of a frame while both slots are taken, until the merge has read or dropped the oldest frame and the rings have cleared its slot.
        Low while any ring's assembly queue is almost full, which can happen inside a frame.
    * - ``trunk_tx_tready``
      - Low stops the merge.
@@ -601,7 +606,7 @@ All top registers are read only, so any write to them is answered with ``apb_psl
      - 0
      - frames sent at the trunk output (``tlast`` taken)
 
-A slot is in use from its frame's first word until the merge has sent its last word, or has dropped the frame for a bad verdict.
+A slot is in use from its frame's first word until the merge has read its last word from the holding buffer, or has dropped the frame for a bad verdict.
 STATUS bits 7:4 are read from the four rings' STATUS registers in parallel during the access, so bit 4+n is ring n's idle bit at that time.
 When the core has drained, RX_FRAMES equals TX_FRAMES plus the three error counters, counted since the last core reset.
 
@@ -708,6 +713,7 @@ Window writes are accepted only while the ring is idle, which keeps the window t
 Software clears the enable, polls the idle status, writes the table and sets the enable again.
 
 Windows of one ring must not overlap each other.
+Windows that are disabled or have a length of 0 cover no address, and this rule does not count them.
 A window must not reach past logical address 0xFFFF_FFFF.
 If software breaks either rule the ring's sub-frames are undefined, but every slot still completes and the core does not hang.
 Windows of different rings may overlap, and the merge then takes the lowest-numbered ring's data.
@@ -729,7 +735,7 @@ Software sets the limit from its ring's length and load.
 When a watchdog expires:
 
 - the slot's tag is retired, and later returns for it are discarded and counted as tag errors,
-- a sub-frame of the slot that has started is finished with zero bytes to its sent length and an inverted FCS,
+- a sub-frame of the slot that has started is finished with zero bytes to its sent length and an inverted FCS, and if the watchdog expires while the FCS is going out, the rest of the FCS bytes come from the inverted FCS,
 - a sub-frame of the slot that has not started is never sent and uses no sequence number,
 - a return for the slot that is being received stops being written, is taken to its ``tlast`` and is counted as a tag error,
 - the slot is reported lost (LOST counts) once the transmitter and receiver are both off its buffers and no write to them is pending.
@@ -771,6 +777,8 @@ The crossing works as follows:
 A core reset sets a flag on the APB side asynchronously.
 The flag is cleared on ``pclk`` only after the request has been withdrawn and the core is out of reset.
 While the flag is set, a pending or new access ends within a few ``pclk`` cycles with ``apb_pslverr`` and has no effect.
+A core reset that falls less than three ``pclk`` cycles before an access ends can come too late to change its response.
+The access may then end without ``apb_pslverr``, and the reset clears what it wrote, as it clears every register.
 
 
 Resets
@@ -786,7 +794,9 @@ While ``rst_n`` is low, and for at least three ``clk`` cycles after it rises:
 - frames in flight are lost, and an output frame on the trunk or a segment is cut short without ``tlast``,
 - all registers in the core return to their reset values and the window tables clear.
 
-An APB access that is in flight during the core reset, or starts within the first few ``pclk`` cycles after it, ends with ``apb_pslverr`` and has no effect.
+An APB access that is in flight during the core reset ends with ``apb_pslverr`` and has no effect, unless the reset falls less than three ``pclk`` cycles before the access ends (APB access).
+An access that starts less than two ``pclk`` cycles after ``rst_n`` rises is refused in the same way, and one that starts four or more cycles after it is performed.
+In between, either can happen.
 After the reset the rings are in the post-reset hold.
 
 A frame cut short by a core reset is never closed, so the neighbours must drop it.
@@ -834,6 +844,7 @@ The first cycle after a reset is the one that begins at the first edge of that r
      - Held with ``apb_pready`` low, because the APB side takes a new request only on the eleventh ``pclk`` edge after ``presetn`` rises, 7 cycles after it leaves reset.
        Those cycles let the acknowledge of an access that the core took before the reset finish.
        The access is then performed normally.
+       An access offered during the wait starts on the eleventh edge, also for the core-reset rules under APB access.
 
 
 Requests that meet
@@ -870,7 +881,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Counter read in a cycle in which it counts
      - The value before or after the count, which is free.
    * - APB access during a core reset
-     - ``apb_pslverr``, no effect.
+     - ``apb_pslverr``, no effect, unless the reset falls less than three ``pclk`` cycles before the access ends.
    * - ``presetn`` during a write
      - The write completes intact or has no effect.
    * - Return for a slot that has already accepted one, or whose watchdog has expired (late)
@@ -1066,7 +1077,7 @@ Each input goes straight to a register and each output comes straight from one, 
    * - ``cfg_error``
      - out
      - 1
-     - with ``cfg_ready``, access refused without effect
+     - with ``cfg_ready``, access refused without effect: an offset that is not mapped (window registers from window ``WINDOWS`` on included), a write to a read-only register, or a window write while the ring is not idle
    * - ``seg_tx_tdata``
      - out
      - 8
@@ -1107,6 +1118,7 @@ The parser drives the ``bc_`` ports and the ring relies on this order:
 
 The ring does not drop a beat.
 It raises ``sl_almost_full`` early enough for the top to stop the trunk input before its queue is full.
+After ``sl_almost_full`` rises, the parser takes no new trunk word but still broadcasts the headers, data beats and verdicts of the words it has taken.
 
 Timing at the partition ports
 -----------------------------

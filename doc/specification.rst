@@ -54,11 +54,11 @@ Data flow
 Slots
 -----
 
-Two trunk frames can be in the core at the same time.
-A frame owns a slot (0 or 1) from its first word until the merge has sent its last word.
+Two trunk frames are held in the buffers at a time, while the output queue may still hold the end of earlier ones.
+A frame owns a slot (0 or 1) from its first word until the merge has read its last word.
 It takes the slot when its first beat is accepted at the trunk input port.
 Slot s selects holding buffer s in the top, and transmit buffer s and return buffer s in each ring engine.
-The parser takes the slots in turn and the merge releases them in the same order, so frames leave in the order they arrived.
+The parser takes the slots in turn, starting with slot 0 after a core reset, and the merge releases them in the same order, so frames leave in the order they arrived.
 
 A released slot is opened to a new frame only after every ring shows ``sl_done`` low for it.
 Without this wait, a short bad frame could take the slot while a ring still shows the previous frame's done flag, and the merge would take that flag for the new frame's.
@@ -1098,9 +1098,9 @@ Two controls in the same script, with a change that is not equivalent, must fail
    * - ``rx_ready`` compares the mask count with 0 instead of 1
      - ``seg_rx_tready`` falls whenever a mask entry waits. The lows get shorter and more frequent, and stay within the 120-cycle bound, the only one the specification gives.
    * - APB core-reset flag clears with a request still up
-     - The flag can fall one ``pclk`` cycle early, in the edge where an access ends with an error. The specification says only that accesses in the first few ``pclk`` cycles after a core reset are refused.
+     - The flag can fall one ``pclk`` cycle early, in the edge where an access ends with an error. The interface specification refuses an access that starts less than two ``pclk`` cycles after ``rst_n`` rises and performs one from four cycles on, and leaves the band between free; whether the early fall can leave that band has not been analysed.
    * - ``value_skip`` without ``mask_head.entry < next_entry``
-     - It acts only on a return whose datagram length or more bit differ from the sub-frame that was sent. Such a return passes acceptance, which checks only the tag, length, FCS and ``tuser``, and the specification does not say what the merge produces from it, so no test can be derived yet.
+     - It acts only on a return whose datagram length or more bit differ from the sub-frame that was sent. Such a return passes acceptance, which checks only the tag, length, FCS and ``tuser``, and the interface specification leaves the merge's output for it undefined (Return acceptance), so no test can tell the mutant apart.
    * - a step-4 propagate of the window end's prefix inverted (top, ring 2, window 7; drawn on the RTL after release 1.4, in the CI run of commit 1fa2841)
      - Open: no test yet. The inverted net is a propagate that a later step of the prefix reads, so the mutant is observable: ring 2's window 7 gets a wrong end for a start and length whose low halves carry through that step in one particular way. The bench, which it survived, gives that window no such values.
    * - assembler ``data_window``: the wrap term of one word and lane stuck at 0 (partition; drawn in the same run)
