@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=full_rate"
     ]
   },
   "spec": "doc/specification.rst",

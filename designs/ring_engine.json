@@ -61,7 +61,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=full_rate"
     ],
     "instance": "dut.u_ring0"
   },

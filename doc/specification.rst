@@ -1056,6 +1056,8 @@ A model that returns frames only once they are complete would miss faults of the
      - Random ready on the trunk output and every segment output, random gaps on every input, both slots busy, and a ring's assembly queue almost full.
    * - registers
      - Reset value, read and write of every register, unmapped addresses (window offsets past window 7 included), read-only registers and ignored address bits.
+   * - full_rate
+     - Pairs of 1,518-byte frames offered back to back with both slots free, every ring ready and returning at once, each frame taken in 190 cycles: two LRWs over one window on every ring, and datagrams of 8 to 700 bytes on one ring.
 
 Besides the bench, these runs and scripts cover the rest of the plan:
 

@@ -169,7 +169,7 @@ class Script:
             self.wait_hold()
 
     # frames
-    def frame(self, data, tkeep=model.TKEEP_GOOD, actions=None, measure=False, keep_subframes=True):
+    def frame(self, data, tkeep=model.TKEEP_GOOD, actions=None, measure=False, keep_subframes=True, full_rate=False):
         actions = actions or {}
         result = self.core.process(data, tkeep, actions)
         output = result["output"] or b""
@@ -191,7 +191,7 @@ class Script:
             counts = result["rings"][ring]
             ring_deltas.append(nibbles([counts["tx"], counts["rx"], counts["fcs"], counts["tag"], counts["length"],
                                         counts["lost"], counts["either"]]))
-        flags = tkeep | (int(measure) << 4)
+        flags = tkeep | (int(measure) << 4) | (int(full_rate) << 5)
         arguments = [self.frame_count, flags, len(data), len(output)] + ring_words + [top_word] + ring_deltas
         arguments += pack_bytes(data) + pack_bytes(output)
         for subframe in subframes:
@@ -887,6 +887,49 @@ def run_backpressure():
     return script
 
 
+def filled_frame(generator, size, address, commands=(model.LRD, model.LWR, model.LRW)):
+    """A 1,518-byte frame of datagrams of one size from address on, the last one taking what is left."""
+    room = 1518 - 16 - 4
+    count = room // (12 + size)
+    lengths = [size] * count
+    lengths[-1] += room - count * (12 + size)
+    datagrams = []
+    for number, length in enumerate(lengths):
+        datagrams.append((generator.choice(commands), number, address, random_bytes(generator, length),
+                          generator.getrandbits(16)))
+        address += length
+    frame = frame_of(datagrams, pad_to=0)
+    assert len(frame) == 1518
+    return frame
+
+
+def run_full_rate():
+    script = Script("full_rate", 1111)
+    generator = script.random
+    script.preamble([[(0x5000, 0xFFFF)] for ring in range(model.RINGS)])
+    for ring in range(model.RINGS):
+        script.segment(ring, 1)
+    script.mode()
+    # two LRWs that fill the frame, on every ring, with a second full frame offered right behind
+    for shift in (0, 3, 37, 64, 91):
+        for number in range(2):
+            datagrams = [(model.LRW, number, 0x5000 + shift + 8 * number, random_bytes(generator, 700),
+                          generator.getrandbits(16)),
+                         (model.LRW, number, 0x5400, random_bytes(generator, 774), generator.getrandbits(16))]
+            script.frame(frame_of(datagrams, pad_to=0), measure=True, full_rate=True)
+        script.drain()
+    script.counters()
+    # one ring, frames of equal datagrams, two back to back
+    script.layout([None] * model.RINGS, enables=(True, False, False, False))
+    for size in (8, 16, 64, 128, 256, 700):
+        for number in range(2):
+            script.frame(filled_frame(generator, size, 0x5000 + 13 * number), measure=True, full_rate=True)
+        script.drain()
+    script.counters()
+    script.end()
+    return script
+
+
 def run_registers():
     script = Script("registers", 1010)
     generator = script.random
@@ -1045,7 +1088,7 @@ def check_records(name, text):
 
 
 RUNS = [run_workload, run_datagrams, run_lanes, run_errors, run_watchdog, run_reconfig, run_core_reset, run_apb_reset,
-        run_backpressure, run_registers]
+        run_backpressure, run_registers, run_full_rate]
 
 
 def main():

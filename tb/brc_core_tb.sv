@@ -175,6 +175,7 @@ module brc_core_tb;
     bit  input_dummy = 0;
     int  input_first_cycle = 0;
     int  mid_frame_stalls = 0;
+    bit  full_rate_stalled = 0;
 
     // trunk output
     int  expect_queue [$];
@@ -471,12 +472,18 @@ module brc_core_tb;
         input_taken = trunk_rx_tvalid && trunk_rx_tready;
         if (input_active && trunk_rx_tvalid && !trunk_rx_tready && input_beat > 0 && !reset_active) begin
             mid_frame_stalls++;
+            if (case_words[input_record + 2][5] && !full_rate_stalled) begin
+                full_rate_stalled = 1'b1;
+                fail($sformatf("frame %0d: trunk_rx_tready low at beat %0d of a frame that must be taken at one word a cycle",
+                               record_id(input_record), input_beat));
+            end
         end
         if (!input_taken || input_dummy) begin
             return;
         end
         if (input_beat == 0) begin
             input_first_cycle = cycle;
+            full_rate_stalled = 1'b0;
             in_flight++;
             if (in_flight > in_flight_max) begin
                 in_flight_max = in_flight;
@@ -486,6 +493,10 @@ module brc_core_tb;
             measure = case_words[input_record + 2][4];
             if (measure && cycle - input_first_cycle + 1 > parser_cycles_max) begin
                 parser_cycles_max = cycle - input_first_cycle + 1;
+            end
+            if (case_words[input_record + 2][5]) begin
+                note($sformatf("frame %0d of %0d bytes taken in %0d cycles", record_id(input_record),
+                               record_input_length(input_record), cycle - input_first_cycle + 1));
             end
             if (record_output_length(input_record) == 0) begin
                 in_flight--;
