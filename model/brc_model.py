@@ -282,7 +282,7 @@ class Core:
         result = dict(slot=slot, verdict=verdict, ethercat=ethercat, output=None, subframes={}, returns={},
                       top=top, rings={})
         for ring in self.rings:
-            result["rings"][ring.number] = dict(tx=0, rx=0, fcs=0, tag=0, length=0, lost=0, either=0)
+            result["rings"][ring.number] = dict(tx=0, rx=0, fcs=0, tag=0, length=0, lost=0, either=0, work=0)
         if verdict != "good":
             top["fcs" if verdict == "fcs" else "length" if verdict == "length" else
                 "malformed" if verdict == "malformed" else "any"] = 1
@@ -298,6 +298,7 @@ class Core:
                 continue
             action = actions.get(ring.number, NORMAL)
             counts = result["rings"][ring.number]
+            counts["work"] = 1
             if action == EXPIRED_QUEUED:
                 # the watchdog expired while the sub-frame waited behind another slot's, so it is never sent
                 counts["lost"] = 1

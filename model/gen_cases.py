@@ -189,8 +189,9 @@ class Script:
         ring_deltas = []
         for ring in range(model.RINGS):
             counts = result["rings"][ring]
+            assert counts["rx"] + counts["lost"] == counts["work"]
             ring_deltas.append(nibbles([counts["tx"], counts["rx"], counts["fcs"], counts["tag"], counts["length"],
-                                        counts["lost"], counts["either"]]))
+                                        counts["lost"], counts["either"], counts["work"]]))
         flags = tkeep | (int(measure) << 4) | (int(full_rate) << 5)
         arguments = [self.frame_count, flags, len(data), len(output)] + ring_words + [top_word] + ring_deltas
         arguments += pack_bytes(data) + pack_bytes(output)
@@ -628,8 +629,31 @@ def run_watchdog():
     runt_returns(script)
     for ring in range(model.RINGS):
         cut_returns(script, ring)
+    simultaneous_losses(script)
     script.end()
     return script
+
+
+def simultaneous_losses(script):
+    """Two slots of ring 0 lost on one edge: the limit is lowered while both watchdogs run, with no return."""
+    generator = script.random
+    script.set_watchdog(0, 20000)
+    for ring in range(model.RINGS):
+        script.segment(ring, 12 + 4 * ring, late=0x400 + 700, accept=20, stall=1700)
+    for lead in (False, True):
+        # a lead frame without ring work puts the pair in the other order of slots
+        if lead:
+            script.frame(other_frame(generator, 64))
+        for number in range(2):
+            script.frame(frame_of([(model.LRD, number, 0x6000, random_bytes(generator, 40), 0x30 + number)]),
+                         actions={0: model.DROP})
+        script.sent()
+        script.wait(2000)
+        script.set_watchdog(0, 100)
+        script.drain()
+        script.counters()
+        script.set_watchdog(0, 20000)
+    script.set_watchdog(0, 0x400)
 
 
 def slow_returns(script, frame):

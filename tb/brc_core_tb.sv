@@ -189,8 +189,8 @@ module brc_core_tb;
 
     // expected counters: top rx, fcs, length, malformed, any, tx
     int expect_top [6];
-    // per ring tx, rx, fcs, tag, length, lost, either
-    int expect_ring [4][7];
+    // per ring tx, rx, fcs, tag, length, lost, either, good frames with ring work
+    int expect_ring [4][8];
 
     // segment models
     int          subframe_queue [4][$];
@@ -925,7 +925,7 @@ module brc_core_tb;
                 end
             end
             stale_returns[ring] += lasts;
-            for (int index = 0; index < 7; index++) begin
+            for (int index = 0; index < 8; index++) begin
                 expect_ring[ring][index] = 0;
             end
             expect_ring[ring][3] = lasts;
@@ -1140,6 +1140,10 @@ module brc_core_tb;
                                expect_ring[ring][1], expect_ring[ring][2], expect_ring[ring][3], expect_ring[ring][4],
                                expect_ring[ring][5], expect_ring[ring][6]));
             end
+            if (seen[1] + seen[5] != expect_ring[ring][7]) begin
+                fail($sformatf("ring %0d RX_FRAMES %0d plus LOST %0d after drain, expected the %0d good frames with ring work",
+                               ring, seen[1], seen[5], expect_ring[ring][7]));
+            end
         end
     endtask
 
@@ -1159,7 +1163,7 @@ module brc_core_tb;
                 subframe_queue[ring].push_back(record);
             end
             delta_word = case_words[record + 10 + ring];
-            for (int index = 0; index < 7; index++) begin
+            for (int index = 0; index < 8; index++) begin
                 expect_ring[ring][index] += (delta_word >> (4 * index)) & 15;
             end
         end
@@ -1603,7 +1607,7 @@ module brc_core_tb;
             expect_top[index] = 0;
         end
         for (int ring = 0; ring < 4; ring++) begin
-            for (int index = 0; index < 7; index++) begin
+            for (int index = 0; index < 8; index++) begin
                 expect_ring[ring][index] = 0;
             end
             stall_until[ring] = 0;
