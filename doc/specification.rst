@@ -1050,6 +1050,7 @@ A model that returns frames only once they are complete would miss faults of the
      - A window write under traffic (refused), reconfiguration on a quiet trunk (idle at once), and an enable change taking effect at the next frame.
    * - core_reset
      - ``rst_n`` alone in mid-traffic with an APB access in flight, the post-reset hold, and an access on every port in the first cycle after the reset.
+       Core resets of 2 to 4 cycles at many offsets while the merge reads a frame, during header broadcasts and during a register write, each followed by frames that must come out right.
    * - apb_reset
      - ``presetn`` alone in mid-traffic, during a write at every phase of the crossing, and an APB access in the first cycle after the reset.
    * - backpressure

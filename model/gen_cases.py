@@ -142,8 +142,8 @@ class Script:
     def wait(self, cycles):
         self.operation(OP_WAIT, [cycles])
 
-    def step(self, number):
-        self.operation(OP_STEP, [number])
+    def step(self, number, *arguments):
+        self.operation(OP_STEP, [number] + list(arguments))
 
     def sent(self):
         self.operation(OP_SENT, [])
@@ -857,8 +857,77 @@ def run_core_reset():
     for ring in range(model.RINGS):
         script.read(ring_base(ring) + RING_WATCHDOG, WATCHDOG_RESET, 0xFFFFFF)
     script.read(TOP_ID, REGISTER_ID)
+    timed_resets(script, tables)
     script.end()
     return script
+
+
+AFTER_TLAST = 0
+AT_BEAT = 1
+IN_WRITE = 2
+
+
+def reads_only(generator, targets, count):
+    """A frame of LRDs and other commands, so that a frame cut by a reset leaves the slaves' memory alone."""
+    datagrams = []
+    for number in range(count):
+        length = generator.randint(1, 24)
+        if generator.random() < 0.8:
+            datagrams.append((model.LRD, number, generator.choice(targets) + generator.randint(-8, 40),
+                              random_bytes(generator, length), generator.getrandbits(16)))
+        else:
+            datagrams.append((generator.choice([APRD, FPWR, BRD, NOP]), number, generator.getrandbits(32),
+                              random_bytes(generator, length), generator.getrandbits(16)))
+    return frame_of(datagrams)
+
+
+def after_reset(script, generator, targets):
+    """Frames right behind a core reset, with the tables clear: they pass at once, during the post-reset hold."""
+    script.core.core_reset()
+    script.frame(other_frame(generator, generator.randint(64, 263)))
+    script.frame(random_frame(generator, targets, count=4))
+    script.frame(other_frame(generator, 1518))
+
+
+def timed_resets(script, tables):
+    """Core resets of 2 to 4 cycles while the merge reads a frame, during header broadcasts and during register
+    writes, each followed by frames that must come out right."""
+    generator = script.random
+    targets = [0xA000, 0xA100, 0xA200, 0xA300]
+    # the merge reading a short frame, or a long one still in the output
+    for offset, length in ((10, 3), (1, 2), (4, 4), (7, 2), (12, 3), (15, 4), (19, 2), (26, 3), (60, 2), (140, 4)):
+        size = generator.randint(64, 263) if offset < 40 else 1518
+        script.frame(other_frame(generator, size))
+        script.step(4, AFTER_TLAST, offset, length)
+        after_reset(script, generator, targets)
+    script.drain()
+    script.counters()
+    # header broadcasts into rings with tables and enables set, during the hold
+    for beat, length in ((2, 2), (3, 3), (5, 4), (8, 2), (13, 3), (21, 4), (34, 2)):
+        script.layout(tables)
+        script.frame(reads_only(generator, targets, 24))
+        script.step(4, AT_BEAT, beat, length)
+        after_reset(script, generator, targets)
+        script.drain()
+    script.counters()
+    # ring work again once the hold has ended
+    script.wait_hold()
+    for ring in range(model.RINGS):
+        script.set_watchdog(ring, RUN_WATCHDOG)
+    script.layout(tables)
+    for _ in range(6):
+        script.frame(random_frame(generator, targets, count=5))
+    script.drain()
+    script.counters()
+    # register writes in flight, with frames crossing
+    for offset, length in ((2, 2), (5, 3), (8, 4), (10, 2), (11, 3), (12, 4), (13, 2), (14, 3), (15, 4), (16, 2),
+                           (17, 3), (18, 4), (19, 2), (21, 3), (24, 4)):
+        script.frame(other_frame(generator, 1518))
+        script.frame(random_frame(generator, targets, count=6))
+        script.step(4, IN_WRITE, offset, length)
+        after_reset(script, generator, targets)
+        script.drain()
+    script.counters()
 
 
 def run_apb_reset():

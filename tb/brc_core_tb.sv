@@ -154,6 +154,8 @@ module brc_core_tb;
     bit          apb_start_now = 0;
     bit          apb_aborted = 0;
     bit          core_reset_seen = 0;
+    real         core_reset_time = 0.0;
+    real         apb_answer_time = 0.0;
     int          hold_until = 0;
     int          reset_request = 0;
     bit          reset_active = 0;
@@ -490,6 +492,7 @@ module brc_core_tb;
             end
         end
         if (input_beat == input_beats - 1) begin
+            last_record_taken = input_record;
             measure = case_words[input_record + 2][4];
             if (measure && cycle - input_first_cycle + 1 > parser_cycles_max) begin
                 parser_cycles_max = cycle - input_first_cycle + 1;
@@ -1050,6 +1053,7 @@ module brc_core_tb;
             if (apb_pready) begin
                 rdata = apb_prdata;
                 error = apb_pslverr;
+                apb_answer_time = $realtime;
                 break;
             end
             @(negedge pclk);
@@ -1240,7 +1244,7 @@ module brc_core_tb;
                     stall_cycles[argument[0]] = argument[4];
                 end
                 OP_WAIT: wait_cycles(argument[0]);
-                OP_STEP: run_step(argument[0]);
+                OP_STEP: run_step(argument[0], argument[1], argument[2], argument[3]);
                 OP_SLAVES: begin
                     slave_start[argument[0]][argument[1]] = argument[2];
                     slave_length[argument[0]][argument[1]] = argument[3];
@@ -1275,6 +1279,7 @@ module brc_core_tb;
 
     always @(negedge rst_n) begin
         core_reset_seen = 1'b1;
+        core_reset_time = $realtime;
     end
 
     function automatic int returns_queued();
@@ -1546,8 +1551,92 @@ module brc_core_tb;
         join
     endtask
 
-    task automatic run_step(int number);
-        if (test_name == "core_reset" && number == 1) begin
+    // TIMED CORE RESETS
+    // A core reset of the given length placed against the trunk input or an APB access: offset cycles after
+    // the tlast of the last queued frame is taken (at 0), at beat offset of that frame (at 1), or offset
+    // cycles after the setup phase of a WATCHDOG write (at 2).
+    localparam int AFTER_TLAST = 0;
+    localparam int AT_BEAT = 1;
+    localparam int IN_WRITE = 2;
+
+    int last_record_taken = -1;
+
+    task automatic wait_frame_point(int reference, int offset);
+        int record;
+        int waited;
+        record = send_queue.size() > 0 ? send_queue[$] : (input_active ? input_record : -1);
+        if (record < 0) begin
+            fail("timed core reset: no frame queued to place it against");
+            return;
+        end
+        waited = 0;
+        while (waited < 40000) begin
+            if (reference == AFTER_TLAST && last_record_taken == record) begin
+                break;
+            end
+            if (reference == AT_BEAT && input_active && input_record == record && input_beat >= offset) begin
+                break;
+            end
+            wait_cycles(1);
+            waited++;
+        end
+        if (waited >= 40000) begin
+            fail($sformatf("timed core reset: frame %0d never reached the point wanted", record_id(record)));
+        end
+        if (reference == AFTER_TLAST) begin
+            wait_cycles(offset);
+        end
+    endtask
+
+    task automatic step_timed_reset(int reference, int offset, int length);
+        logic [31:0] rdata;
+        bit error;
+        logic [11:0] address;
+        if (reference != IN_WRITE) begin
+            wait_frame_point(reference, offset);
+            note($sformatf("core reset of %0d cycles %0s %0d, trunk beat %0d, output beat %0d", length,
+                           reference == AFTER_TLAST ? "after the last tlast by" : "at trunk beat", offset, input_beat,
+                           output_beat));
+            reset_request = length;
+            wait (reset_active);
+            wait (!reset_active);
+            return;
+        end
+        address = 12'h408 + 12'(12'h200 * (offset % 4));
+        core_reset_seen = 1'b0;
+        fork
+            begin
+                apb_access(1'b1, address, 32'h0077_0000 + 32'(offset), rdata, error);
+                // the pclk edge that raised apb_pready came half a pclk period before the answer was sampled
+                if (core_reset_seen && core_reset_time < apb_answer_time - 10.1 && !error) begin
+                    fail($sformatf("WATCHDOG write in flight at a core reset %0d cycles into it was answered without PSLVERR",
+                                   offset));
+                end
+                if (core_reset_seen) begin
+                    note($sformatf("core reset of %0d cycles %0d cycles into a WATCHDOG write: PSLVERR %0d, rst_n fell %0.1f ns before apb_pready rose",
+                                   length, offset, error, apb_answer_time - 10.1 - core_reset_time));
+                end else begin
+                    note($sformatf("core reset of %0d cycles %0d cycles into a WATCHDOG write, after it ended: PSLVERR %0d",
+                                   length, offset, error));
+                end
+            end
+            begin
+                wait (apb_psel);
+                wait_cycles(offset);
+                reset_request = length;
+                wait (reset_active);
+                wait (!reset_active);
+            end
+        join
+        wait (!reset_active);
+        repeat (20) @(negedge pclk);
+        apb_check(address, 32'h0000_8000, 32'h00FF_FFFF, 1'b0);
+    endtask
+
+    task automatic run_step(int number, int reference, int offset, int length);
+        if (test_name == "core_reset" && number == 4) begin
+            step_timed_reset(reference, offset, length);
+        end else if (test_name == "core_reset" && number == 1) begin
             step_core_reset();
         end else if (test_name == "core_reset" && number == 2) begin
             step_short_reset();
