@@ -1038,6 +1038,7 @@ A model that returns frames only once they are complete would miss faults of the
    * - workload
      - Sustained 1,518-byte frames with work on every ring, and a frame of 64 short datagrams in one window.
        It prints ``FIGURE parser_frame_cycles N`` and ``FIGURE merge_frame_cycles N`` (goal at most 190 each) and gives the activity for power and IR drop.
+       It also prints ``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns``, from the first trunk beat offered to the rising edge that takes the last output word, which bound the window for power.
    * - datagrams
      - LRD, LWR and LRW at every byte offset, other commands and non-EtherCAT frames passing unchanged, a gap between two windows of one ring inside one datagram, a full-size LRW over abutting windows, windows of two rings overlapping, short sub-frames padded to 64 bytes, all eight windows of one ring used in one frame, a frame with the most datagrams that fit, and working counters split over two words.
    * - lanes

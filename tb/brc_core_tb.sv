@@ -189,6 +189,15 @@ module brc_core_tb;
     int  in_flight = 0;
     int  in_flight_max = 0;
 
+    // traffic window of the run, from the first beat offered to the last word out
+    real traffic_start_ns = -1.0;
+    real traffic_end_ns = -1.0;
+    int  traffic_start_cycle = 0;
+    int  traffic_end_cycle = 0;
+    int  input_beats_total = 0;
+    int  output_beats_total = 0;
+    int  output_beats_at_end = 0;
+
     // expected counters: top rx, fcs, length, malformed, any, tx
     int expect_top [6];
     // per ring tx, rx, fcs, tag, length, lost, either, good frames with ring work
@@ -467,6 +476,10 @@ module brc_core_tb;
         trunk_rx_tkeep = input_keep(input_record, input_beat);
         trunk_rx_tlast = input_beat == input_beats - 1;
         trunk_rx_tvalid = 1'b1;
+        if (traffic_start_ns < 0.0) begin
+            traffic_start_ns = $realtime;
+            traffic_start_cycle = cycle;
+        end
     endtask
 
     task automatic sample_input();
@@ -483,6 +496,7 @@ module brc_core_tb;
         if (!input_taken || input_dummy) begin
             return;
         end
+        input_beats_total++;
         if (input_beat == 0) begin
             input_first_cycle = cycle;
             full_rate_stalled = 1'b0;
@@ -527,6 +541,7 @@ module brc_core_tb;
             output_beat = trunk_tx_tlast ? 0 : output_beat + 1;
             return;
         end
+        output_beats_total++;
         record = expect_queue[0];
         length = record_output_length(record);
         beats = (length + 7) / 8;
@@ -563,6 +578,10 @@ module brc_core_tb;
             void'(expect_queue.pop_front());
             output_beat = 0;
             frames_checked++;
+            // the word moves at the next rising edge of clk
+            traffic_end_ns = $realtime - 0.1 + period_ns / 2.0;
+            traffic_end_cycle = cycle;
+            output_beats_at_end = output_beats_total;
             in_flight--;
         end
     endtask
@@ -1656,6 +1675,10 @@ module brc_core_tb;
         if (test_name == "workload") begin
             $display("FIGURE parser_frame_cycles %0d", parser_cycles_max);
             $display("FIGURE merge_frame_cycles %0d", merge_cycles_max);
+            $display("FIGURE traffic_start_ns %0.2f", traffic_start_ns);
+            $display("FIGURE traffic_end_ns %0.2f", traffic_end_ns);
+            note($sformatf("traffic window %0d cycles: trunk input beats in %0d, trunk output beats in %0d",
+                           traffic_end_cycle - traffic_start_cycle + 1, input_beats_total, output_beats_at_end));
         end
         if (test_name == "backpressure") begin
             note($sformatf("most frames in flight %0d, trunk input stalls inside a frame %0d", in_flight_max,
