@@ -1040,7 +1040,7 @@ A model that returns frames only once they are complete would miss faults of the
        It prints ``FIGURE parser_frame_cycles N`` and ``FIGURE merge_frame_cycles N`` (goal at most 190 each) and gives the activity for power and IR drop.
        It also prints ``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns``, from the first trunk beat offered to the rising edge that takes the last output word, which bound the window for power.
    * - datagrams
-     - LRD, LWR and LRW at every byte offset, other commands and non-EtherCAT frames passing unchanged, a gap between two windows of one ring inside one datagram, a full-size LRW over abutting windows, windows of two rings overlapping, short sub-frames padded to 64 bytes, all eight windows of one ring used in one frame, a frame with the most datagrams that fit, and working counters split over two words.
+     - LRD, LWR and LRW at every byte offset, other commands and non-EtherCAT frames passing unchanged, a gap between two windows of one ring inside one datagram, a full-size LRW over abutting windows, windows of two rings overlapping, short sub-frames padded to 64 bytes, all eight windows of one ring used in one frame, a frame with the most datagrams that fit, working counters split over two words, and every window of every ring rewritten with starts and lengths whose low halves carry over varied runs of bits, probed across each start and end.
    * - lanes
      - Several windows of one ring in one trunk word, returned bytes on every lane, and returns that start while the sub-frame is still being sent.
    * - errors

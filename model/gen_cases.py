@@ -369,6 +369,7 @@ def run_datagrams():
     high_windows(script)
     high_order_compare(script)
     block_edges(script)
+    end_carries(script)
     script.end()
     return script
 
@@ -431,6 +432,53 @@ def block_edges(script):
                                   generator.getrandbits(12)))
         script.frame(frame_of(datagrams))
     script.drain()
+    script.counters()
+
+
+def end_carries(script):
+    """Every window of every ring rewritten with starts and lengths whose low halves carry over varied runs of bits,
+    probed across each window's start and end."""
+    generator = script.random
+
+    def full_run():
+        rest = generator.randrange(16)
+        return 0xFFFF - rest, rest + 1 + generator.randrange(0x100)
+
+    def run_into_zeros():
+        rest = generator.randrange(8)
+        return 0x00FF - rest, rest + 1
+
+    def partial_run():
+        # the carry runs up through bits - 1 and stops at a clear bit
+        bits = generator.randrange(1, 16)
+        above = generator.getrandbits(15 - bits) << (bits + 1) if bits < 15 else 0
+        return above | ((1 << bits) - 1), 1
+
+    def anything():
+        return generator.getrandbits(16), 1 + generator.randrange(0xFFFF)
+
+    for version, shape in enumerate((full_run, run_into_zeros, partial_run, anything, full_run, anything)):
+        for ring in range(model.RINGS):
+            script.set_enable(ring, False)
+        for ring in range(model.RINGS):
+            script.poll(ring_base(ring) + RING_STATUS, 0x1, 0x1)
+            for window in range(model.WINDOWS):
+                low, length = shape()
+                high = 0x100 + 2 * (model.WINDOWS * ring + window) + 0x40 * (version % 2)
+                script.set_window(ring, window, (high << 16) | low, length)
+        for ring in range(model.RINGS):
+            script.set_enable(ring, True)
+        for ring in range(model.RINGS):
+            datagrams = []
+            for window in range(model.WINDOWS):
+                entry = script.core.rings[ring].windows[window]
+                end = entry.start + entry.length
+                datagrams.append((generator.choice([model.LRD, model.LRW]), window, end - 6,
+                                  random_bytes(generator, 12), generator.getrandbits(12)))
+                datagrams.append((model.LRD, window, entry.start - 3, random_bytes(generator, 7),
+                                  generator.getrandbits(12)))
+            script.frame(frame_of(datagrams))
+        script.drain()
     script.counters()
 
 
