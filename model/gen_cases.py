@@ -906,6 +906,7 @@ def run_core_reset():
         script.read(ring_base(ring) + RING_WATCHDOG, WATCHDOG_RESET, 0xFFFFFF)
     script.read(TOP_ID, REGISTER_ID)
     timed_resets(script, tables)
+    release_accesses(script)
     script.end()
     return script
 
@@ -913,6 +914,7 @@ def run_core_reset():
 AFTER_TLAST = 0
 AT_BEAT = 1
 IN_WRITE = 2
+AFTER_RELEASE = 3
 
 
 def reads_only(generator, targets, count):
@@ -976,6 +978,23 @@ def timed_resets(script, tables):
         after_reset(script, generator, targets)
         script.drain()
     script.counters()
+
+
+def release_accesses(script):
+    """Core resets that fall in the last few pclk cycles of a WATCHDOG write, and WATCHDOG writes that start from
+    one pclk cycle before rst_n rises to six after it, in eighths of a cycle, each behind a core reset of 2 to 8
+    cycles. The testbench reads each register back."""
+    for offset in range(9, 16):
+        for length in (2, 3, 4):
+            script.step(4, IN_WRITE, offset, length)
+            script.core.core_reset()
+    for offset in range(-8, 49):
+        script.step(4, AFTER_RELEASE, offset, (2, 3, 4, 8)[offset % 4])
+        script.core.core_reset()
+    script.counters()
+    for ring in range(model.RINGS):
+        script.read(ring_base(ring) + RING_CONTROL, 0, 0x1)
+    script.read(TOP_ID, REGISTER_ID)
 
 
 def run_apb_reset():

@@ -155,7 +155,13 @@ module brc_core_tb;
     bit          apb_aborted = 0;
     bit          core_reset_seen = 0;
     real         core_reset_time = 0.0;
+    real         rst_rise_time = -1.0;
     real         apb_answer_time = 0.0;
+    real         access_start_time = -1.0;
+    real         access_end_time = -1.0;
+    real         end_reset_fall = -1.0;
+    real         end_reset_rise = -1.0;
+    bit          end_in_reset = 0;
     int          hold_until = 0;
     int          reset_request = 0;
     bit          reset_active = 0;
@@ -1043,6 +1049,13 @@ module brc_core_tb;
 
     // APB MASTER
 
+    // an access starts at the first rising edge of its access phase
+    always @(posedge pclk) begin
+        if (apb_psel && apb_penable && access_start_time < 0.0) begin
+            access_start_time = $realtime;
+        end
+    end
+
     task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] rdata,
                               output bit error);
         int waited;
@@ -1053,6 +1066,8 @@ module brc_core_tb;
             @(negedge pclk);
         end
         apb_start_now = 1'b0;
+        access_start_time = -1.0;
+        access_end_time = -1.0;
         apb_psel = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite = write;
@@ -1086,6 +1101,12 @@ module brc_core_tb;
                 return;
             end
         end
+        // the access ends at the next rising edge, where the last core reset before it is taken
+        @(posedge pclk);
+        access_end_time = $realtime;
+        end_reset_fall = core_reset_time;
+        end_reset_rise = rst_rise_time;
+        end_in_reset = !rst_n;
         @(negedge pclk);
         apb_psel = 1'b0;
         apb_penable = 1'b0;
@@ -1301,6 +1322,73 @@ module brc_core_tb;
         core_reset_time = $realtime;
     end
 
+    // CORE RESET RULES OF AN APB ACCESS
+    // Judged against the last core reset before the access ended. An access in flight during it is refused,
+    // unless rst_n fell less than three pclk cycles before the end, when an answer without PSLVERR is allowed
+    // and the reset clears the write. One that starts after rst_n rises is refused under two pclk cycles and
+    // performed from four, and between the two a write answered without PSLVERR stays written.
+    localparam real PCLK_PERIOD_NS = 20.0;
+    localparam int RULE_REFUSED = 0;
+    localparam int RULE_PERFORMED = 1;
+    localparam int RULE_LATE_RESET = 2;
+    localparam int RULE_EARLY_START = 3;
+
+    function automatic int access_rule();
+        if (end_in_reset || access_start_time < end_reset_rise) begin
+            return (access_end_time - end_reset_fall >= 3.0 * PCLK_PERIOD_NS) ? RULE_REFUSED : RULE_LATE_RESET;
+        end
+        if (access_start_time - end_reset_rise < 2.0 * PCLK_PERIOD_NS) begin
+            return RULE_REFUSED;
+        end
+        if (access_start_time - end_reset_rise < 4.0 * PCLK_PERIOD_NS) begin
+            return RULE_EARLY_START;
+        end
+        return RULE_PERFORMED;
+    endfunction
+
+    // Judges the last access and tells whether a write by it must still be in the register
+    task automatic judge_reset_access(string what, bit write, logic [31:0] rdata, bit error, logic [31:0] read_value,
+                                      output bit kept);
+        int rule;
+        string timing;
+        kept = 1'b0;
+        if (access_end_time < 0.0) begin
+            return;
+        end
+        rule = access_rule();
+        kept = !error && (rule == RULE_PERFORMED || rule == RULE_EARLY_START);
+        if (end_in_reset || access_start_time < end_reset_rise) begin
+            timing = $sformatf("in flight at a core reset, rst_n fell %0.1f ns before its end",
+                               access_end_time - end_reset_fall);
+            if (end_in_reset) begin
+                timing = {timing, " and was still low"};
+            end
+        end else begin
+            timing = $sformatf("started %0.1f ns after rst_n rose", access_start_time - end_reset_rise);
+        end
+        if (core_reset_time > access_end_time) begin
+            timing = {timing, ", before a core reset"};
+        end
+        note($sformatf("%s %s: PSLVERR %0d", what, timing, error));
+        if (rule == RULE_REFUSED && !error) begin
+            fail($sformatf("%s %s was answered without PSLVERR", what, timing));
+        end
+        if (rule == RULE_PERFORMED && error) begin
+            fail($sformatf("%s %s was refused", what, timing));
+        end
+        if (!write && !error && rdata != read_value) begin
+            fail($sformatf("%s %s returned %h, expected %h", what, timing, rdata, read_value));
+        end
+        if (!write && error && rdata != 32'h0) begin
+            fail($sformatf("%s %s was refused with data %h, expected 0", what, timing, rdata));
+        end
+    endtask
+
+    // a write kept by the last access is cleared by any core reset that fell at or after its end
+    function automatic bit still_written(bit kept);
+        return kept && core_reset_time < access_end_time;
+    endfunction
+
     function automatic int returns_queued();
         int count;
         count = 0;
@@ -1331,23 +1419,17 @@ module brc_core_tb;
     task automatic step_core_reset();
         logic [31:0] rdata;
         bit error;
-        bit reset_before_answer;
+        bit kept;
         wait_mid_traffic();
         note($sformatf("core reset in mid-traffic, sub-frame bytes received %0d/%0d/%0d/%0d, trunk beat %0d",
                        receive_position[0], receive_position[1], receive_position[2], receive_position[3], input_beat));
-        core_reset_seen = 1'b0;
         fork
             begin
                 apb_access(1'b1, 12'h808, 32'h00AB_CDEF, rdata, error);
-                reset_before_answer = core_reset_seen;
-                if (reset_before_answer && !error) begin
-                    fail("APB write in flight at a core reset was answered without PSLVERR");
-                end
+                judge_reset_access("APB write of ring 2 WATCHDOG", 1'b1, rdata, error, 32'h0, kept);
                 if (reset_active) begin
                     apb_access(1'b0, 12'h000, 32'h0, rdata, error);
-                    if (reset_active && !error) begin
-                        fail("APB read during a core reset was answered without PSLVERR");
-                    end
+                    judge_reset_access("APB read of ID", 1'b0, rdata, error, REGISTER_ID, kept);
                 end
             end
             begin
@@ -1363,8 +1445,8 @@ module brc_core_tb;
         note($sformatf("returns of frames sent before the reset, to be discarded: %0d/%0d/%0d/%0d", stale_returns[0],
                        stale_returns[1], stale_returns[2], stale_returns[3]));
         apb_access(1'b1, 12'hA08, 32'h00C0_FFEE, rdata, error);
-        note($sformatf("APB write in the first pclk cycle after the core reset: PSLVERR %0d", error));
-        apb_check(12'hA08, error ? 32'h0000_8000 : 32'h00C0_FFEE, 32'h00FF_FFFF, 1'b0);
+        judge_reset_access("APB write of ring 3 WATCHDOG in the first pclk cycle", 1'b1, rdata, error, 32'h0, kept);
+        apb_check(12'hA08, still_written(kept) ? 32'h00C0_FFEE : 32'h0000_8000, 32'h00FF_FFFF, 1'b0);
         apb_access(1'b0, 12'h000, 32'h0, rdata, error);
         if (error || rdata != REGISTER_ID) begin
             fail($sformatf("ID read after a core reset: %h, PSLVERR %0d", rdata, error));
@@ -1418,7 +1500,6 @@ module brc_core_tb;
     // FIRST CLK CYCLE AFTER A CORE RESET
     // rst_n is released at a clk falling edge, so the first cycle after the reset runs from the next rising
     // edge for one period. The monitor records where the aligned access really fell.
-    real rst_rise_time = -1.0;
     real first_cycle_start = -1.0;
     bit  alignment_armed = 0;
     real setup_edge = -1.0;
@@ -1471,7 +1552,7 @@ module brc_core_tb;
     // A core reset of the given length in clk cycles, released so that the APB access's setup phase
     // (lead 1) or access phase (lead 0) is sampled at a pclk edge inside the first clk cycle after it.
     task automatic aligned_reset_access(int length, real fraction, bit lead, bit write, logic [11:0] address,
-                                        logic [31:0] data);
+                                        logic [31:0] data, output bit written_after_reset);
         real edge_time;
         real release_time;
         real reset_time;
@@ -1480,6 +1561,8 @@ module brc_core_tb;
         real sampled;
         logic [31:0] rdata;
         bit error;
+        bit kept;
+        written_after_reset = 1'b0;
         now = $realtime;
         edge_time = aligned_edge(now, 60.0 + (length + 2) * period_ns, fraction);
         release_time = $floor((edge_time - period_ns / 2.0) / period_ns) * period_ns;
@@ -1507,17 +1590,10 @@ module brc_core_tb;
                            lead ? "setup" : "access", sampled, first_cycle_start));
             return;
         end
-        note($sformatf("core reset of %0d cycles, APB %s with its %s phase %0.2f ns into the first clk cycle: PSLVERR %0d",
-                       length, write ? "write" : "read", lead ? "setup" : "access", sampled - first_cycle_start,
-                       error));
-        if (!error) begin
-            fail($sformatf("APB %s %h in the first clk cycle after rst_n rose answered without PSLVERR",
-                           write ? "write" : "read", address));
-        end
-        if (!write && rdata != 32'h0) begin
-            fail($sformatf("APB read %h in the first clk cycle after rst_n rose returned %h, expected 0", address,
-                           rdata));
-        end
+        judge_reset_access($sformatf("core reset of %0d cycles, APB %s %h with its %s phase %0.2f ns into the first clk cycle",
+                                     length, write ? "write" : "read", address, lead ? "setup" : "access",
+                                     sampled - first_cycle_start), write, rdata, error, REGISTER_ID, kept);
+        written_after_reset = still_written(kept);
     endtask
 
     // Core resets of the shortest allowed length and longer, each ending as an APB access reaches the port
@@ -1527,6 +1603,7 @@ module brc_core_tb;
         real fractions [3] = '{0.15, 0.5, 0.85};
         int lengths [2] = '{2, 8};
         int number;
+        bit written_after_reset;
         number = 0;
         foreach (lengths[length_index]) begin
             foreach (fractions[fraction_index]) begin
@@ -1536,11 +1613,12 @@ module brc_core_tb;
                     write = ((fraction_index + lead) % 2) == 0;
                     address = write ? 12'h408 + 12'(12'h200 * (number % 4)) : 12'h000;
                     aligned_reset_access(lengths[length_index], fractions[fraction_index], lead[0], write, address,
-                                         32'h0055_0000 + 32'(number));
+                                         32'h0055_0000 + 32'(number), written_after_reset);
                     // the core-reset flag clears a few pclk cycles after the reset has ended
                     repeat (20) @(negedge pclk);
                     if (write) begin
-                        apb_check(address, 32'h0000_8000, 32'h00FF_FFFF, 1'b0);
+                        apb_check(address, written_after_reset ? 32'h0055_0000 + 32'(number) : 32'h0000_8000,
+                                  32'h00FF_FFFF, 1'b0);
                     end
                     number++;
                 end
@@ -1552,14 +1630,11 @@ module brc_core_tb;
     task automatic step_short_reset();
         logic [31:0] rdata;
         bit error;
-        core_reset_seen = 1'b0;
+        bit kept;
         fork
             begin
                 apb_access(1'b0, 12'h000, 32'h0, rdata, error);
-                if (core_reset_seen && !error) begin
-                    fail("APB read in flight at a short core reset was answered without PSLVERR");
-                end
-                note($sformatf("APB read in flight at a short core reset: PSLVERR %0d", error));
+                judge_reset_access("APB read of ID at a short core reset", 1'b0, rdata, error, REGISTER_ID, kept);
             end
             begin
                 repeat (2) @(negedge pclk);
@@ -1577,6 +1652,7 @@ module brc_core_tb;
     localparam int AFTER_TLAST = 0;
     localparam int AT_BEAT = 1;
     localparam int IN_WRITE = 2;
+    localparam int AFTER_RELEASE = 3;
 
     int last_record_taken = -1;
 
@@ -1610,6 +1686,7 @@ module brc_core_tb;
     task automatic step_timed_reset(int reference, int offset, int length);
         logic [31:0] rdata;
         bit error;
+        bit kept;
         logic [11:0] address;
         if (reference != IN_WRITE) begin
             wait_frame_point(reference, offset);
@@ -1622,22 +1699,11 @@ module brc_core_tb;
             return;
         end
         address = 12'h408 + 12'(12'h200 * (offset % 4));
-        core_reset_seen = 1'b0;
         fork
             begin
                 apb_access(1'b1, address, 32'h0077_0000 + 32'(offset), rdata, error);
-                // the pclk edge that raised apb_pready came half a pclk period before the answer was sampled
-                if (core_reset_seen && core_reset_time < apb_answer_time - 10.1 && !error) begin
-                    fail($sformatf("WATCHDOG write in flight at a core reset %0d cycles into it was answered without PSLVERR",
-                                   offset));
-                end
-                if (core_reset_seen) begin
-                    note($sformatf("core reset of %0d cycles %0d cycles into a WATCHDOG write: PSLVERR %0d, rst_n fell %0.1f ns before apb_pready rose",
-                                   length, offset, error, apb_answer_time - 10.1 - core_reset_time));
-                end else begin
-                    note($sformatf("core reset of %0d cycles %0d cycles into a WATCHDOG write, after it ended: PSLVERR %0d",
-                                   length, offset, error));
-                end
+                judge_reset_access($sformatf("WATCHDOG write with a core reset of %0d cycles %0d cycles into it",
+                                             length, offset), 1'b1, rdata, error, 32'h0, kept);
             end
             begin
                 wait (apb_psel);
@@ -1649,11 +1715,66 @@ module brc_core_tb;
         join
         wait (!reset_active);
         repeat (20) @(negedge pclk);
-        apb_check(address, 32'h0000_8000, 32'h00FF_FFFF, 1'b0);
+        apb_check(address, still_written(kept) ? 32'h0077_0000 + 32'(offset) : 32'h0000_8000, 32'h00FF_FFFF, 1'b0);
+    endtask
+
+    // A core reset of the given length in clk cycles, placed so that a WATCHDOG write starts exactly offset eighths
+    // of a pclk cycle after rst_n rises. Falling edges of clk are at whole periods and rising edges of pclk at
+    // 10 + 20j ns, so every offset on the 2.5 ns grid is met by one of three pclk edges in a row.
+    task automatic step_release_access(int offset, int length);
+        real delay;
+        real now;
+        real start_edge;
+        real release_time;
+        real reset_time;
+        logic [31:0] rdata;
+        logic [31:0] data;
+        logic [11:0] address;
+        bit error;
+        bit kept;
+        delay = offset * PCLK_PERIOD_NS / 8.0;
+        now = $realtime;
+        start_edge = 10.0 + PCLK_PERIOD_NS * ($floor((now + 60.0 + (length + 2) * period_ns + delay) / PCLK_PERIOD_NS) + 1);
+        release_time = start_edge - delay;
+        for (int step = 0; step < 3; step++) begin
+            real cycles;
+            cycles = release_time / period_ns;
+            if (cycles - $floor(cycles + 0.5) < 0.001 && $floor(cycles + 0.5) - cycles < 0.001) begin
+                break;
+            end
+            start_edge += PCLK_PERIOD_NS;
+            release_time = start_edge - delay;
+        end
+        reset_time = release_time - length * period_ns - period_ns / 2.0;
+        address = 12'h408 + 12'(12'h200 * (offset & 3));
+        data = 32'h0066_0000 + 32'(offset & 16'hFFFF);
+        fork
+            begin
+                #(reset_time - now);
+                reset_request = length;
+            end
+            begin
+                #(start_edge - 30.0 + 0.05 - now);
+                apb_start_now = 1'b1;
+                apb_access(1'b1, address, data, rdata, error);
+            end
+        join
+        if (access_start_time - start_edge > 0.01 || start_edge - access_start_time > 0.01
+            || end_reset_rise - release_time > 0.01 || release_time - end_reset_rise > 0.01) begin
+            fail($sformatf("aligned WATCHDOG write started at %0.2f ns, rst_n rose at %0.2f ns, wanted %0.2f and %0.2f",
+                           access_start_time, end_reset_rise, start_edge, release_time));
+            return;
+        end
+        judge_reset_access($sformatf("WATCHDOG write with a core reset of %0d cycles", length), 1'b1, rdata, error,
+                           32'h0, kept);
+        repeat (20) @(negedge pclk);
+        apb_check(address, still_written(kept) ? data : 32'h0000_8000, 32'h00FF_FFFF, 1'b0);
     endtask
 
     task automatic run_step(int number, int reference, int offset, int length);
-        if (test_name == "core_reset" && number == 4) begin
+        if (test_name == "core_reset" && number == 4 && reference == AFTER_RELEASE) begin
+            step_release_access(offset, length);
+        end else if (test_name == "core_reset" && number == 4) begin
             step_timed_reset(reference, offset, length);
         end else if (test_name == "core_reset" && number == 1) begin
             step_core_reset();
