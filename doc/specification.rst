@@ -1040,7 +1040,7 @@ A model that returns frames only once they are complete would miss faults of the
        It prints ``FIGURE parser_frame_cycles N`` and ``FIGURE merge_frame_cycles N`` (goal at most 190 each) and gives the activity for power and IR drop.
        It also prints ``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns``, from the first trunk beat offered to the rising edge that takes the last output word, which bound the window for power.
    * - datagrams
-     - LRD, LWR and LRW at every byte offset, other commands and non-EtherCAT frames passing unchanged, a gap between two windows of one ring inside one datagram, a full-size LRW over abutting windows, windows of two rings overlapping, short sub-frames padded to 64 bytes, all eight windows of one ring used in one frame, a frame with the most datagrams that fit, working counters split over two words, and every window of every ring rewritten with starts and lengths whose low halves carry over varied runs of bits, probed across each start and end.
+     - LRD, LWR and LRW at every byte offset, other commands and non-EtherCAT frames passing unchanged, a gap between two windows of one ring inside one datagram, a full-size LRW over abutting windows, windows of two rings overlapping, a later datagram's header at every sub-frame byte offset with its first windowed byte at every lane of a full data beat, short sub-frames padded to 64 bytes, all eight windows of one ring used in one frame, a frame with the most datagrams that fit, working counters split over two words, and every window of every ring rewritten with starts and lengths whose low halves carry over varied runs of bits, probed across each start and end.
    * - lanes
      - Several windows of one ring in one trunk word, returned bytes on every lane, and returns that start while the sub-frame is still being sent.
    * - errors
@@ -1112,7 +1112,7 @@ Two controls in the same script, with a change that is not equivalent, must fail
    * - a step-4 propagate of the window end's prefix inverted (top, ring 2, window 7; drawn on the RTL after release 1.4, in the CI run of commit 1fa2841)
      - Open: no test yet. The inverted net is a propagate that a later step of the prefix reads, so the mutant is observable: ring 2's window 7 gets a wrong end for a start and length whose low halves carry through that step in one particular way. The bench, which it survived, gives that window no such values.
    * - assembler ``data_window``: the wrap term of one word and lane stuck at 0 (partition; drawn in the same run)
-     - Open: no test yet. Which of the 32 word and lane instances was drawn has not been read from the mutated netlist. A guess, not checked: the drawn instance is one of the last word's, which only the largest data shifts reach and the bench's random datagrams seldom give.
+     - Killed by the datagrams run since its header placements were added. Each of the 64 terms of ``take`` was made stuck at 0, stuck at 1 and inverted in a copy of the RTL and run through the datagrams and lanes runs. Before, two live terms survived stuck at 0: the wrap term of word 2 lane 6 (a later datagram whose 12 header bytes start at offset 3 to 7 with its first windowed byte at lane 0 to 4 of a full beat) and that of word 3 lane 2 (header at offset 7, first windowed byte at lane 0). Both now fail the datagrams run. The 25 that still survive stuck at 0 are terms that are never true on a selected lane, because a first datagram's 10 header bytes always start at offset 0: the no-wrap term of word 1 lanes 0 and 1 and of word 3, and the wrap term of word 0, of lane 7 in words 1 and 2, and of word 3 lanes 3 to 7. Which instance sign-off drew has still not been read from its netlist.
 
 A hand-made mutant of the window ranking also survives the bench: a written window ranked before windows with an equal start instead of after them.
 The ranking is read only among windows that a header overlaps, which are enabled and have a nonzero length.

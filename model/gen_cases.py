@@ -364,6 +364,7 @@ def run_datagrams():
     # padding after the last datagram, and a frame whose datagrams end exactly at the FCS
     script.frame(frame_of([(model.LRD, 0, 0x300, bytes(4), 0)], pad_to=200))
     script.frame(frame_of([(model.LRD, 0, 0x300, bytes(34), 0)], pad_to=0))
+    header_placements(script)
     script.drain()
     script.counters()
     high_windows(script)
@@ -372,6 +373,19 @@ def run_datagrams():
     end_carries(script)
     script.end()
     return script
+
+
+def header_placements(script):
+    """Ring 3's second sub-frame datagram with its 12 header bytes from every sub-frame byte offset, and its first
+    windowed byte at every lane of a full first data beat, so that the first beat's bytes wrap into every word and
+    lane the header and offset can reach. The first datagram's length sets the offset."""
+    for offset in range(8):
+        for low in range(8):
+            first_length = 8 + (offset - 26) % 8
+            first = bytes(0x20 + index for index in range(first_length))
+            second = bytes(0x80 + 8 * low + index for index in range(low + 16))
+            script.frame(frame_of([(model.LRD, 0x50, 0x480, first, 0x51),
+                                   (model.LRD if (offset + low) % 2 else model.LRW, 0x52, 0x400 - low, second, 0x53)]))
 
 
 def high_windows(script):
