@@ -167,9 +167,9 @@ A core reset alone (``rst_n`` low, ``presetn`` high) stops the core and keeps th
 - Frames in flight are lost, and a frame being sent on the trunk or a segment is cut short without ``tlast``.
   The trunk MAC must drop a cut frame, and the segment adapters must be reset with ``rst_n``, so that no adapter appends the next sub-frame to an open one.
 - Every register returns to its reset value and the window tables clear.
-- An APB access in flight ends with ``apb_pslverr`` and has no effect, unless the reset falls less than three ``pclk`` cycles before the access ends.
+- An APB access in flight ends with ``apb_pslverr`` and has no effect, unless the reset falls three ``pclk`` cycles or less before the access ends.
   Such an access may end without ``apb_pslverr``, and the reset then clears what it wrote, as it clears every register.
-- An access that starts less than two ``pclk`` cycles after ``rst_n`` rises is refused in the same way, and one that starts four or more cycles after it is performed; in between, either.
+- An access whose setup phase begins less than two ``pclk`` cycles after ``rst_n`` rises is refused in the same way, and one whose setup phase begins six or more cycles after it is performed; in between, either.
 - After the reset each ring holds its transmitter and discards every return for one watchdog period at its reset value, so that a sub-frame sent before the reset cannot be taken for a new one.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high) resets only the APB slave and its side of the crossing:

@@ -777,7 +777,7 @@ The crossing works as follows:
 A core reset sets a flag on the APB side asynchronously.
 The flag is cleared on ``pclk`` only after the request has been withdrawn and the core is out of reset.
 While the flag is set, a pending or new access ends within a few ``pclk`` cycles with ``apb_pslverr`` and has no effect.
-A core reset that falls less than three ``pclk`` cycles before an access ends can come too late to change its response.
+A core reset that falls three ``pclk`` cycles or less before an access ends can come too late to change its response.
 The access may then end without ``apb_pslverr``, and the reset clears what it wrote, as it clears every register.
 
 
@@ -794,8 +794,8 @@ While ``rst_n`` is low, and for at least three ``clk`` cycles after it rises:
 - frames in flight are lost, and an output frame on the trunk or a segment is cut short without ``tlast``,
 - all registers in the core return to their reset values and the window tables clear.
 
-An APB access that is in flight during the core reset ends with ``apb_pslverr`` and has no effect, unless the reset falls less than three ``pclk`` cycles before the access ends (APB access).
-An access that starts less than two ``pclk`` cycles after ``rst_n`` rises is refused in the same way, and one that starts four or more cycles after it is performed.
+An APB access that is in flight during the core reset ends with ``apb_pslverr`` and has no effect, unless the reset falls three ``pclk`` cycles or less before the access ends (APB access).
+An access whose setup phase begins less than two ``pclk`` cycles after ``rst_n`` rises is refused in the same way, and one whose setup phase begins six or more cycles after it is performed.
 In between, either can happen.
 After the reset the rings are in the post-reset hold.
 
@@ -881,7 +881,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Counter read in a cycle in which it counts
      - The value before or after the count, which is free.
    * - APB access during a core reset
-     - ``apb_pslverr``, no effect, unless the reset falls less than three ``pclk`` cycles before the access ends.
+     - ``apb_pslverr``, no effect, unless the reset falls three ``pclk`` cycles or less before the access ends.
    * - ``presetn`` during a write
      - The write completes intact or has no effect.
    * - Return for a slot that has already accepted one, or whose watchdog has expired (late)

@@ -1106,7 +1106,7 @@ Two controls in the same script, with a change that is not equivalent, must fail
    * - ``rx_ready`` compares the mask count with 0 instead of 1
      - ``seg_rx_tready`` falls whenever a mask entry waits. The lows get shorter and more frequent, and stay within the 120-cycle bound, the only one the specification gives.
    * - APB core-reset flag clears with a request still up
-     - The flag can fall one ``pclk`` cycle early, in the edge where an access ends with an error. The interface specification refuses an access that starts less than two ``pclk`` cycles after ``rst_n`` rises and performs one from four cycles on, and leaves the band between free; whether the early fall can leave that band has not been analysed.
+     - The flag can fall one ``pclk`` cycle early, in the edge where an access ends with an error. The interface specification refuses an access whose setup phase begins less than two ``pclk`` cycles after ``rst_n`` rises and performs one from six cycles on, and leaves the band between free; whether the early fall can leave that band has not been analysed.
    * - ``value_skip`` without ``mask_head.entry < next_entry``
      - It acts only on a return whose datagram length or more bit differ from the sub-frame that was sent. Such a return passes acceptance, which checks only the tag, length, FCS and ``tuser``, and the interface specification leaves the merge's output for it undefined (Return acceptance), so no test can tell the mutant apart.
    * - a step-4 propagate of the window end's prefix inverted (top, ring 2, window 7; drawn on the RTL after release 1.4, in the CI run of commit 1fa2841)
