@@ -144,3 +144,6 @@ r30m,ring_engine,r30's route through the stage at 20% slew and capacitance margi
 r31,ring_engine,window end's prefix with its steps kept (96d9806),5_4 route repair,36381,,,-0.316,-3.269,0.036,154,0 after 8 passes (37 min at 4 threads),ring_engine_r30.rst,stage figures; the sum 12 gates and off the worst paths; worst the watchdog's hold flag into the transmitter; 5 slew pins and one fanout pin in its last report
 r31g,ring_engine,r31's clock tree database with SETUP_SLACK_MARGIN=0.4 at global route,5_1 global route,36381,,,-1.155,,0.052,154,not run,ring_engine_r30.rst,the repair stopped on u_watchdog/hold_count[10] (r31 with 0.05: -0.291); not taken
 r32,ring_engine,the post-reset hold flag registered (c96e497),5_2 detailed route (stopped),,,,0.034,,0.049,190,5 left after 7 passes of its second start (38 min at 4 threads),ring_engine_r30.rst,global route after repair; the watchdog path gone from the worst; stopped unfinished to land; no routed figure
+g0,ring_engine,main at 089d224; core grid of Metal1 rails and TopMetal1 straps,5_1 global route,46660,,,0.034,0.0,0.050,200,not run,ring_engine_g0.rst,before repair -1.970; Metal5 resource 413589
+g1,ring_engine,g0 with core Metal5 straps midway between rails every 20 rows,5_1 global route,46595,,,-0.263,,0.051,371,not run,ring_engine_g0.rst,PDN clean; overflow in the bottom and transmit pair channels; -0.047 before the antenna repair; not taken
+g2,ring_engine,g0 with core Metal5 straps midway between rails in the SRAMs' rows only,5_1 global route,46666,,,0.000,0.0,0.050,203,not run,ring_engine_g0.rst,PDN clean; before repair -1.026; Metal5 resource 405205; taken
