@@ -147,6 +147,17 @@ Units of the ring engine
 - **Configuration.**
   It holds the ring's registers, the window table and the idle status, and answers the ``cfg_`` bus.
 
+The assembler's write queue holds 8 words and its descriptor queue 4 descriptors, and the parser's rate keeps both from filling.
+A datagram of length L takes 12 + L trunk bytes and gives at most 12 + L sub-frame bytes, so over any run of datagrams the sub-frame gains at most 7 bytes on the trunk.
+In any N cycles of beats the assembler therefore packs at most N + 3 words: 8 bytes a cycle, the 12 header bytes that come with a datagram's first windowed beat, those 7 bytes, and up to 7 bytes already in the open word.
+A frame's final word and its two patch writes take two more cycles without beats, and with them N cycles pack at most N + 4 words.
+The queue writes one word a cycle into the transmit buffer from the second cycle after a word is packed, and the buffer never refuses it.
+A slot's Ethernet header writes come before its first queued word, and the transmitter's reads, the receiver's mask writes and the merge's reads only reach a slot whose queued writes have drained.
+After each cycle's write the queue, its staged words and the words just packed therefore hold at most (N + 4) - (N - 2) = 6 words, which short datagrams just before a frame's end reach.
+We raise ``sl_almost_full`` at 7, so that a full-rate frame is never stopped, and 2 entries stay spare.
+The loop back to the trunk input (8 cycles of beats already taken when the level is counted) does not enter this bound.
+A descriptor counts from its header's edge 4 until its last beat reaches the ring, and the next header ends no earlier than the trunk word of that beat, so at most 2 descriptors wait and their threshold of 3 is not reached either.
+
 Special cases
 -------------
 

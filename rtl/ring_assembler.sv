@@ -42,7 +42,9 @@ module ring_assembler (
 );
 
     localparam int QUEUE_DEPTH = 8;
-    localparam int QUEUE_ALMOST_FULL = 5;
+    // Seven: trunk traffic holds at most six words here (queue, staged and packed, after the write),
+    // reached at a frame end behind short datagrams, so a full-rate frame never stops the input.
+    localparam int QUEUE_ALMOST_FULL = 7;
     localparam int DESCRIPTOR_DEPTH = 4;
     localparam int DESCRIPTOR_ALMOST_FULL = 3;
 
