@@ -505,7 +505,7 @@ Flow control and backpressure
        Inside a frame the input still takes one word a cycle, so a 1,518-byte frame takes 190 cycles.
        Low for one cycle inside a frame where two datagram headers would end in adjacent words, which only datagrams shorter than about 4 bytes cause.
        Low at the first beat of a frame while both slots are taken, until the merge has read or dropped the oldest frame and the rings have cleared its slot.
-       Low while any ring's assembly queue is almost full, which can happen inside a frame.
+       Low while any ring's assembly queue is almost full, a level that trunk traffic does not reach (specification, Units of the ring engine).
    * - ``trunk_tx_tready``
      - Low stops the merge.
        The frame goes on without loss when it rises.
@@ -900,6 +900,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - ``trunk_rx_tready`` is low until the oldest slot is free again, as given under Flow control and backpressure.
    * - A ring's assembly queue almost full
      - ``trunk_rx_tready`` is low, also inside a frame, until the queue drains.
+       Trunk traffic does not reach that level.
    * - Trunk frame during the post-reset hold
      - Taken, with its sub-frames held until the hold ends.
        Its watchdogs run meanwhile, as described under Post-reset hold.

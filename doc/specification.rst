@@ -799,7 +799,7 @@ Power grid
      - standard-cell rails
    * - ``ring_engine``
      - Metal5
-     - straps, also across the SRAMs' Metal4 supply pins
+     - straps across the SRAMs' Metal4 supply pins, and two pairs in the rows of each SRAM over the logic beside it, midway between rails and out of the channels
    * - ``ring_engine``
      - TopMetal1
      - straps, which are the partition's supply pins
@@ -835,7 +835,7 @@ The static IR drop limit of 3% per rail is shared out between the levels, becaus
      - 1.0%
      - 12 mV
 
-The drop is computed with the activity of the bench's workload run.
+The drop is computed with the activity of the bench's workload run over its traffic, from the first trunk beat to the last output word (FIGUREs traffic_start_ns and traffic_end_ns), which leaves out the post-reset hold.
 DC current density in the grid must stay within 70% of the technology LEF's limits.
 A project script checks it from the current files of the sign-off run.
 With the installed kit the limits are these.
@@ -1070,7 +1070,7 @@ A model that returns frames only once they are complete would miss faults of the
    * - apb_reset
      - ``presetn`` alone in mid-traffic, during a write at every phase of the crossing, and an APB access in the first cycle after the reset.
    * - backpressure
-     - Random ready on the trunk output and every segment output, random gaps on every input, both slots busy, and a ring's assembly queue almost full.
+     - Random ready on the trunk output and every segment output, random gaps on every input, and both slots busy. Trunk traffic does not bring a ring's assembly queue to almost full, so no run reaches it.
    * - registers
      - Reset value, read and write of every register, unmapped addresses (window offsets past window 7 included), read-only registers and ignored address bits.
    * - full_rate
