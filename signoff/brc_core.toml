@@ -29,9 +29,12 @@ lef = "$ring_engine/ring_engine.lef"
 gds = "$ring_engine/6_final.gds"
 lib = { slow_1p08V_125C_aged = "$ring_engine/ring_engine_slow_1p08V_125C_aged.lib", typical = "$ring_engine/ring_engine_typ_1p20V_25C.lib", fast = "$ring_engine/ring_engine_fast_1p32V_m40C.lib" }
 
-# POWER: the workload's power at one corner a run (-D power_corner=slow_1p08V_125C_aged for the slow aged corner)
+# POWER: the workload's traffic, from its first trunk beat to its last output word, at one corner a run
+# (-D power_corner=slow_1p08V_125C_aged for the slow aged corner)
 [power]
 corner = "$power_corner"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # MODES
 [[mode]]

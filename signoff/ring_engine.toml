@@ -21,9 +21,12 @@ lib = ["build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib = { slow_1p08V_125C_aged = "build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# POWER: the workload's power at one corner a run (-D power_corner=slow_1p08V_125C_aged for the slow aged corner)
+# POWER: the workload's traffic, from its first trunk beat to its last output word, at one corner a run
+# (-D power_corner=slow_1p08V_125C_aged for the slow aged corner)
 [power]
 corner = "$power_corner"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # MODES
 [[mode]]
