@@ -1063,10 +1063,8 @@ A model that returns frames only once they are complete would miss faults of the
    * - core_reset
      - ``rst_n`` alone in mid-traffic with an APB access in flight, the post-reset hold, and an access on every port in the first cycle after the reset.
        Core resets of 2 to 4 cycles at many offsets while the merge reads a frame, during header broadcasts and during a register write, each followed by frames that must come out right.
-       Core resets that fall in the last few ``pclk`` cycles of a write, and writes that start from one ``pclk`` cycle before ``rst_n`` rises to six after it in steps of 2.5 ns, each judged by the rules of the interface specification (APB access, Core reset alone) and read back.
-       It fails on the current RTL in two places.
-       Writes that start 80 to 110 ns after ``rst_n`` rises are refused, where the rules perform them from four ``pclk`` cycles on: the APB side clears its flag only after the core's reset synchronizer, the two-flop alive synchronizer and the flag's own synchronizer, which takes up to about 5.6 ``pclk`` cycles.
-       A reset that falls exactly three ``pclk`` cycles before the end of a write, on the same edge that captures the acknowledge, lets it end without ``apb_pslverr``.
+       Core resets that fall in the last few ``pclk`` cycles of a write, and writes whose setup phase begins from two ``pclk`` cycles before ``rst_n`` rises to seven after it in steps of 2.5 ns, each judged by the rules of the interface specification (APB access, Core reset alone) and read back.
+       The current RTL refuses a write whose setup phase begins up to 90 ns after ``rst_n`` rises and performs one from 92.5 ns, inside the band that the rules leave free, and lets a write end without ``apb_pslverr``, its value cleared, when the reset falls three ``pclk`` cycles or less before the end.
    * - apb_reset
      - ``presetn`` alone in mid-traffic, during a write at every phase of the crossing, and an APB access in the first cycle after the reset.
    * - backpressure

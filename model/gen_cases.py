@@ -995,14 +995,14 @@ def timed_resets(script, tables):
 
 
 def release_accesses(script):
-    """Core resets that fall in the last few pclk cycles of a WATCHDOG write, and WATCHDOG writes that start from
-    one pclk cycle before rst_n rises to six after it, in eighths of a cycle, each behind a core reset of 2 to 8
-    cycles. The testbench reads each register back."""
+    """Core resets that fall in the last few pclk cycles of a WATCHDOG write, and WATCHDOG writes whose setup phase
+    begins from two pclk cycles before rst_n rises to seven after it, in eighths of a cycle, each behind a core
+    reset of 2 to 8 cycles. The testbench reads each register back."""
     for offset in range(9, 16):
         for length in (2, 3, 4):
             script.step(4, IN_WRITE, offset, length)
             script.core.core_reset()
-    for offset in range(-8, 49):
+    for offset in range(-16, 57):
         script.step(4, AFTER_RELEASE, offset, (2, 3, 4, 8)[offset % 4])
         script.core.core_reset()
     script.counters()

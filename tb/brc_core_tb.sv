@@ -1049,9 +1049,9 @@ module brc_core_tb;
 
     // APB MASTER
 
-    // an access starts at the first rising edge of its access phase
+    // an access starts at the first rising edge of its setup phase
     always @(posedge pclk) begin
-        if (apb_psel && apb_penable && access_start_time < 0.0) begin
+        if (apb_psel && !apb_penable && access_start_time < 0.0) begin
             access_start_time = $realtime;
         end
     end
@@ -1101,9 +1101,11 @@ module brc_core_tb;
                 return;
             end
         end
-        // the access ends at the next rising edge, where the last core reset before it is taken
+        // The access ends at the next rising edge. rst_n can change on that very edge, so the last core reset
+        // before the end is taken just after it.
         @(posedge pclk);
         access_end_time = $realtime;
+        #0.01;
         end_reset_fall = core_reset_time;
         end_reset_rise = rst_rise_time;
         end_in_reset = !rst_n;
@@ -1324,23 +1326,35 @@ module brc_core_tb;
 
     // CORE RESET RULES OF AN APB ACCESS
     // Judged against the last core reset before the access ended. An access in flight during it is refused,
-    // unless rst_n fell less than three pclk cycles before the end, when an answer without PSLVERR is allowed
-    // and the reset clears the write. One that starts after rst_n rises is refused under two pclk cycles and
-    // performed from four, and between the two a write answered without PSLVERR stays written.
+    // unless rst_n fell three pclk cycles or less before the end, when an answer without PSLVERR is allowed
+    // and the reset clears the write. One whose setup phase begins at or after the rise of rst_n is refused
+    // under two pclk cycles and performed from six, and between the two a write answered without PSLVERR
+    // stays written.
     localparam real PCLK_PERIOD_NS = 20.0;
     localparam int RULE_REFUSED = 0;
     localparam int RULE_PERFORMED = 1;
     localparam int RULE_LATE_RESET = 2;
     localparam int RULE_EARLY_START = 3;
 
+    // Times are compared in whole picoseconds, the simulation's time step, so that a reset exactly on a
+    // boundary is judged by the rule and not by rounding.
+    function automatic longint picoseconds(real nanoseconds);
+        return longint'(nanoseconds * 1000.0);
+    endfunction
+
     function automatic int access_rule();
-        if (end_in_reset || access_start_time < end_reset_rise) begin
-            return (access_end_time - end_reset_fall >= 3.0 * PCLK_PERIOD_NS) ? RULE_REFUSED : RULE_LATE_RESET;
+        longint since_rise;
+        since_rise = picoseconds(access_start_time - end_reset_rise);
+        if (end_in_reset || since_rise < 0) begin
+            if (picoseconds(access_end_time - end_reset_fall) > picoseconds(3.0 * PCLK_PERIOD_NS)) begin
+                return RULE_REFUSED;
+            end
+            return RULE_LATE_RESET;
         end
-        if (access_start_time - end_reset_rise < 2.0 * PCLK_PERIOD_NS) begin
+        if (since_rise < picoseconds(2.0 * PCLK_PERIOD_NS)) begin
             return RULE_REFUSED;
         end
-        if (access_start_time - end_reset_rise < 4.0 * PCLK_PERIOD_NS) begin
+        if (since_rise < picoseconds(6.0 * PCLK_PERIOD_NS)) begin
             return RULE_EARLY_START;
         end
         return RULE_PERFORMED;
@@ -1357,14 +1371,14 @@ module brc_core_tb;
         end
         rule = access_rule();
         kept = !error && (rule == RULE_PERFORMED || rule == RULE_EARLY_START);
-        if (end_in_reset || access_start_time < end_reset_rise) begin
+        if (end_in_reset || picoseconds(access_start_time - end_reset_rise) < 0) begin
             timing = $sformatf("in flight at a core reset, rst_n fell %0.1f ns before its end",
                                access_end_time - end_reset_fall);
             if (end_in_reset) begin
                 timing = {timing, " and was still low"};
             end
         end else begin
-            timing = $sformatf("started %0.1f ns after rst_n rose", access_start_time - end_reset_rise);
+            timing = $sformatf("whose setup phase began %0.1f ns after rst_n rose", access_start_time - end_reset_rise);
         end
         if (core_reset_time > access_end_time) begin
             timing = {timing, ", before a core reset"};
@@ -1718,9 +1732,10 @@ module brc_core_tb;
         apb_check(address, still_written(kept) ? 32'h0077_0000 + 32'(offset) : 32'h0000_8000, 32'h00FF_FFFF, 1'b0);
     endtask
 
-    // A core reset of the given length in clk cycles, placed so that a WATCHDOG write starts exactly offset eighths
-    // of a pclk cycle after rst_n rises. Falling edges of clk are at whole periods and rising edges of pclk at
-    // 10 + 20j ns, so every offset on the 2.5 ns grid is met by one of three pclk edges in a row.
+    // A core reset of the given length in clk cycles, placed so that the setup phase of a WATCHDOG write begins
+    // exactly offset eighths of a pclk cycle after rst_n rises. Falling edges of clk are at whole periods and
+    // rising edges of pclk at 10 + 20j ns, so every offset on the 2.5 ns grid is met by one of three pclk edges
+    // in a row.
     task automatic step_release_access(int offset, int length);
         real delay;
         real now;
@@ -1754,14 +1769,14 @@ module brc_core_tb;
                 reset_request = length;
             end
             begin
-                #(start_edge - 30.0 + 0.05 - now);
+                #(start_edge - 10.0 + 0.05 - now);
                 apb_start_now = 1'b1;
                 apb_access(1'b1, address, data, rdata, error);
             end
         join
         if (access_start_time - start_edge > 0.01 || start_edge - access_start_time > 0.01
             || end_reset_rise - release_time > 0.01 || release_time - end_reset_rise > 0.01) begin
-            fail($sformatf("aligned WATCHDOG write started at %0.2f ns, rst_n rose at %0.2f ns, wanted %0.2f and %0.2f",
+            fail($sformatf("aligned WATCHDOG write set up at %0.2f ns, rst_n rose at %0.2f ns, wanted %0.2f and %0.2f",
                            access_start_time, end_reset_rise, start_edge, release_time));
             return;
         end
