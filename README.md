@@ -161,3 +161,8 @@ Yosys (read_slang, and yosys-abc for the mutant proofs), Verilator 5, Icarus Ver
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the run table and a record of each run that decided something |
+
+Three probe scripts in flow/common stay outside the build and CI; each was run at the commit that added it, on
+the database that its record names: `probe_clock_slew.tcl` (`beba2c3`, t34, runs/brc_core_t33.rst),
+`probe_trunk_first.tcl` (`581733b`, r25, runs/ring_engine_r25.rst) and `probe_antenna_round.tcl` (`050d64c`, t45a
+on release 1.3's routed top, runs/brc_core_t45.rst). The released layout needs none of them.
