@@ -799,7 +799,7 @@ Power grid
      - standard-cell rails
    * - ``ring_engine``
      - Metal5
-     - straps across the SRAMs' Metal4 supply pins, and two pairs in the rows of each SRAM over the logic beside it, midway between rails and out of the channels
+     - straps across the SRAMs' Metal4 supply pins only; the logic has none (a miss, listed in signoff/pending)
    * - ``ring_engine``
      - TopMetal1
      - straps, which are the partition's supply pins

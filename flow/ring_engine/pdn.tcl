@@ -9,28 +9,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails, Metal5 straps over the logic beside each SRAM, and upright TopMetal1 straps, which are also the
-# partition's supply pins. The rails and the Metal5 straps join the TopMetal1 straps where they cross.
+# Metal1 rails and upright TopMetal1 straps, which are also the partition's supply pins. Metal5 straps stand only
+# in the SRAM grid below. Core Metal5 straps over the logic beside the SRAMs left the detailed route with 371
+# shorts over the return buffers after 11 passes, and straps across the whole core overflowed the channels'
+# global route (runs/ring_engine_g0.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9 -spacing 33.8
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-
-# Metal5 runs east-west like the rails, and a Metal5 strap over a rail blocked that rail's via stacks to TopMetal1
-# (r1, PDN-0178 and PDN-0179), so each strap lies midway between two rails. The straps stay in the rows of the
-# SRAMs, where the SRAM grid takes their west part, and out of the channels, whose buses need Metal5. On g0's
-# placement, straps every 20 rows over the whole core took global route overflow from 191 to 271, and these
-# from 191 to 218 (runs/ring_engine_g0.rst).
-set block [ord::get_db_block]
-set core_bottom [[$block getCoreArea] yMin]
-set row_height 3.78
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "BLOCK" } { continue }
-  set first_row [expr { int(ceil(double([[$inst getBBox] yMin] - $core_bottom) / [ord::microns_to_dbu $row_height])) }]
-  add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch [expr { 16 * $row_height }] \
-    -offset [expr { ($first_row + 3.5) * $row_height }] -spacing [expr { 8 * $row_height - 1.8 }] -number_of_straps 2
-}
 
 # SRAM GRID
 # The SRAM supply pins run upright on Metal4; Metal5 straps over the macro cross every one of them.
