@@ -66,4 +66,11 @@ slack by 0.1 to 0.7 ns, so the routed figures will decide between g0 and g2. g2'
 ``u_buffers/_1716_`` (``sg13g2_o21ai_1`` at 171, 185 um in the bottom channel) driving 0.150 pF at 2.38 ns
 slew up across return buffer 0 to the pair channel. That is TopMetal1 over the SRAM, where g2 adds no strap.
 
-g2 is taken. Detailed routing, sign-off and the IR drop were not run on it.
+g2 was taken into the first start of release 1.5 (commit 89ae4f0), where it was routed in detail for the first
+time, at 12 threads. Global route read +0.008 ns after repair and -0.010 ns after its antenna repair. The
+detailed route fell from 26,535 violations to 870 in four passes and then slowly, 602, 548, 527, 508, 464, 423
+and 371 after the eleventh, while each pass grew from 35 s to 8 min (release 1.4's partition routed clean
+after 11 passes). Of the 371, 328 were shorts and 38 spacing violations between signal nets on Metal4, Metal5
+and TopMetal1, all but three between y = 200 and 400 um over the return buffers, the buffers' own nets for the
+most part. The run was stopped, and release 1.5 was started again with g0's grid (commit 812e2f7). The core grid
+on Metal5 is a listed miss.
