@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: bench model cases-check equivalent-mutants fail-demos function-top function-ring early-ring early-top floorplan-ring ci scan-shift-ring-placed own-ring own-top \
+.PHONY: bench model queue-bound cases-check equivalent-mutants fail-demos function-top function-ring early-ring early-top floorplan-ring ci scan-shift-ring-placed own-ring own-top \
         signoff signoff-ring signoff-top
 
 bench:
@@ -13,6 +13,12 @@ bench:
 
 model:
 	model/murphi/run.sh
+
+# Bounded check of the assembly queue's level against an abstract parser (24 cycles from reset, about
+# 15 minutes), and its control at a bound of 5 words, which must fail
+queue-bound:
+	cd tests/queue_bound && sby -f -d $(CURDIR)/build/queue_bound/bound bound.sby
+	cd tests/queue_bound && ! sby -f -d $(CURDIR)/build/queue_bound/control control.sby
 
 cases-check:
 	$(PYTHON) model/gen_cases.py --check

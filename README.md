@@ -131,6 +131,7 @@ partition and the synthesized top. Other targets:
 | `make bench` | builds the bench with Verilator and runs every run (`tb/run_bench.sh RUN` for one) |
 | `make equivalent-mutants` | the proofs that three surviving mutants change no output (tests/equivalent_mutants.sh, Yosys and ABC's pdr) |
 | `make model` | model-checks the slot and tag protocol with Rumur (outside CI, about 5 minutes) |
+| `make queue-bound` | the assembly queue's level bound of 6 words and the descriptor bound of 2 in a bounded check (24 cycles from reset) of the assembler behind an abstract parser, and a control at 5 words that must fail (tests/queue_bound, SymbiYosys; outside CI, about 15 minutes) |
 | `make ring-place`, `ring-cts`, `ring-grt`, `ring-route`, `ring-final` | the partition through each stage, to GDS |
 | `make ring-handoff` | the partition's netlist, GDS, LEF (with the pin edge strip opened on Metal3 and Metal5), SPEF, SDC and one timing view for each corner, in build/ring_engine |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode) in build/handoff, listed with sizes and checksums |
@@ -145,7 +146,7 @@ partition and the synthesized top. Other targets:
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with OpenROAD and
-Yosys (read_slang, and yosys-abc for the mutant proofs), Verilator 5, Icarus Verilog, KLayout, Python 3 and Rumur, xvfb-run (Debian's xvfb) for the layout pictures, and the IHP SG13G2 kit in
+Yosys (read_slang, and yosys-abc for the mutant proofs), Verilator 5, Icarus Verilog, KLayout, Python 3, Rumur, SymbiYosys with Yices (the queue bound), xvfb-run (Debian's xvfb) for the layout pictures, and the IHP SG13G2 kit in
 `$PDK_ROOT`. Only SIGNOFF PASS counts as signed off.
 
 ## Contents
