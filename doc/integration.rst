@@ -8,7 +8,7 @@ It holds the four ``ring_engine`` partitions and 18 SRAM macros.
 It has no pads, no clock generation and no analog parts, and one supply.
 
 The design is not signed off.
-Both levels have been routed to GDS and run through ``signoff``: the partition in run r18, with no router violations, and the top in run t23 on r18's hand-off, with 571 router violations left; every miss is listed at the end of these notes.
+Release 1.4 (commit b32971f) is routed to GDS at both levels with no router violation, clean LVS and DRC, and run through ``signoff``; every miss is listed at the end of these notes.
 Figures below name the run that gave them.
 Ports, frame formats and registers are in the interface specification, and the floorplan, clocking and grade in the specification.
 
@@ -181,7 +181,8 @@ An APB reset alone (``presetn`` low, ``rst_n`` high) resets only the APB slave a
 
 The clock enters at the north edge and runs down the vertical channel to the band on Metal4, then along the band as a balanced trunk to the four partitions' clock pins, on Metal4 and Metal5 at 0.40 um.
 The block's insertion delay is in its Liberty views, and the chip's tree is balanced against it.
-In the views of run t13 the ``clk`` latency is 1.61 ns to the partitions' clock pins and up to 4.36 ns at the top's own registers at the slow aged corner (1.05 and 2.68 ns typical, 0.78 and 1.96 ns fast), and the ``pclk`` latency 0.50 to 0.59 ns at the slow aged corner.
+Read the ``clk`` and ``pclk`` latencies from the views of the release that is taken (``make handoff`` writes them to build/handoff).
+The views of release 1.4 were build outputs and are not kept, and the figures of earlier runs predate the present clock trees, so no figure is given here.
 
 
 Port budgets
@@ -271,7 +272,10 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - 0.36%
      - release 1.4
 
-DC current density in the grid stays within 70% of the technology LEF's limits: 38.2% of that derated limit at worst in the partition and 73.5% at worst in the top, that is 26.7% and 51.5% of the LEF's limits (release 1.4).
+On release 1.4's average over the whole workload run, DC current density in the grid stays within 70% of the technology LEF's limits: 38.2% of that derated limit at worst in the partition and 73.5% at worst in the top, that is 26.7% and 51.5% of the LEF's limits.
+These figures, the drop above and the power below are averages over the whole workload run, 56% of which is the post-reset hold without traffic.
+Sign-off now takes them over the workload's traffic alone, which no released layout has been measured with yet.
+In an RTL simulation the nets toggle about 2.2 times as often in that window as over the whole run, so the top's current density at full load may exceed the derated limit.
 Every entry of sign-off's current files is matched to a shape of the database.
 
 .. list-table::
@@ -287,7 +291,7 @@ Every entry of sign-off's current files is matched to a shape of the database.
      - 49.44 mW
      - 231.8 mW
 
-Power is sign-off's, with the activity of the workload run (1,518-byte frames) on release 1.4's databases.
+Power is sign-off's, with the activity of the whole workload run (1,518-byte frames) on release 1.4's databases.
 The whole block counts each partition with the partition's own figure at the same corner.
 The typical figures come from the release's sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` in the same ``make signoff``.
 Power is lower at the slow aged corner because its supply is 1.08 V, and leakage is a small share at both corners.
@@ -301,7 +305,7 @@ It must be low in functional use.
 ``scan_en`` high shifts the chains and low captures.
 Both clocks shift at 25 MHz, and ``rst_n`` and ``presetn`` are held high while the chains shift and capture.
 
-The block has 38 chains with 24,121 scan flops (run t13 with r7, scan shift simulation through the routed netlists).
+The block has 38 chains with 24,703 scan flops through both levels, the longest 749 (release 1.4, scan shift simulation through the routed netlists).
 Every flop is on a chain except those of the reset and crossing synchronizers and the reset stages.
 
 .. list-table::
@@ -443,6 +447,15 @@ The block is delivered from that run's hand-off views, which are not signed off.
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
+   * - partition grid
+     - Metal1 rails and TopMetal1 straps, with Metal5 straps only over the SRAMs, against a grid on Metal5 and TopMetal1
+     - release 1.4, g0 to g2
+   * - full-load grid figures
+     - power, IR drop and current density measured only as averages over the whole workload run; the top's current density may exceed the derated limit at full load
+     - release 1.4
+   * - faults in the release's netlist
+     - two slots of a ring lost on one edge count once in LOST, and a 1,518-byte frame right behind a frame of windowed datagrams takes 191 cycles at the trunk input; both are fixed in the RTL after the release (f6f94a1, bc2121d), which no release has laid out yet
+     - release 1.4
 
 Routing, DRC and LVS pass at both levels in release 1.4.
 The partition's run in release 1.4 is SIGNOFF FAIL on setup and its record and open on slew, so the top's check of its levels is open as well.

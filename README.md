@@ -39,8 +39,9 @@ follow release 1.4, or a later run where one is named, and the table below follo
 
 ### Since release 1.4
 
-These changes came after the release and are not in it. Their figures come from the flow's stage commands at 3
-to 8 threads beside the release, not from one `make signoff`:
+These changes came after the release and are not in a finished release. Their figures come from the bench,
+from the flow's stage commands at 3 to 12 threads, and from release 1.5's unfinished run (below), not from one
+`make signoff`:
 
 - Partition RTL, the window end's sum (`91c8ff0`, `96d9806`): the low half's 16-bit sum as a Kogge-Stone prefix,
   each step's carries and propagates kept so that synthesis does not map it back into a ripple (as a function it
@@ -48,22 +49,49 @@ to 8 threads beside the release, not from one `make signoff`:
   (21 before) and off the worst paths, but setup -0.316 ns after the stage on a new worst path, the watchdog's
   hold flag into the transmitter's counters (runs/ring_engine_r30.rst).
 - Partition RTL, the hold flag (`c96e497`): `hold_active` registered from the next count, with an assertion,
-  proved from reset, that it equals `hold_count != 0`. r32 (r31 with it) reached global route at +0.034 ns after repair, overflow 190, the watchdog path gone from the worst; its detailed route was stopped at 5 violations after 7 passes, so it has no routed figure.
-- Top RTL (`43792c9`): the merge's `crc_next` is an XOR of three registers, the state's term cleared and the
-  start term loaded when a frame's first word reaches edge 7, so no select stands ahead of the CRC tree (release
-  1.4's worst path). Bench 10 of 10, four-state passes. t47, from synthesis to global route on release 1.4's
-  partition views: +0.044 ns after repair (the release: -0.002 ns on the same path), overflow 0; not routed
-  (runs/brc_core_t45.rst).
-- Top flow (`e4e1aa0`): the antenna repair on the global route keeps a 50% ratio margin (20% before). t46
-  (with a 45% slew margin as well, on release 1.4's partition views), at sign-off: 42 antenna nets (release 1.4:
-  45), 94 slew pins at slow aged (340) but 2 at typical and fast (none), setup -0.567 ns (-0.302 ns), routing
-  clean after the repair stage; its detailed route had left 63 violations after 12 passes (release 1.4: 0). The
-  slew margin stays at 20% (runs/brc_core_t45.rst).
-- Verification: on the RTL after the release the sign-off's mutant draw leaves two new survivors, an inverted
-  propagate of the window end's prefix (ring 2, window 7) and one wrap term of the assembler's data window, both
-  without a test yet; the first is observable, the second not yet analysed (both listed in the specification's
-  verification plan). The mutants check still passes: 27 of 30 and 18 of 20 at the partition, 28 of 30 and 17
-  of 20 at the top (CI run of `1fa2841`).
+  proved from reset, that it equals `hold_count != 0`. r32 reached global route at +0.034 ns after repair,
+  overflow 190; its detailed route was stopped unfinished.
+- Partition RTL, LOST (`f6f94a1`): two slots lost on the same edge counted once. `event_lost` is now the number
+  of slots lost on the edge, and LOST adds it. The watchdog run lowers WATCHDOG under two running watchdogs so
+  that both expire together, and every counter check holds RX_FRAMES plus LOST to the good frames with ring work
+  (the RTL before the fix counts 7 for 8).
+- Partition RTL, the assembly queue (`bc2121d`): `sl_almost_full` from the write queue at 7 words instead of 5.
+  Trunk traffic holds at most 6 words there (queue, staged and packed, after the cycle's write), reached at a
+  frame's end behind short datagrams, so at 5 and at 6 a 1,518-byte frame behind such a frame was stopped for a
+  cycle at its tenth beat (191 cycles). The bound is derived in the specification (Units of the ring engine) and
+  held in a bounded check of 24 cycles from reset behind an abstract parser (`make queue-bound`; a control at
+  5 words fails at step 19); an unbounded proof did not close in 40 minutes. The new bench run `full_rate` takes back-to-back 1,518-byte frames of windowed datagrams
+  (8 to 774 bytes, one and four rings) and fails on any `trunk_rx_tready` low inside them; it fails on the RTL
+  before the change and passes after it.
+- RTL assertions (`089d224`): every property that reads two or more edges back also requires reset high at each
+  edge that it reads, so none fires after a core reset shorter than its history (the merge's two latency
+  properties did, 3.5 cycles after a 3-cycle reset). Assertions only; the netlist does not change. The core_reset
+  run now places 32 resets of 2 to 4 cycles in mid-traffic, at header broadcasts and during register writes.
+- Top RTL (`43792c9`): the merge's `crc_next` is an XOR of three registers, so no select stands ahead of the CRC
+  tree (release 1.4's worst path). t47 at global route on release 1.4's views: +0.044 ns after repair (the
+  release: -0.002 ns on the same path); not routed (runs/brc_core_t45.rst).
+- Top flow (`e4e1aa0`): the antenna repair on the global route keeps a 50% ratio margin (20% before); judged
+  only with a 45% slew margin as well (t46: 42 antenna nets against 45; runs/brc_core_t45.rst).
+- Sign-off power (`30fa007`): power, the static IR drop and the current files that the current density check
+  reads are taken over the workload's traffic, from its first trunk beat to its last output word (FIGUREs
+  `traffic_start_ns` and `traffic_end_ns`, 24,856 cycles). Release 1.4's figures in the table are averages over
+  the whole run, 56% of which is the post-reset hold. In an RTL simulation of the workload the non-clock nets
+  toggle 2.2 times as often in the window as over the whole run, so the top's grid current density at full load
+  may reach about twice release 1.4's 73.5% of the derated limit, over the limit; no routed database has yet
+  been measured with the window. A second pair of Metal2 rail stripes in each strap pitch at the top (t51, to
+  halve the rails' current) stopped in detailed placement after the tree (DPL-0036, 33 output queue flops).
+- Bench: 11 runs (`full_rate` added). The APB checks follow the interface specification's core-reset rules as
+  now written (a reset three `pclk` cycles or less before an access ends may come too late to change its
+  response; an access whose setup phase begins under two `pclk` cycles after `rst_n` rises is refused, from six
+  performed). Two earlier mutant survivors now fail the bench: the inverted prefix propagate (every window of
+  every ring rewritten with carry-heavy starts and lengths) and the assembler's data-window wrap term (a later
+  datagram's header at every sub-frame offset and its first byte at every lane). 25 stuck-at-0 variants of the
+  wrap and no-wrap terms are never true on a selected lane, because a first datagram's header always starts at
+  offset 0; this was found by enumerating every placement, not proved.
+- Partition grid: core Metal5 straps (g2, two pairs in each SRAM's rows beside the macro) kept global routing as
+  before, but release 1.5's first start with them stood at 371 router violations after 11 passes and was
+  stopped; the grid is back to Metal1 rails and TopMetal1 straps with Metal5 only over the SRAMs, a listed miss
+  (runs/ring_engine_g0.rst).
 - Tried and not taken: antenna rounds after routing at the top (t45a on release 1.3's route: 20 violations left
   after 8 passes), the partition's stage at 20% slew and capacitance margins (r30m: no fewer slew pins), and a
   0.4 ns setup margin for the partition's repair at global route (r31g: the repair stopped at -1.155 ns).
