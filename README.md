@@ -103,7 +103,7 @@ from the flow's stage commands at 3 to 12 threads, and from release 1.5's unfini
 | core clock at the slow aged corner, top | as above | -0.302 ns routed and extracted, 32 endpoints (the merge's CRC state; release 1.3 -0.473 ns); shift met | release 1.4 |
 | hold, top | no miss at any corner | met at every corner, +0.056 ns at worst | release 1.4 |
 | flat timing across both levels | no miss | func setup -0.302 ns at slow aged (the top's worst path; release 1.3 -0.499 ns); shift setup -0.130 ns (`scan_en` into the APB slave, release 1.3 -0.006 ns); hold met at every corner | release 1.4, scripts/flat_timing.tcl |
-| parser frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
+| parser frame cycles, 1,518 bytes | at most 190 | 190; also back to back behind frames of windowed datagrams on the RTL after release 1.4 (release 1.4's netlist: 191 there) | bench runs workload and full_rate |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | windows per ring | 8 to 20, planned 16 | 8 | runs/sizing.rst |
 | partition cells | about 17,000 | 35,142 (flow synthesis) | ring_engine r6 |
@@ -116,11 +116,11 @@ from the flow's stage commands at 3 to 12 threads, and from release 1.5's unfini
 | antenna | no net over the ratio | partition none; top 45 nets (release 1.3 44) | release 1.4 |
 | LVS, equivalence | pass | pass at both levels | release 1.4 |
 | DRC | pass | pass at both levels (density not checked by the command) | release 1.4 |
-| static IR drop | partition 2.0%, top 1.0% | partition 0.109%, top 0.294% | release 1.4 |
-| grid current density | at most 70% of the LEF limits | partition 38.2%, top 73.5% of that 70% at worst (26.7% and 51.5% of the LEF limits), every entry matched to its shape | release 1.4, scripts/check_current_density.py |
+| static IR drop | partition 2.0%, top 1.0%, at full load | partition 0.109%, top 0.294%, averaged over the whole workload run; not yet measured over its traffic | release 1.4 |
+| grid current density | at most 70% of the LEF limits | partition 38.2%, top 73.5% of that 70% at worst (26.7% and 51.5% of the LEF limits), every entry matched to its shape, averaged over the whole workload run; not yet measured over its traffic, where the top may exceed the limit | release 1.4, scripts/check_current_density.py |
 | clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 218 misses in 245 trunk nets (release 1.3 279); top 59 in 26 (release 1.3 53) | release 1.4, scripts/clock_trunk_report.py |
-| power, activity of the workload run | | typical: partition 61.49 mW, top 287.7 mW; slow aged: partition 49.44 mW, top 231.8 mW | release 1.4 |
-| bench runs | all pass | 10 of 10; gate-level runs pass at both levels | release 1.4 |
+| power, activity of the whole workload run | | typical: partition 61.49 mW, top 287.7 mW; slow aged: partition 49.44 mW, top 231.8 mW | release 1.4 |
+| bench runs | all pass | release 1.4: 10 of 10, gate-level runs pass at both levels; the RTL after it: 11 of 11 (`full_rate` added) | release 1.4, CI run of `89ae4f0` |
 | coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.7% branches | release 1.4 |
 | mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three survivors of release 1.2's draw proved equivalent | release 1.4, tests/equivalent_mutants.sh |
 | mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release 1.4, runs/mutants.rst |
@@ -138,7 +138,7 @@ top's core reset (`9972bf8`, a gate-level bench failure), the merge's split CRC 
 (`e5f588c`, t13's timing report and the start-up gap of the APB domain), and the parser's constant last-lane
 bit (`4ed49c8`, the rtl check). Since then: the merge's CRC term of the aligned word registered at edge 7,
 its state's term registered beside the state, and the APB reset stage (`c8e85c7`, `b13aaa3`; t18's timing
-report and crossing check), and the reset-release assertions (`2cda081`). Later: the partition's input stages loaded through clock gates (`8340f5b`, r20's timing report) and the output queue's one-hot lane selects (`f391c2e`, t26's and t27's timing reports). After release 1.1: the window end taken in two edges after a window write (`421d6db`, r23d's and r23e's timing reports). After release 1.2: the ring's idle status registered (`70a1158`, r24h's timing report), the merge's edge-8 selects decoded at edge 7 (`c28b4c9`, release 1.1's timing report) and the ring's window write strobes registered (`bb98ce3`, r25's timing report). After release 1.3: the receiver's read pointer copies and the ranking compare's magnitude tree (`60cd31d`, r27's timing report), the receive slices' head load (`cce03f5`, release 1.2's flat timing) and the merge's mask quarter selects (`ec00ffe`, t41's timing report). After release 1.4: the window end's low-half sum as a prefix adder with its steps kept (`91c8ff0`, `96d9806`, release 1.4's and r30's timing reports), the merge's crc_next without the first-word select (`43792c9`, release 1.4's timing report) and the watchdog's hold flag registered (`c96e497`, r31's timing report).
+report and crossing check), and the reset-release assertions (`2cda081`). Later: the partition's input stages loaded through clock gates (`8340f5b`, r20's timing report) and the output queue's one-hot lane selects (`f391c2e`, t26's and t27's timing reports). After release 1.1: the window end taken in two edges after a window write (`421d6db`, r23d's and r23e's timing reports). After release 1.2: the ring's idle status registered (`70a1158`, r24h's timing report), the merge's edge-8 selects decoded at edge 7 (`c28b4c9`, release 1.1's timing report) and the ring's window write strobes registered (`bb98ce3`, r25's timing report). After release 1.3: the receiver's read pointer copies and the ranking compare's magnitude tree (`60cd31d`, r27's timing report), the receive slices' head load (`cce03f5`, release 1.2's flat timing) and the merge's mask quarter selects (`ec00ffe`, t41's timing report). After release 1.4: the window end's low-half sum as a prefix adder with its steps kept (`91c8ff0`, `96d9806`, release 1.4's and r30's timing reports), the merge's crc_next without the first-word select (`43792c9`, release 1.4's timing report) the watchdog's hold flag registered (`c96e497`, r31's timing report), LOST counting both slots lost on one edge (`f6f94a1`, a bench case) and the assembly queue's almost-full level raised to 7 words (`bc2121d`, a bench case of back-to-back full-size frames).
 
 ## Using it
 
