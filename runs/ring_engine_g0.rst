@@ -72,5 +72,7 @@ detailed route fell from 26,535 violations to 870 in four passes and then slowly
 and 371 after the eleventh, while each pass grew from 35 s to 8 min (release 1.4's partition routed clean
 after 11 passes). Of the 371, 328 were shorts and 38 spacing violations between signal nets on Metal4, Metal5
 and TopMetal1, all but three between y = 200 and 400 um over the return buffers, the buffers' own nets for the
-most part. The run was stopped, and release 1.5 was started again with g0's grid (commit 812e2f7). The core grid
-on Metal5 is a listed miss.
+most part. The run was stopped, and release 1.5 was started again with g0's grid (commit 812e2f7). Its second
+start met the same shorts in the same place (110 after 14 passes, runs/release_1_5.rst), so the straps were not
+shown to cause them; the global route's overflow of the new placement did. g2 is still to be routed in full, and
+the core grid on Metal5 is a listed miss until then.

@@ -146,4 +146,6 @@ r31g,ring_engine,r31's clock tree database with SETUP_SLACK_MARGIN=0.4 at global
 r32,ring_engine,the post-reset hold flag registered (c96e497),5_2 detailed route (stopped),,,,0.034,,0.049,190,5 left after 7 passes of its second start (38 min at 4 threads),ring_engine_r30.rst,global route after repair; the watchdog path gone from the worst; stopped unfinished to land; no routed figure
 g0,ring_engine,main at 089d224; core grid of Metal1 rails and TopMetal1 straps,5_1 global route,46660,,,0.034,0.0,0.050,200,not run,ring_engine_g0.rst,before repair -1.970; Metal5 resource 413589
 g1,ring_engine,g0 with core Metal5 straps midway between rails every 20 rows,5_1 global route,46595,,,-0.263,,0.051,371,not run,ring_engine_g0.rst,PDN clean; overflow in the bottom and transmit pair channels; -0.047 before the antenna repair; not taken
-g2,ring_engine,g0 with core Metal5 straps midway between rails in the SRAMs' rows only,5_1 global route,46666,,,0.000,0.0,0.050,203,not run,ring_engine_g0.rst,PDN clean; before repair -1.026; Metal5 resource 405205; in release 1.5's first start its detailed route stood at 371 after 11 passes and was stopped; not taken
+g2,ring_engine,g0 with core Metal5 straps midway between rails in the SRAMs' rows only,5_1 global route,46666,,,0.000,0.0,0.050,203,not run,ring_engine_g0.rst,PDN clean; before repair -1.026; Metal5 resource 405205; in release 1.5's first start its detailed route stood at 371 after 11 passes and was stopped; the second start without it met the same shorts; not routed in full
+rel1.5a,ring_engine,89ae4f0 (release 1.5 first start; core Metal5 straps of g2),5_2 detailed route (stopped),,,,-0.010,,,,371 left after 11 passes,release_1_5.rst,global route +0.008 after repair and -0.010 after its antenna repair; stopped
+rel1.5b,ring_engine,812e2f7 (release 1.5 second start),5_2 detailed route (stopped),,,,0.055,,0.051,1115,110 left after 14 passes,release_1_5.rst,global route after repair; shorts over return buffer 0 and the bottom channel's east end; stopped; top not built

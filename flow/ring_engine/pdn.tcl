@@ -10,9 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails and upright TopMetal1 straps, which are also the partition's supply pins. Metal5 straps stand only
-# in the SRAM grid below. Core Metal5 straps over the logic beside the SRAMs left the detailed route with 371
-# shorts over the return buffers after 11 passes, and straps across the whole core overflowed the channels'
-# global route (runs/ring_engine_g0.rst).
+# in the SRAM grid below; core straps are a listed miss (runs/ring_engine_g0.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9 -spacing 33.8

@@ -37,6 +37,12 @@ clone with an empty `build/`, in 2 h 59 min: both levels from the RTL to GDS wit
 Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. The pending rows
 follow release 1.4, or a later run where one is named, and the table below follows the release.
 
+Release 1.5, meant to lay out the RTL below at both levels, was started twice from a clean clone (commits
+`89ae4f0` and `812e2f7`) and stopped both times in the partition's detailed route, 371 and 110 violations after
+11 and 14 passes, with each pass taking longer. Its placement of the new partition netlist overflowed the global
+route by 1,115 tracks over return buffer 0 and the bottom channel's east end (release 1.4: 170). The top was not
+built, and nothing was signed off (runs/release_1_5.rst).
+
 ### Since release 1.4
 
 These changes came after the release and are not in a finished release. Their figures come from the bench,
@@ -89,8 +95,9 @@ from the flow's stage commands at 3 to 12 threads, and from release 1.5's unfini
   wrap and no-wrap terms are never true on a selected lane, because a first datagram's header always starts at
   offset 0; this was found by enumerating every placement, not proved.
 - Partition grid: core Metal5 straps (g2, two pairs in each SRAM's rows beside the macro) kept global routing as
-  before, but release 1.5's first start with them stood at 371 router violations after 11 passes and was
-  stopped; the grid is back to Metal1 rails and TopMetal1 straps with Metal5 only over the SRAMs, a listed miss
+  before. Release 1.5's first start with them stood at 371 router violations after 11 passes and was stopped,
+  and the grid went back to Metal1 rails and TopMetal1 straps with Metal5 only over the SRAMs, a listed miss; the
+  second start without them met the same shorts in the same place, so g2 is still to be routed in full
   (runs/ring_engine_g0.rst).
 - Tried and not taken: antenna rounds after routing at the top (t45a on release 1.3's route: 20 violations left
   after 8 passes), the partition's stage at 20% slew and capacitance margins (r30m: no fewer slew pins), and a
