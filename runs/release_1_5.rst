@@ -45,6 +45,12 @@ buffers' and receiver's nets). Against r40's placement of nearly the same netlis
 147) to (1,051, 412) um, the watchdog from (349, 157) to (1,414, 434) and the configuration from (908, 148) to
 (1,214, 217) (mean cell positions), while the cell density along the bottom channel did not rise.
 
+The overflow does not depend on the thread count: the same commit taken from synthesis to global route at 4
+threads (r41) and at 8 (r42) overflowed by exactly 1,115 tracks as well. It depends on the netlist: r40, whose
+only difference is the assembly queue's almost-full constant (5 instead of 7), overflowed by 200 at 4 threads.
+The partition's placement is therefore this sensitive to a small change of its logic, and the next release needs
+the congestion over return buffer 0 and at the bottom channel's east end taken out first.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20

@@ -149,3 +149,5 @@ g1,ring_engine,g0 with core Metal5 straps midway between rails every 20 rows,5_1
 g2,ring_engine,g0 with core Metal5 straps midway between rails in the SRAMs' rows only,5_1 global route,46666,,,0.000,0.0,0.050,203,not run,ring_engine_g0.rst,PDN clean; before repair -1.026; Metal5 resource 405205; in release 1.5's first start its detailed route stood at 371 after 11 passes and was stopped; the second start without it met the same shorts; not routed in full
 rel1.5a,ring_engine,89ae4f0 (release 1.5 first start; core Metal5 straps of g2),5_2 detailed route (stopped),,,,-0.010,,,,371 left after 11 passes,release_1_5.rst,global route +0.008 after repair and -0.010 after its antenna repair; stopped
 rel1.5b,ring_engine,812e2f7 (release 1.5 second start),5_2 detailed route (stopped),,,,0.055,,0.051,1115,110 left after 14 passes,release_1_5.rst,global route after repair; shorts over return buffer 0 and the bottom channel's east end; stopped; top not built
+r41,ring_engine,812e2f7 at 4 threads,5_1 global route,,,,0.055,,0.051,1115,not run,release_1_5.rst,the release's second start repeated at 4 threads: the same overflow
+r42,ring_engine,812e2f7 at 8 threads,5_1 global route,,,,0.055,,0.051,1115,not run,release_1_5.rst,the same at 8 threads; r40 (the queue constant at 5) gave 200

@@ -40,8 +40,9 @@ follow release 1.4, or a later run where one is named, and the table below follo
 Release 1.5, meant to lay out the RTL below at both levels, was started twice from a clean clone (commits
 `89ae4f0` and `812e2f7`) and stopped both times in the partition's detailed route, 371 and 110 violations after
 11 and 14 passes, with each pass taking longer. Its placement of the new partition netlist overflowed the global
-route by 1,115 tracks over return buffer 0 and the bottom channel's east end (release 1.4: 170). The top was not
-built, and nothing was signed off (runs/release_1_5.rst).
+route by 1,115 tracks over return buffer 0 and the bottom channel's east end (release 1.4: 170), at 4, 8 and 12
+threads alike, where the same netlist with the queue's old constant overflowed by 200. The top was not built, and
+nothing was signed off (runs/release_1_5.rst).
 
 ### Since release 1.4
 
