@@ -30,8 +30,8 @@ clone with an empty `build/`, in 2 h 59 min: both levels from the RTL to GDS wit
   met at every corner and shift setup, port skew and clock slew pass. Open: setup -0.302 ns at slow aged on 32
   endpoints (the merge's CRC state behind its first-word select), 340 slew pins, 45 antenna nets, and the
   partition's run (levels). The record failed on release 1.3's figures and has since been recorded.
-- Own checks: scan shift at both levels, current density (38.2% and 73.5% of the 70% derated limit), outline and
-  four-state pass. Both clock trunks (218 and 59 misses) and flat timing (func setup -0.302 ns at slow aged, the
+- Own checks: scan shift at both levels, current density (38.2% and 73.5% of the 70% derated limit, averaged over
+  the whole workload run), outline and four-state pass. Both clock trunks (218 and 59 misses) and flat timing (func setup -0.302 ns at slow aged, the
   top's worst path; shift -0.130 ns) are open.
 
 Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. The pending rows
