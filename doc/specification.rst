@@ -1119,7 +1119,7 @@ Two controls in the same script, with a change that is not equivalent, must fail
    * - ``value_skip`` without ``mask_head.entry < next_entry``
      - It acts only on a return whose datagram length or more bit differ from the sub-frame that was sent. Such a return passes acceptance, which checks only the tag, length, FCS and ``tuser``, and the interface specification leaves the merge's output for it undefined (Return acceptance), so no test can tell the mutant apart.
    * - a step-4 propagate of the window end's prefix inverted (top, ring 2, window 7; drawn on the RTL after release 1.4, in the CI run of commit 1fa2841)
-     - Open: no test yet. The inverted net is a propagate that a later step of the prefix reads, so the mutant is observable: ring 2's window 7 gets a wrong end for a start and length whose low halves carry through that step in one particular way. The bench, which it survived, gives that window no such values.
+     - Killed by the datagrams run since it rewrites every window of every ring with starts and lengths whose low halves carry through all 16 bits, into zeros, partway or at random, and probes across each window's start and end. Hand-made copies of the RTL with the last step's propagate inverted at each bit 8 to 15 of ring 2's window 7 all fail it; the sign-off's own draw has not been repeated on this instance.
    * - assembler ``data_window``: the wrap term of one word and lane stuck at 0 (partition; drawn in the same run)
      - Killed by the datagrams run since its header placements were added. Each of the 64 terms of ``take`` was made stuck at 0, stuck at 1 and inverted in a copy of the RTL and run through the datagrams and lanes runs. Before, two live terms survived stuck at 0: the wrap term of word 2 lane 6 (a later datagram whose 12 header bytes start at offset 3 to 7 with its first windowed byte at lane 0 to 4 of a full beat) and that of word 3 lane 2 (header at offset 7, first windowed byte at lane 0). Both now fail the datagrams run. The 25 that still survive stuck at 0 are terms that are never true on a selected lane, because a first datagram's 10 header bytes always start at offset 0: the no-wrap term of word 1 lanes 0 and 1 and of word 3, and the wrap term of word 0, of lane 7 in words 1 and 2, and of word 3 lanes 3 to 7. Which instance sign-off drew has still not been read from its netlist.
 
