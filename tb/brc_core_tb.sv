@@ -183,7 +183,9 @@ module brc_core_tb;
     bit  input_dummy = 0;
     int  input_first_cycle = 0;
     int  mid_frame_stalls = 0;
-    bit  full_rate_stalled = 0;
+    int  full_rate_low_record = 0;
+    int  full_rate_low_beat = 0;
+    int  full_rate_low_cycles = 0;
 
     // trunk output
     int  expect_queue [$];
@@ -488,16 +490,27 @@ module brc_core_tb;
         end
     endtask
 
+    // a low is reported once it ends, with its length
+    function automatic void report_full_rate_low();
+        fail($sformatf("frame %0d: trunk_rx_tready low at beat %0d for %0d cycles, in a frame that must be taken at one word a cycle",
+                       record_id(full_rate_low_record), full_rate_low_beat, full_rate_low_cycles));
+        full_rate_low_cycles = 0;
+    endfunction
+
     task automatic sample_input();
         bit measure;
         input_taken = trunk_rx_tvalid && trunk_rx_tready;
         if (input_active && trunk_rx_tvalid && !trunk_rx_tready && input_beat > 0 && !reset_active) begin
             mid_frame_stalls++;
-            if (case_words[input_record + 2][5] && !full_rate_stalled) begin
-                full_rate_stalled = 1'b1;
-                fail($sformatf("frame %0d: trunk_rx_tready low at beat %0d of a frame that must be taken at one word a cycle",
-                               record_id(input_record), input_beat));
+            if (case_words[input_record + 2][5]) begin
+                if (full_rate_low_cycles == 0) begin
+                    full_rate_low_record = input_record;
+                    full_rate_low_beat = input_beat;
+                end
+                full_rate_low_cycles++;
             end
+        end else if (full_rate_low_cycles > 0) begin
+            report_full_rate_low();
         end
         if (!input_taken || input_dummy) begin
             return;
@@ -505,7 +518,6 @@ module brc_core_tb;
         input_beats_total++;
         if (input_beat == 0) begin
             input_first_cycle = cycle;
-            full_rate_stalled = 1'b0;
             in_flight++;
             if (in_flight > in_flight_max) begin
                 in_flight_max = in_flight;
@@ -1805,6 +1817,9 @@ module brc_core_tb;
     endtask
 
     task automatic finish_run();
+        if (full_rate_low_cycles > 0) begin
+            report_full_rate_low();
+        end
         note($sformatf("longest segn_rx_tready low outside a core reset %0d/%0d/%0d/%0d cycles",
                        receive_ready_low_max[0], receive_ready_low_max[1], receive_ready_low_max[2],
                        receive_ready_low_max[3]));
