@@ -74,7 +74,8 @@
       "+test=apb_reset",
       "+test=backpressure",
       "+test=registers",
-      "+test=full_rate"
+      "+test=full_rate",
+      "+test=frame_tails"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,7 +62,8 @@
       "+test=apb_reset",
       "+test=backpressure",
       "+test=registers",
-      "+test=full_rate"
+      "+test=full_rate",
+      "+test=frame_tails"
     ],
     "instance": "dut.u_ring0"
   },

@@ -1,6 +1,7 @@
 import os
 import random
 import sys
+from functools import partial
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -1104,6 +1105,69 @@ def run_full_rate():
     return script
 
 
+
+def tail_frame(generator, size, address, command=model.LRD):
+    """A good frame of size bytes, 8k or 8k - 1, with no padding: a two-byte BRD, then one logical datagram that
+    ends at the FCS, so that its last data beat begins in the frame's last word."""
+    assert size % 8 in (0, 7)
+    datagrams = [(BRD, 0, 0, bytes(2), 0),
+                 (command, 1, address, random_bytes(generator, size - 46), generator.getrandbits(16))]
+    frame = frame_of(datagrams, pad_to=0)
+    assert len(frame) == size
+    return frame
+
+
+def cut_frame(generator, cut, length, address, good_fcs):
+    """An LRW of length bytes from byte 16, cut at byte cut and closed with an FCS, good or wrong."""
+    body = frame_of([(model.LRW, 2, address, random_bytes(generator, length), 0)], pad_to=0)[:cut]
+    frame = refcs(body)
+    return frame if good_fcs else corrupt_fcs(frame)
+
+
+def run_frame_tails():
+    script = Script("frame_tails", 1212)
+    generator = script.random
+    tables = [[(0x6000, 64), (0x6800, 16)], [(0x6040, 64)], [(0x6100, 256)], [(0x6200, 1024)]]
+    script.preamble(tables)
+    for ring in range(model.RINGS):
+        script.segment(ring, 1)
+    script.mode()
+    # good frames whose last data beat begins in their last word, and frames cut inside a long LRW
+    leaders = [
+        partial(tail_frame, generator, 72, 0x6030),
+        partial(cut_frame, generator, 60, 1400, 0x6000, True),
+        partial(tail_frame, generator, 231, 0x6040),
+        partial(cut_frame, generator, 200, 1400, 0x6020, False),
+        partial(tail_frame, generator, 232, 0x9000),
+        partial(cut_frame, generator, 60, 2047, 0x6040, True),
+        partial(tail_frame, generator, 392, 0x6100),
+        partial(cut_frame, generator, 60, 1400, 0x6060, False),
+        partial(tail_frame, generator, 64, 0x6800),
+        partial(cut_frame, generator, 200, 1400, 0x6080, True),
+        partial(tail_frame, generator, 127, 0x6200),
+        partial(cut_frame, generator, 60, 2047, 0x60A0, False),
+        partial(tail_frame, generator, 504, 0x6000),
+        partial(tail_frame, generator, 1000, 0x6180),
+        partial(tail_frame, generator, 1511, 0x9100),
+        partial(tail_frame, generator, 1512, 0x6000),
+    ]
+    followers = [
+        partial(full_frame, model.LRW, 0x6000, generator),
+        partial(filled_frame, generator, 100, 0x6080, commands=(model.LRD, model.LRW)),
+        partial(full_frame, model.LRD, 0x9000, generator),
+        partial(other_frame, generator, 1518),
+    ]
+    for enables in ((True, True, True, True), (False, False, False, False), (True, False, True, False)):
+        script.layout([None] * model.RINGS, enables=enables)
+        for number, leader in enumerate(leaders):
+            script.frame(leader())
+            script.frame(followers[number % len(followers)](), measure=True, full_rate=True)
+            script.drain()
+        script.counters()
+    script.end()
+    return script
+
+
 def run_registers():
     script = Script("registers", 1010)
     generator = script.random
@@ -1262,7 +1326,7 @@ def check_records(name, text):
 
 
 RUNS = [run_workload, run_datagrams, run_lanes, run_errors, run_watchdog, run_reconfig, run_core_reset, run_apb_reset,
-        run_backpressure, run_registers, run_full_rate]
+        run_backpressure, run_registers, run_full_rate, run_frame_tails]
 
 
 def main():

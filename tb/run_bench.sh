@@ -7,7 +7,7 @@ object_dir=$build/obj${BENCH_RTL:+_alt}
 rtl_dir=${BENCH_RTL:-rtl}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload datagrams lanes errors watchdog reconfig core_reset apb_reset backpressure registers full_rate)
+    runs=(workload datagrams lanes errors watchdog reconfig core_reset apb_reset backpressure registers full_rate frame_tails)
 fi
 
 if [ -z "${PDK_ROOT:-}" ]; then
