@@ -501,7 +501,8 @@ Flow control and backpressure
      - Behaviour
    * - ``trunk_rx_tready``
      - Low during a core reset and for at least three ``clk`` cycles after ``rst_n`` rises.
-       Low for the two cycles after every beat with ``tlast``.
+       Low for the two cycles after every beat with ``tlast``, and for a third where the frame still owes a datagram beat at its last word.
+       That is a good frame whose last data beat begins in its last word, or a frame that ends inside a datagram.
        Inside a frame the input still takes one word a cycle, so a 1,518-byte frame takes 190 cycles.
        Low for one cycle inside a frame where two datagram headers would end in adjacent words, which only datagrams shorter than about 4 bytes cause.
        Low at the first beat of a frame while both slots are taken, until the merge has read or dropped the oldest frame and the rings have cleared its slot.
@@ -1112,7 +1113,7 @@ The parser drives the ``bc_`` ports and the ring relies on this order:
 - For each trunk frame there is one ``bc_frame_valid`` at its first word.
 - Then, for each logical datagram with a length of at least 1 in an EtherCAT frame and in frame order, there is one ``bc_hdr_valid`` followed by ceil(length/8) data beats, the last with ``bc_data_last``.
 - Then there is one ``bc_verdict_valid``, after the frame's last data beat.
-  A frame that ends inside a datagram still gets all of that datagram's data beats, zero padded, before its bad verdict.
+  A frame that ends inside a datagram gets one more beat of that datagram, marked ``bc_data_last``, before its bad verdict, and the rest of the datagram is never sent.
 - A non-EtherCAT frame, or one without a logical datagram, gives ``bc_frame_valid`` and ``bc_verdict_valid`` only.
 - Headers are at least 2 cycles apart, and a header may come while the previous datagram's beats are still being sent.
 - A datagram's first data beat leaves the parser's register at least 4 cycles after its header did, which gives the ring time to write the descriptor.

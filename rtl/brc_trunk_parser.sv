@@ -73,6 +73,7 @@ module brc_trunk_parser (
     logic [72:0] offer_data;
     logic        take_enable;
     logic        take;
+    logic        tail_owed;
 
     assign port_accept = trunk_rx_tvalid && trunk_rx_tready;
     assign trunk_rx_tready = admit_q && slice_in_ready;
@@ -98,6 +99,7 @@ module brc_trunk_parser (
     // frame cannot meet the previous frame's done flag in the merge.
     // Two idle cycles follow every last beat, the time the parser needs to issue the verdict
     // before the next frame start, so that back-to-back frames never stall inside a frame.
+    // A frame that still owes a data beat at its last word gets a third, for the closing beat.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             almost_full_q <= 1'b0;
@@ -109,7 +111,7 @@ module brc_trunk_parser (
         end else begin
             almost_full_q <= |ring_almost_full;
             frame_gap_q <= port_accept && trunk_rx_tlast;
-            admit_q <= !almost_full_q && !(port_accept && trunk_rx_tlast) && !frame_gap_q && (port_in_frame_next || !(slot_in_use_next[port_slot_next] || slot_draining[port_slot_next]));
+            admit_q <= !almost_full_q && !(port_accept && trunk_rx_tlast) && !frame_gap_q && !tail_owed && (port_in_frame_next || !(slot_in_use_next[port_slot_next] || slot_draining[port_slot_next]));
             port_in_frame <= port_in_frame_next;
             port_slot <= port_slot_next;
             slot_in_use <= slot_in_use_next;
@@ -173,9 +175,11 @@ module brc_trunk_parser (
     assign a_real = a_valid && !a_virtual;
     assign a_real_last = a_real && a_last;
 
-    // The word after a frame's last one waits until the verdict has been issued
+    // The word after a frame's last one waits until the verdict has been issued. A datagram still owing
+    // beats at the last word gets one zero word, which carries its closing beat.
     assign take_enable = (state == STATE_NORMAL) && !almost_full_q && !a_real_last && !bubble;
-    assign inject = (state == STATE_FLUSH) && !almost_full_q && !context_finishing;
+    assign tail_owed = a_real_last && context_active_next;
+    assign inject = (tail_owed || ((state == STATE_FLUSH) && !context_finishing)) && !almost_full_q;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -197,9 +201,9 @@ module brc_trunk_parser (
     end
 
     // Word data loads whenever a word is offered, taken or not, because it only counts while a_valid is set.
-    // In the flush state no word is taken and the injected words are zero.
+    // The injected word is zero.
     always_ff @(posedge clk) begin
-        if (state == STATE_FLUSH) begin
+        if (inject) begin
             a_data <= 64'd0;
             a_keep <= 8'd0;
             a_last <= 1'b0;
@@ -348,8 +352,9 @@ module brc_trunk_parser (
     logic        context_active_next;
     logic [2:0]  last_beat_count;
 
-    assign emit = a_valid && context_active && (a_index >= context_first);
-    assign emit_last = emit && (a_index == context_last);
+    // The injected word closes the datagram, so a frame cut inside one sends one beat of it, not the rest
+    assign emit = a_valid && context_active && ((a_index >= context_first) || a_virtual);
+    assign emit_last = emit && ((a_index == context_last) || a_virtual);
     assign context_finishing = emit_last;
 
     always_comb begin
