@@ -1074,7 +1074,7 @@ A model that returns frames only once they are complete would miss faults of the
    * - full_rate
      - Pairs of 1,518-byte frames offered back to back with both slots free, every ring ready and returning at once, each frame taken in 190 cycles: two LRWs over one window on every ring, and datagrams of 8 to 700 bytes on one ring.
    * - frame_tails
-     - Pairs of frames offered with ``trunk_rx_tvalid`` held high, so that the second follows the first after only the two cycles in which ``trunk_rx_tready`` is low after ``tlast``.
+     - Pairs of frames offered with ``trunk_rx_tvalid`` held high, so that the second follows the first as soon as ``trunk_rx_tready`` rises after the first one's ``tlast`` (three cycles later for these first frames).
        The second frame is 1,518 bytes long and must be taken in 190 cycles, with ``trunk_rx_tready`` high from its second beat to its ``tlast``, and each low there is reported with its beat and length.
        A good first frame has 8k or 8k-1 bytes (72, 231, 232 and 392 among others) and no padding, and holds a BRD and then an LRD whose last data beat begins in the frame's last word.
        A bad first frame is cut at byte 60 or 200 inside an LRW of 1,400 or 2,047 bytes and closed with a good FCS (malformed) or a wrong one.

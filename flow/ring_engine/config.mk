@@ -17,6 +17,8 @@ export SCAN_RESET_STAGES = reset_stage
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# The pair's own cells take 29 and 36% of the two pair channels, so the placer may fill 30% with other logic
+export PAIR_CHANNEL_DENSITY = 30
 export GPL_TIMING_DRIVEN = 1
 # Each SRAM pair's registers and slot selects go into the channel between its pins
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl

@@ -1,8 +1,8 @@
 # PAIR CHANNELS
 # Each SRAM pair's own cells go into the channel between its pins: the registers and slot selects behind the
 # read data pins, and the stage registers, selects and ties in front of the other inputs. The global placer
-# kept out of the channel (a soft blockage); detailed placement legalizes the cells there. Past the cell on an
-# input pin, a cell moves only when all its loads belong to the pair, so that the shared merge request
+# fills the channel only in part (a partial blockage); detailed placement legalizes the cells there. Past the cell
+# on an input pin, a cell moves only when all its loads belong to the pair, so that the shared merge request
 # registers stay where the placer put them. This comes ahead of scan stitching, which orders the chains by location.
 source [file dirname [info script]]/plan.tcl
 
@@ -121,6 +121,8 @@ foreach {lower upper} $srams {
     utl::error FLW 940 "Pair channel: [$lower getName] and [$upper getName] do not face each other"
   }
 
+  set unit [lindex [split [$lower getName] /] 0]
+
   # Cells by name, each with the x of the SRAM pin it was reached from
   set cells [dict create]
   set forward {}
@@ -140,7 +142,7 @@ foreach {lower upper} $srams {
       } else {
         set driver [net_driver $net]
         if { $driver != "" } {
-          lappend backward [list [$driver getInst] $pin_x 0]
+          lappend backward [list [$driver getInst] $pin_x 0 0]
         }
       }
     }
@@ -171,27 +173,36 @@ foreach {lower upper} $srams {
   }
 
   # In front of the other inputs: back to the first register. Past the cell on the pin, only cells that serve
-  # the pair alone.
+  # the pair alone. A stage register on the pin takes its data select along, or the select's output crosses
+  # the SRAM to the register once for each slot; only the buffers' own cells go, since a moved receiver gate
+  # would put its several inputs across instead of one (r43: 150 nets over return buffer 0, 1,075 overflow).
   while { [llength $backward] > 0 } {
     set next {}
     foreach entry $backward {
-      lassign $entry inst pin_x depth
+      lassign $entry inst pin_x depth beyond
       if { ![is_logic $inst] || [dict exists $cells [$inst getName]] } {
         continue
       }
       if { $depth > 0 && ![owned $inst $cells $pair] } {
         continue
       }
+      if { $beyond && [lindex [split [$inst getName] /] 0] ne $unit } {
+        continue
+      }
       dict set cells [$inst getName] [list $inst $pin_x]
       set depth [level $inst $depth]
-      if { [is_register $inst] || $depth >= $depth_limit } {
+      set through [expr { [is_register $inst] && $depth == 1 }]
+      if { ([is_register $inst] && !$through) || $depth >= $depth_limit } {
         continue
       }
       foreach iterm [$inst getITerms] {
         if { [$iterm isInputSignal] && [signal_pin $iterm] && [$iterm getNet] != "NULL" } {
+          if { $through && [[$iterm getMTerm] getName] ne "D" } {
+            continue
+          }
           set driver [net_driver [$iterm getNet]]
           if { $driver != "" } {
-            lappend next [list [$driver getInst] $pin_x $depth]
+            lappend next [list [$driver getInst] $pin_x $depth [expr { $beyond || $through }]]
           }
         }
       }

@@ -69,9 +69,12 @@ foreach inst $srams {
 }
 
 # PAIR CHANNELS
-# Soft blockages keep the global placer out of the channel between a pair; the placement step then puts the
-# pair's own registers and slot selects there (flow/ring_engine/global_place_post.tcl). Logic that served two
-# channels ran round the column's east end (r7).
+# Partial blockages let the global placer fill a channel only up to PAIR_CHANNEL_DENSITY percent; the placement
+# step then puts the pair's own registers and slot selects there (flow/ring_engine/global_place_post.tcl), which
+# take about a third of it. Kept out entirely, the channels left the placer at its uniform density elsewhere
+# and pushed the return buffers' write logic under return buffer 0, where only TopMetal1 crosses (r41).
+# Logic that served two channels ran round the column's east end when the channels were open (r7).
+set channel_density [expr { [info exists ::env(PAIR_CHANNEL_DENSITY)] ? $::env(PAIR_CHANNEL_DENSITY) : 0 }]
 foreach {lower upper} $srams {
   set x0 [ord::dbu_to_microns [[$lower getBBox] xMin]]
   set x1 [expr { [ord::dbu_to_microns [[$lower getBBox] xMax]] + $::plan(sram_halo_east) }]
@@ -80,7 +83,8 @@ foreach {lower upper} $srams {
   set channel [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
   $channel setSoft
-  utl::report "Macro placement: pair channel from y $y0 to $y1 kept for the pair's own cells"
+  $channel setMaxDensity $channel_density
+  utl::report "Macro placement: pair channel from y $y0 to $y1 open to the placer up to $channel_density%"
 }
 
 # METAL4 OVER THE SRAMS
