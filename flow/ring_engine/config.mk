@@ -19,6 +19,10 @@ export SCAN_RESET_STAGES = reset_stage
 export PLACE_DENSITY = 0.62
 # The pair's own cells take 29 and 36% of the two pair channels, so the placer may fill 30% with other logic
 export PAIR_CHANNEL_DENSITY = 30
+# West of the trunk-side pins (485 to 789 um) the bottom channel is filled only half, so that less of its logic
+# talks east through the channel's end
+export BOTTOM_CHANNEL_DENSITY = 50
+export BOTTOM_CHANNEL_WEST_END = 500
 export GPL_TIMING_DRIVEN = 1
 # Each SRAM pair's registers and slot selects go into the channel between its pins
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl

@@ -87,6 +87,20 @@ foreach {lower upper} $srams {
   utl::report "Macro placement: pair channel from y $y0 to $y1 open to the placer up to $channel_density%"
 }
 
+# BOTTOM CHANNEL
+# The channel along the pin edge reaches the rest of the partition only at its east end, since only TopMetal1
+# crosses return buffer 0. West of the trunk-side pins, the logic that the placer puts there talks east through
+# that end (r44: 306 of 525 overflow there), so the placer fills it only up to BOTTOM_CHANNEL_DENSITY percent.
+if { [info exists ::env(BOTTOM_CHANNEL_DENSITY)] && $::env(BOTTOM_CHANNEL_DENSITY) > 0 } {
+  set x1 $::env(BOTTOM_CHANNEL_WEST_END)
+  set y1 [expr { [ord::dbu_to_microns [[[lindex $srams 0] getBBox] yMin]] - $::plan(sram_halo_side) }]
+  set west [odb::dbBlockage_create $block [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $core_bottom] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $west setSoft
+  $west setMaxDensity $::env(BOTTOM_CHANNEL_DENSITY)
+  utl::report "Macro placement: bottom channel west of x $x1 open to the placer up to $::env(BOTTOM_CHANNEL_DENSITY)%"
+}
+
 # METAL4 OVER THE SRAMS
 # The SRAM blocks Metal4 only under its supply stripes, so global routing sent nets across the column on Metal4
 # between them and the detailed router was left with shorts against the supply pins (r10, 867 violations after
