@@ -151,3 +151,8 @@ rel1.5a,ring_engine,89ae4f0 (release 1.5 first start; core Metal5 straps of g2),
 rel1.5b,ring_engine,812e2f7 (release 1.5 second start),5_2 detailed route (stopped),,,,0.055,,0.051,1115,110 left after 14 passes,release_1_5.rst,global route after repair; shorts over return buffer 0 and the bottom channel's east end; stopped; top not built
 r41,ring_engine,812e2f7 at 4 threads,5_1 global route,,,,0.055,,0.051,1115,not run,release_1_5.rst,the release's second start repeated at 4 threads: the same overflow
 r42,ring_engine,812e2f7 at 8 threads,5_1 global route,,,,0.055,,0.051,1115,not run,release_1_5.rst,the same at 8 threads; r40 (the queue constant at 5) gave 200
+r43,ring_engine,812e2f7 with the pair channels open to the placer up to 30% (8 threads),5_1 global route,46429,,,-0.072,,0.051,1075,not run,ring_engine_r43.rst,vertical overflow over return buffer 0 789; the stage registers' selects still under the SRAM
+r44,ring_engine,r43 and the stage registers' D-input selects moved into the pair channel (6 threads),5_1 global route,46557,,,0.050,,0.051,525,not run,ring_engine_r43.rst,241 vertical (37 of the 75 nets are read response ports) and 306 horizontal at the bottom channel's east end
+r45,ring_engine,r44's walk with the channels closed as before (6 threads),5_1 global route,46692,,,0.017,,0.042,903,not run,ring_engine_r43.rst,horizontal overflow at the column's east edge; not taken
+r46,ring_engine,r44 with the channels open up to 60% (6 threads),5_1 global route,46231,,,-0.020,,0.010,967,not run,ring_engine_r43.rst,vertical overflow over return buffer 0 back to 722; not taken
+r47,ring_engine,r44 and the bottom channel west of 500 um filled up to 50% (3 threads),5_1 global route,46275,,,0.028,,0.051,78,not run,ring_engine_r43.rst,taken into release 1.6 (28e367d)
