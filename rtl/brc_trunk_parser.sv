@@ -178,7 +178,6 @@ module brc_trunk_parser (
     // The word after a frame's last one waits until the verdict has been issued. A datagram still owing
     // beats at the last word gets one zero word, which carries its closing beat.
     assign take_enable = (state == STATE_NORMAL) && !almost_full_q && !a_real_last && !bubble;
-    assign tail_owed = a_real_last && context_active_next;
     assign inject = (tail_owed || ((state == STATE_FLUSH) && !context_finishing)) && !almost_full_q;
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -377,6 +376,7 @@ module brc_trunk_parser (
     end
 
     assign last_beat_count = 3'(header_length - 11'd1);
+    assign tail_owed = a_real_last && context_active_next;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
