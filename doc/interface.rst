@@ -501,8 +501,8 @@ Flow control and backpressure
      - Behaviour
    * - ``trunk_rx_tready``
      - Low during a core reset and for at least three ``clk`` cycles after ``rst_n`` rises.
-       Low for the two cycles after every beat with ``tlast``, and for a third where the frame still owes a datagram beat at its last word.
-       That is a good frame whose last data beat begins in its last word, or a frame that ends inside a datagram.
+       Low for the two cycles after every beat with ``tlast``, and for a third after a frame whose last word comes while one of its datagrams is open (its data beats not all sent, or its header not yet ended).
+       That covers every frame that still owes a beat at its last word: a good frame whose last data beat begins in its last word, and a frame that ends inside a datagram.
        Inside a frame the input still takes one word a cycle, so a 1,518-byte frame takes 190 cycles.
        Low for one cycle inside a frame where two datagram headers would end in adjacent words, which only datagrams shorter than about 4 bytes cause.
        Low at the first beat of a frame while both slots are taken, until the merge has read or dropped the oldest frame and the rings have cleared its slot.

@@ -74,6 +74,7 @@ module brc_trunk_parser (
     logic        take_enable;
     logic        take;
     logic        tail_owed;
+    logic        tail_gap;
 
     assign port_accept = trunk_rx_tvalid && trunk_rx_tready;
     assign trunk_rx_tready = admit_q && slice_in_ready;
@@ -99,7 +100,8 @@ module brc_trunk_parser (
     // frame cannot meet the previous frame's done flag in the merge.
     // Two idle cycles follow every last beat, the time the parser needs to issue the verdict
     // before the next frame start, so that back-to-back frames never stall inside a frame.
-    // A frame that still owes a data beat at its last word gets a third, for the closing beat.
+    // A frame whose last word comes while a datagram is open gets a third, for the closing beat that it may owe.
+    // That is judged from registers alone, since the beat owed depends on the header found in the same word.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             almost_full_q <= 1'b0;
@@ -111,7 +113,7 @@ module brc_trunk_parser (
         end else begin
             almost_full_q <= |ring_almost_full;
             frame_gap_q <= port_accept && trunk_rx_tlast;
-            admit_q <= !almost_full_q && !(port_accept && trunk_rx_tlast) && !frame_gap_q && !tail_owed && (port_in_frame_next || !(slot_in_use_next[port_slot_next] || slot_draining[port_slot_next]));
+            admit_q <= !almost_full_q && !(port_accept && trunk_rx_tlast) && !frame_gap_q && !tail_gap && (port_in_frame_next || !(slot_in_use_next[port_slot_next] || slot_draining[port_slot_next]));
             port_in_frame <= port_in_frame_next;
             port_slot <= port_slot_next;
             slot_in_use <= slot_in_use_next;
@@ -377,6 +379,7 @@ module brc_trunk_parser (
 
     assign last_beat_count = 3'(header_length - 11'd1);
     assign tail_owed = a_real_last && context_active_next;
+    assign tail_gap = a_real_last && (context_active || walk_active);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -672,6 +675,9 @@ module brc_trunk_parser (
 
     verdict_apart_from_frame_start: assert property (@(posedge clk) disable iff (in_reset)
         !(bc_verdict_valid && bc_frame_valid));
+
+    tail_gap_covers_closing_beat: assert property (@(posedge clk) disable iff (in_reset)
+        tail_owed |-> tail_gap);
 
     slot_never_taken_twice: assert property (@(posedge clk) disable iff (in_reset)
         (port_accept && !port_in_frame) |-> !slot_in_use[port_slot]);
