@@ -84,7 +84,15 @@ if { [info exists ::env(GLOBAL_ROUTE_ANTENNA_MARGIN)] } {
 if { ![env_var_equals GLOBAL_ROUTE_ANTENNA_REPAIR 0] } {
   repair_antennas -iterations 3 -ratio_margin $antenna_margin -allow_congestion
   utl::report "Antenna repair: [release_guides [ord::get_db_block]] guides released"
-  check_placement -verbose
+  # Diodes that the repair legalized onto sites where a pin layer is blocked (DPL-0010: t22, and 6 of 91 in
+  # release 1.6's top) are legalized again by the detailed placer, and their nets routed again
+  if { [catch { check_placement -verbose }] } {
+    global_route -start_incremental -allow_congestion
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    utl::report "Antenna repair: placement legalized again, [release_guides [ord::get_db_block]] guides released"
+    check_placement -verbose
+  }
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
