@@ -8,7 +8,9 @@ It holds the four ``ring_engine`` partitions and 18 SRAM macros.
 It has no pads, no clock generation and no analog parts, and one supply.
 
 The design is not signed off.
-Release 1.4 (commit b32971f) is routed to GDS at both levels with no router violation, clean LVS and DRC, and run through ``signoff``; every miss is listed at the end of these notes.
+Release 1.6 (commit 3c31202) laid out the partition again, routed with no violation, clean LVS and DRC, and ran it through ``signoff``; its top stopped in the global route stage and was not laid out.
+The top's last layout is release 1.4's (commit b32971f), routed to GDS with no router violation, clean LVS and DRC, on release 1.4's RTL and partition.
+Every miss is listed at the end of these notes.
 Figures below name the run that gave them.
 Ports, frame formats and registers are in the interface specification, and the floorplan, clocking and grade in the specification.
 
@@ -258,9 +260,9 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - Run
    * - ``ring_engine``
      - 2.0% (24 mV)
-     - 0.109% (1.31 mV)
-     - 0.069% (0.83 mV)
-     - release 1.4
+     - 0.092% (1.10 mV)
+     - 0.079% (0.94 mV)
+     - release 1.6, traffic
    * - ``brc_core``, own grid
      - 1.0% (12 mV)
      - 0.29% (3.53 mV)
@@ -268,14 +270,14 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - release 1.4
    * - both
      - 3.0% (36 mV)
-     - 0.40%
-     - 0.36%
-     - release 1.4
+     - 0.38%
+     - 0.37%
+     - the two rows above
 
-On release 1.4's average over the whole workload run, DC current density in the grid stays within 70% of the technology LEF's limits: 38.2% of that derated limit at worst in the partition and 73.5% at worst in the top, that is 26.7% and 51.5% of the LEF's limits.
-These figures, the drop above and the power below are averages over the whole workload run, 56% of which is the post-reset hold without traffic.
-Sign-off now takes them over the workload's traffic alone, which no released layout has been measured with yet.
-In an RTL simulation the nets toggle about 2.2 times as often in that window as over the whole run, so the top's current density at full load may exceed the derated limit.
+Sign-off takes power, the drop and the current files over the workload's traffic (246,660 to 433,076 ns of the run), which release 1.6 did for the partition.
+There DC current density in the grid stays within 70% of the technology LEF's limits, 37.8% of that derated limit at worst.
+The top's figures are release 1.4's, averaged over the whole workload run, 56% of which is the post-reset hold without traffic: 73.5% of the derated limit at worst (51.5% of the LEF's limit), and a drop of 0.29%.
+In an RTL simulation the nets toggle about 2.2 times as often in the traffic as over the whole run, so the top's current density at full load may exceed the derated limit; it has not been measured on a layout.
 Every entry of sign-off's current files is matched to a shape of the database.
 
 .. list-table::
@@ -285,13 +287,13 @@ Every entry of sign-off's current files is matched to a shape of the database.
      - One partition
      - Whole block
    * - typical (typ_1p20V_25C)
-     - 61.49 mW
+     - 64.99 mW
      - 287.7 mW
    * - slow aged (slow_1p08V_125C_aged)
-     - 49.44 mW
+     - 52.36 mW
      - 231.8 mW
 
-Power is sign-off's, with the activity of the whole workload run (1,518-byte frames) on release 1.4's databases.
+Power is sign-off's, from the bench's workload run (1,518-byte frames): one partition over the run's traffic on release 1.6's database, and the whole block over the whole run on release 1.4's databases, which understates it at full load.
 The whole block counts each partition with the partition's own figure at the same corner.
 The typical figures come from the release's sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` in the same ``make signoff``.
 Power is lower at the slow aged corner because its supply is 1.08 V, and leakage is a small share at both corners.
@@ -407,8 +409,8 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending from release 1.4 (commit b32971f, one ``make signoff`` from a clean checkout) and the project's own checks.
-The block is delivered from that run's hand-off views, which are not signed off.
+These are the misses in signoff/pending and the project's own checks: the partition's from release 1.6 (commit 3c31202), the top's from release 1.4 (commit b32971f), each one ``make signoff`` from a clean checkout.
+Release 1.6 did not reach the block's hand-off, so the block is delivered from release 1.4's hand-off views, which are not signed off and do not carry the fixes below.
 
 .. list-table::
    :header-rows: 1
@@ -418,17 +420,14 @@ The block is delivered from that run's hand-off views, which are not signed off.
      - Figure and cause
      - Run
    * - partition setup
-     - setup -0.249 ns at slow aged (5 endpoints, the window end's 16-bit sum from the start register); hold met at every corner (+0.051 ns at fast)
-     - release 1.4
-   * - partition slew
-     - 10 pins over the slew limit at slow aged (worst 1.042 ns against 0.9 ns, the loads of two transmit data registers)
-     - release 1.4
+     - setup -0.034 ns at slow aged (2 endpoints, ``scan_en`` in functional mode through a slow fanout tree into a return stage register's scan enable); hold met at every corner (+0.049 ns at fast); no pin over the slew limit
+     - release 1.6
    * - partition reset crossing
      - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
-     - release 1.4
+     - release 1.6
    * - partition clock trunk
-     - 218 misses in 74 of 245 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance, and some Metal3 jogs along the trunk
-     - release 1.4
+     - 165 misses in 67 of 252 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance, and some Metal3 jogs along the trunk
+     - release 1.6
    * - top setup
      - setup -0.302 ns at slow aged (32 endpoints, the merge's CRC state behind the first-word select); shift setup and hold met. The RTL committed after the release removes the select (run t47: +0.044 ns at global route)
      - release 1.4
@@ -449,14 +448,14 @@ The block is delivered from that run's hand-off views, which are not signed off.
      - r6, r7
    * - partition grid
      - Metal1 rails and TopMetal1 straps, with Metal5 straps only over the SRAMs, against a grid on Metal5 and TopMetal1
-     - release 1.4, g0 to g2
+     - release 1.6, g0 to g2, r48
    * - full-load grid figures
-     - power, IR drop and current density measured only as averages over the whole workload run; the top's current density may exceed the derated limit at full load
-     - release 1.4
+     - the partition's are measured over the workload's traffic (release 1.6); the top's only as averages over the whole workload run (release 1.4), and its current density may exceed the derated limit at full load
+     - release 1.6, release 1.4
    * - faults in the release's netlist
-     - two slots of a ring lost on one edge count once in LOST, and a 1,518-byte frame right behind a frame of windowed datagrams takes 191 cycles at the trunk input; both are fixed in the RTL after the release (f6f94a1, bc2121d), which no release has laid out yet
+     - two slots of a ring lost on one edge count once in LOST; a 1,518-byte frame right behind a frame of windowed datagrams takes 191 cycles at the trunk input, and one right behind a frame that owes a datagram beat at its last word is stopped inside for 2 cycles, or up to 253 behind a frame cut inside an LRW. All three are fixed in the RTL (f6f94a1, bc2121d, edd37bf, 5b0498e); release 1.6 laid out the partition's fixes, and no release has laid out the top's
      - release 1.4
 
-Routing, DRC and LVS pass at both levels in release 1.4.
-The partition's run in release 1.4 is SIGNOFF FAIL on setup and its record and open on slew, so the top's check of its levels is open as well.
+Routing, DRC and LVS pass at the partition in release 1.6 and at both levels in release 1.4.
+The partition's run in release 1.6 is SIGNOFF FAIL on its electrical pending row (since removed) and its record (since recorded), and open on setup, so the top's check of its levels is open as well.
 The run table and a record of each run are in runs/.

@@ -156,3 +156,6 @@ r44,ring_engine,r43 and the stage registers' D-input selects moved into the pair
 r45,ring_engine,r44's walk with the channels closed as before (6 threads),5_1 global route,46692,,,0.017,,0.042,903,not run,ring_engine_r43.rst,horizontal overflow at the column's east edge; not taken
 r46,ring_engine,r44 with the channels open up to 60% (6 threads),5_1 global route,46231,,,-0.020,,0.010,967,not run,ring_engine_r43.rst,vertical overflow over return buffer 0 back to 722; not taken
 r47,ring_engine,r44 and the bottom channel west of 500 um filled up to 50% (3 threads),5_1 global route,46275,,,0.028,,0.051,78,not run,ring_engine_r43.rst,taken into release 1.6 (28e367d)
+rel1.6,ring_engine,release 1.6 (3c31202),6_final signoff,36411,745727,65,-0.034,-0.046,0.049,78,0 router violations after 7 passes (15 min at 12 threads); repair stage routes clean,release_1_6.rst,SIGNOFF FAIL 27 passed (electrical on a pending row with nothing under it; record); setup open on 2 scan_en endpoints; no slew pin; no antenna net; trunk 165 misses; power 64.99 mW typical and 52.36 slow aged over the traffic; IR 0.092%; current density 37.8% of the derated limit
+rel1.6,brc_core,release 1.6 (3c31202),5_1 global route (stopped),,,,,,,,not run,release_1_6.rst,the placement check refused 6 of the antenna repair's 91 diodes (DPL-0010 and DPL-0033); the top was not laid out
+t52,brc_core,release 1.6's top tree with the diodes legalized again (2492b01; 10 threads),5_1 global route,,,,-0.231,,0.051,0,not run,release_1_6.rst,the six diodes moved 15.1 um at most and the check passed; worst path u_parser/admit_q behind the header window's selects; detailed route stopped unfinished to free threads

@@ -17,15 +17,17 @@ brc_core,timed_endpoints,26419
 brc_core,wire_length_um,3.68511e+06
 ring_engine,bench_merge_frame_cycles,190
 ring_engine,bench_parser_frame_cycles,190
+ring_engine,bench_traffic_end_ns,433076
+ring_engine,bench_traffic_start_ns,246660
 ring_engine,cell_area_um2,747682
 ring_engine,core_area_um2,1.72345e+06
 ring_engine,die_area_um2,1.7463e+06
-ring_engine,excepted_endpoints,2113
+ring_engine,excepted_endpoints,2115
 ring_engine,exceptions,5
-ring_engine,hold_slack_ns,0.050864
+ring_engine,hold_slack_ns,0.04937
 ring_engine,period_ns,7.5
-ring_engine,power_mw,61.4948
-ring_engine,setup_slack_ns,-0.249125
-ring_engine,synth_cells,35442
+ring_engine,power_mw,64.9907
+ring_engine,setup_slack_ns,-0.033585
+ring_engine,synth_cells,36411
 ring_engine,timed_endpoints,34952
-ring_engine,wire_length_um,3.19541e+06
+ring_engine,wire_length_um,2.99594e+06
