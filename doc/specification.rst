@@ -799,7 +799,7 @@ Power grid
      - standard-cell rails
    * - ``ring_engine``
      - Metal5
-     - straps across the SRAMs' Metal4 supply pins only; the logic has none (a miss, listed in signoff/pending)
+     - straps across the SRAMs' Metal4 supply pins, and two pairs of core straps in each SRAM's rows beside the macro, each midway between two rails and joined to TopMetal1; the channels have none, since their buses need Metal5 (release 1.6 was built without the core straps)
    * - ``ring_engine``
      - TopMetal1
      - straps, which are the partition's supply pins

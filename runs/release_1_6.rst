@@ -97,7 +97,9 @@ The worst setup path after repair ends at ``u_parser/admit_q``. The release's pa
 cycle after ``tlast`` from ``tail_owed``, which depends on a header found in the frame's last word, so the header
 window's byte selects and compares stood in front of the trunk port's ready register. Commit 5b0498e judges that
 cycle from registers instead. t52's detailed route was stopped unfinished to free its threads for t53, which
-takes 5b0498e's top from synthesis to global route on the release's partition views.
+took 5b0498e's top from synthesis to global route on the release's partition views, at 10 threads. Its global
+route ended with no overflow, +0.050 ns after repair and -0.016 ns after the antenna repair (4 diodes, all
+legal), and hold +0.051 ns; the ``admit_q`` path is gone.
 
 What was not run or not checked
 -------------------------------

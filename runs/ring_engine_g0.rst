@@ -76,3 +76,13 @@ most part. The run was stopped, and release 1.5 was started again with g0's grid
 start met the same shorts in the same place (110 after 14 passes, runs/release_1_5.rst), so the straps were not
 shown to cause them; the global route's overflow of the new placement did. g2 is still to be routed in full, and
 the core grid on Metal5 is a listed miss until then.
+
+r48: g2 routed in full
+----------------------
+
+r48 took release 1.6's partition flow (the placement fixes of runs/ring_engine_r43.rst) with g2's straps
+(``CORE_METAL5_STRAPS``) from synthesis to the detailed route at 3 threads. The PDN stage reported no warning.
+Global route overflowed by 134 tracks (release 1.6 without the straps: 78) and read +0.017 ns and hold +0.022 ns
+after repair. The detailed route went 21,870, 7,962, 7,373, 291, 20, 14, 13, 13, 5, 5, 2, 2 and 0 violations in
+13 passes and 1 h 27 min. The straps are therefore the flow's default after release 1.6. r48 was not taken
+through the repair stage or ``signoff``, and a release at 12 threads has still to route and check them.

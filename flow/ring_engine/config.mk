@@ -15,6 +15,9 @@ export SCAN_CHAINS = clk:8
 # The reset stage stays a plain flop, as the specification's scan section says
 export SCAN_RESET_STAGES = reset_stage
 
+# Core Metal5 straps in the SRAMs' rows (flow/ring_engine/pdn.tcl), for the grid on Metal5 and TopMetal1
+export CORE_METAL5_STRAPS = 1
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 # The pair's own cells take 29 and 36% of the two pair channels, so the placer may fill 30% with other logic

@@ -30,7 +30,8 @@ antenna repair's 91 diodes, so the top was not laid out in this release. The des
   RTL and partition: SIGNOFF FAIL with 23 checks passed, open on setup -0.302 ns, 340 slew pins, 45 antenna nets
   and the partition's run (runs/release_1_4.rst). The global route stage now legalizes refused diodes again
   (`2492b01`); on release 1.6's top tree (t52) it then ended with no overflow and -0.231 ns after repair on
-  `u_parser/admit_q`, which `5b0498e` takes off that path (t53, below). The next release lays the top out.
+  `u_parser/admit_q`. With `5b0498e`, which takes that path away, the top from synthesis on release 1.6's
+  partition (t53) reached global route with no overflow and -0.016 ns after repair. The next release lays the top out.
 - Own checks on the partition: scan shift, current density (37.8% of the 70% derated limit at worst, over the
   workload's traffic) and outline pass. The clock trunk is open (165 misses, release 1.4 218). The top's own
   checks have no release 1.6 figures.
@@ -85,6 +86,10 @@ release 1.6 is the first layout of everything below since release 1.4:
   input takes its data select into the channel instead of leaving it under the SRAM, and the bottom channel west
   of the trunk-side pins is filled only up to 50%. On release 1.5's netlist the global route overflow fell from
   1,115 to 78 (r47; release 1.4: 170).
+- Partition grid, after the release: the core Metal5 straps of g2 (two pairs in each SRAM's rows beside the
+  macro) are the flow's default again. On release 1.6's placement flow r48 routed with them clean after 13
+  passes at 3 threads (runs/ring_engine_g0.rst). Release 1.6 has none, and the grid on Metal5 stays a listed miss
+  until a release has laid them out and checked them.
 - Sign-off power (`30fa007`): power, the static IR drop and the current files that the current density check
   reads are taken over the workload's traffic, from its first trunk beat to its last output word (FIGUREs
   `traffic_start_ns` and `traffic_end_ns`, 24,856 cycles), not over the whole run, 56% of which is the
