@@ -31,7 +31,7 @@ antenna repair's 91 diodes, so the top was not laid out in this release. The des
   and the partition's run (runs/release_1_4.rst). The global route stage now legalizes refused diodes again
   (`2492b01`); on release 1.6's top tree (t52) it then ended with no overflow and -0.231 ns after repair on
   `u_parser/admit_q`. With `5b0498e`, which takes that path away, the top from synthesis on release 1.6's
-  partition (t53) reached global route with no overflow and -0.016 ns after repair. The next release lays the top out.
+  partition (t53) reached global route with no overflow and -0.016 ns after its antenna repair. The next release lays the top out.
 - Own checks on the partition: scan shift, current density (37.8% of the 70% derated limit at worst, over the
   workload's traffic) and outline pass. The clock trunk is open (165 misses, release 1.4 218). The top's own
   checks have no release 1.6 figures.
@@ -41,8 +41,9 @@ follows release 1.6 for the partition and release 1.4 for the top, and each row 
 
 ### Changes in release 1.6
 
-Release 1.5 was stopped twice in the partition's detailed route and never finished (runs/release_1_5.rst), so
-release 1.6 is the first layout of everything below since release 1.4:
+Release 1.5 was stopped twice in the partition's detailed route and never finished (runs/release_1_5.rst).
+Release 1.6 carries every change below except those marked as after the release, and it laid out the
+partition's; the top's have not been laid out yet:
 
 - Partition RTL, the window end's sum (`91c8ff0`, `96d9806`): the low half's 16-bit sum as a Kogge-Stone prefix,
   each step's carries and propagates kept so that synthesis does not map it back into a ripple (as a function it
