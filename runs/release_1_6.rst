@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-Release 1.6 is commit 3c31202. It lays out the RTL and flow changes since release 1.4 that release 1.5 could
+Release 1.6 is commit 3c31202. It carries the RTL and flow changes since release 1.4 that release 1.5 could
 not route (README, Changes in release 1.6): the partition's placement fixes of r43 to r47, the parser's frame
 tails, LOST, the assembly queue's level, the prefix sum, the hold flag, ``crc_next`` without its select, and
 sign-off power over the workload's traffic. It was started from a clean clone with ``build/`` linked to an empty
@@ -17,7 +17,8 @@ Two earlier starts were stopped after their partition had been checked at global
 22:36Z) carried r44's flow with 525 tracks of overflow, and it was replaced by r47's flow as soon as r47 showed
 78. The second (28e367d, 22:50Z) routed its partition clean, but a CI run on the same tree found that Slang
 refused the parser's use of ``context_active_next`` before its declaration, which the top's synthesis would
-also have refused. Commit 3c31202 moves that one line, and the partition's inputs are the same in all three.
+also have refused. Commit 3c31202 moves that one line, and the partition's inputs are the same in the second start and the
+release.
 
 Partition ring_engine
 ---------------------
