@@ -100,7 +100,21 @@ window's byte selects and compares stood in front of the trunk port's ready regi
 cycle from registers instead. t52's detailed route was stopped unfinished to free its threads for t53, which
 took 5b0498e's top from synthesis to global route on the release's partition views, at 10 threads. Its global
 route ended with no overflow, +0.050 ns after repair and -0.016 ns after the antenna repair (4 diodes, all
-legal), and hold +0.051 ns; the ``admit_q`` path is gone.
+legal), and hold +0.051 ns; the ``admit_q`` path from ``tail_owed`` is gone.
+
+t53 went on to the detailed route (38,765, 12,897, 12,244, 1,471, 430, 233, 130, 47, 10, 10, 3, 3 and 0
+violations in 13 passes, 1 h 02 min at 10 threads) and the repair stage, which routed clean in 3 passes. The
+stage read -0.771 ns on 202 endpoints before repair and -0.759 ns on 53 after it, hold +0.053 ns, against
+-0.016 ns at global route. The worst path runs from the ``trunk_rx_tvalid`` port (2.7 ns of external delay)
+through the slot admission logic into ``u_parser/admit_q``, over five wire buffers of ``sg13g2_buf_4`` to
+``sg13g2_buf_16``, so the logic in front of the port's ready register is spread along the band. It was not
+extracted or run through ``signoff``; the next release has to take the port's admission logic off that path or
+keep it compact.
+
+.. image:: brc_core_t53_route.png
+   :alt: t53, the top routed on release 1.6's partition
+
+t53's routed top after the repair stage, with release 1.6's partition placed four times.
 
 What was not run or not checked
 -------------------------------

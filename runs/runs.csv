@@ -159,5 +159,5 @@ r47,ring_engine,r44 and the bottom channel west of 500 um filled up to 50% (3 th
 rel1.6,ring_engine,release 1.6 (3c31202),6_final signoff,36411,745727,65,-0.034,-0.046,0.049,78,0 router violations after 7 passes (15 min at 12 threads); repair stage routes clean,release_1_6.rst,SIGNOFF FAIL 27 passed (electrical on a pending row with nothing under it; record); setup open on 2 scan_en endpoints; no slew pin; no antenna net; trunk 165 misses; power 64.99 mW typical and 52.36 slow aged over the traffic; IR 0.092%; current density 37.8% of the derated limit
 rel1.6,brc_core,release 1.6 (3c31202),5_1 global route (stopped),,,,,,,,not run,release_1_6.rst,the placement check refused 6 of the antenna repair's 91 diodes (DPL-0010 and DPL-0033); the top was not laid out
 t52,brc_core,release 1.6's top tree with the diodes legalized again (2492b01; 10 threads),5_1 global route,,,,-0.231,,0.051,0,not run,release_1_6.rst,the six diodes moved 15.1 um at most and the check passed; worst path u_parser/admit_q behind the header window's selects; detailed route stopped unfinished to free threads
-t53,brc_core,5b0498e (the port's third idle cycle from registers) on release 1.6's partition views (10 threads),5_1 global route,,,,-0.016,,0.051,0,not run,release_1_6.rst,+0.050 after repair and -0.016 after the antenna repair (4 diodes; all legal); the admit_q path gone
+t53,brc_core,5b0498e (the port's third idle cycle from registers) on release 1.6's partition views (10 threads),5_4 route repair,,,,-0.759,-5.262,0.053,0,0 router violations after 13 passes (1 h 02 min); repair stage routes clean in 3 passes,release_1_6.rst,global route -0.016 after the antenna repair; routed -0.771 before repair and -0.759 after it (stage session figures) from trunk_rx_tvalid through the slot admission into u_parser/admit_q over five wire buffers; not extracted or signed off
 r48,ring_engine,release 1.6's partition flow with g2's core Metal5 straps (3 threads),5_2 detailed route,,,,0.017,,0.022,134,0 after 13 passes (1 h 27 min at 3 threads),ring_engine_g0.rst,global route figures after repair; not taken through the repair stage or signoff; the straps made the default

@@ -31,7 +31,9 @@ antenna repair's 91 diodes, so the top was not laid out in this release. The des
   and the partition's run (runs/release_1_4.rst). The global route stage now legalizes refused diodes again
   (`2492b01`); on release 1.6's top tree (t52) it then ended with no overflow and -0.231 ns after repair on
   `u_parser/admit_q`. With `5b0498e`, which takes that path away, the top from synthesis on release 1.6's
-  partition (t53) reached global route with no overflow and -0.016 ns after its antenna repair. The next release lays the top out.
+  partition (t53) reached global route with no overflow and -0.016 ns after its antenna repair, and routed clean,
+  but read -0.759 ns after the repair stage on a new worst path, `trunk_rx_tvalid` through the slot admission into
+  `admit_q` along the band (not extracted or signed off). The next release lays the top out.
 - Own checks on the partition: scan shift, current density (37.8% of the 70% derated limit at worst, over the
   workload's traffic) and outline pass. The clock trunk is open (165 misses, release 1.4 218). The top's own
   checks have no release 1.6 figures.
