@@ -75,6 +75,7 @@ module brc_trunk_parser (
     logic        take;
     logic        tail_owed;
     logic        tail_gap;
+    logic        slot_open;
 
     assign port_accept = trunk_rx_tvalid && trunk_rx_tready;
     assign trunk_rx_tready = admit_q && slice_in_ready;
@@ -95,6 +96,9 @@ module brc_trunk_parser (
         end
     end
 
+    assign slot_open = !((slot_in_use[port_slot] && !(slot_release && slot_release_slot == port_slot))
+                         || slot_draining[port_slot]);
+
     // A new frame is admitted only into a free slot; a frame in progress keeps flowing.
     // A released slot stays closed until every ring has dropped its done flag, so that a short bad
     // frame cannot meet the previous frame's done flag in the merge.
@@ -102,6 +106,9 @@ module brc_trunk_parser (
     // before the next frame start, so that back-to-back frames never stall inside a frame.
     // A frame whose last word comes while a datagram is open gets a third, for the closing beat that it may owe.
     // That is judged from registers alone, since the beat owed depends on the header found in the same word.
+    // The port's valid and last come late from the die's edge, so they meet only the final select: after an
+    // accepted beat the port stays open unless it was the last; without one it opens inside a frame, or into
+    // the next slot once that slot is free (with this cycle's release) and drained.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             almost_full_q <= 1'b0;
@@ -113,7 +120,7 @@ module brc_trunk_parser (
         end else begin
             almost_full_q <= |ring_almost_full;
             frame_gap_q <= port_accept && trunk_rx_tlast;
-            admit_q <= !almost_full_q && !(port_accept && trunk_rx_tlast) && !frame_gap_q && !tail_gap && (port_in_frame_next || !(slot_in_use_next[port_slot_next] || slot_draining[port_slot_next]));
+            admit_q <= !almost_full_q && !frame_gap_q && !tail_gap && (port_accept ? !trunk_rx_tlast : (port_in_frame || slot_open));
             port_in_frame <= port_in_frame_next;
             port_slot <= port_slot_next;
             slot_in_use <= slot_in_use_next;
