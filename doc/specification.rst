@@ -267,6 +267,7 @@ Both latencies are checked by assertions in the RTL, which all bench runs exerci
 The partition boundary is registered on both sides.
 Each partition input goes straight to a register and each output comes straight from one, except ``clk``, ``rst_n`` (the asynchronous clear of the partition's reset stage), ``scan_en`` and ``scan_mode``.
 This keeps the partition's part of each die-crossing path short and fixed, and leaves the top most of the period for the route.
+In ``func`` the partition's ``scan_en`` has five ``clk`` periods for setup, as at the top, because it stays low in functional operation (RTL assertion ``scan_enable_low_in_function`` at both levels).
 
 .. list-table:: First-cut budget of a die-crossing path (7.5 ns)
    :header-rows: 1

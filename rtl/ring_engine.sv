@@ -92,6 +92,11 @@ module ring_engine #(
     reset_released_by_stage: assert property (@(posedge clk) disable iff (scan_mode)
         $rose(rst_n) |-> !reset_n);
 
+    // The functional SDC gives scan_en five core periods, which holds because the enable stays low while
+    // scan_mode is low.
+    scan_enable_low_in_function: assert property (@(posedge clk) !scan_mode |-> !scan_en)
+        else $error("scan_en high in functional operation");
+
     // INPUT REGISTERS
     logic        frame_valid;
     logic        frame_slot;

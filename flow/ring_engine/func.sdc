@@ -74,3 +74,11 @@ set_input_delay {*}$core_side -max 2.0 $scan_inputs
 set_input_delay {*}$core_side -min 0.0 $scan_inputs
 set_output_delay {*}$core_side -max 2.0 $scan_outputs
 set_output_delay {*}$core_side -min 0.0 $scan_outputs
+
+# SCAN ENABLE
+# scan_en is low in functional operation and changes only between shift and capture, at the tester's 25 MHz
+# (40 ns, over five core periods), as at the top. Setup from the port gets five core periods, and hold stays at
+# the launching edge. The RTL assertion scan_enable_low_in_function (ring_engine) checks in every bench run that
+# the enable is low in functional mode.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold 4 -from [get_ports scan_en]
