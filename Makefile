@@ -49,6 +49,16 @@ ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUT
 # stopped converging (t33s, 27 violations).
 ring_engine_ROUTE_REPAIR_MODE := ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_SETUP_MARGIN=0.25 ROUTE_REPAIR_ESTIMATE=global_routing
 brc_core_ROUTE_REPAIR_MODE :=
+# The repair stage's session reads the nets that it touches on an estimate until they are routed again, and
+# its antenna rounds add diodes and detours after it: release 1.7's partition stood at +0.094 ns in the session
+# and -0.120 ns routed and extracted (u_clip, 2 endpoints). An ECO round runs the stage once more on that routed
+# database, resizing only, where every net it reads is extracted (RING_ROUTE_ECO, TOP_ROUTE_ECO).
+RING_ROUTE_ECO ?= 1
+TOP_ROUTE_ECO ?= 1
+ring_engine_ROUTE_ECO := $(RING_ROUTE_ECO)
+brc_core_ROUTE_ECO := $(TOP_ROUTE_ECO)
+ring_engine_ROUTE_ECO_MODE := ROUTE_REPAIR_SETUP_MARGIN=0.25 ROUTE_REPAIR_ESTIMATE=global_routing
+brc_core_ROUTE_ECO_MODE :=
 
 # CONTENT STAMPS
 # A stage reruns when the content of its own inputs changes, not their dates. Each stamp holds the inputs'
@@ -119,11 +129,18 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $(STAMPS)/$($(1)
 # Antenna repair waits for the repair stage: with the rows already filled, its diodes find no place (DPL-0036).
 # Repair on the routed database with extracted parasitics; only the nets it touches are routed again.
 ifeq ($($(1)_ROUTE_REPAIR),1)
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $(STAMPS)/$($(1)_VARIANT)/$(1)/route_repair.sha
+$$($(1)_RESULTS)/5_4_route_repair.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $(STAMPS)/$($(1)_VARIANT)/$(1)/route_repair.sha
 	$$($(1)_LATE) $(ROUTE_REPAIR_ARGS) $($(1)_ROUTE_REPAIR_MODE) ROUTE_REPAIR_ANTENNA_ROUNDS=$($(1)_ANTENNA_ROUNDS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_repair
-	cp $$($(1)_RESULTS)/5_4_route_repair.odb $$@
+# The ECO round: the same stage again on the first round's routed database, resizing only, on its extraction
+$$($(1)_RESULTS)/5_5_route_eco.odb: $$($(1)_RESULTS)/5_4_route_repair.odb
+	$$($(1)_LATE) $(ROUTE_REPAIR_ARGS) $($(1)_ROUTE_ECO_MODE) ROUTE_REPAIR_ANTENNA_ROUNDS=$($(1)_ANTENNA_ROUNDS) \
+	  ROUTE_REPAIR_STEM=5_5_route_eco ROUTE_REPAIR_EXTRACT_DB=5_4_route_repair.odb \
+	  ROUTE_REPAIR_DRC_IN=5_4_route_repair_drc.rpt run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_5_route_eco
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/$(if $(filter 1,$($(1)_ROUTE_ECO)),5_5_route_eco,5_4_route_repair).odb
+	cp $$< $$@
 	$$($(1)_LATE) do-5_route.sdc
 else
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb

@@ -1,4 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+# The stage runs once on the detailed route (5_4_route_repair), and a level may run it a second time, as an
+# ECO round on the first round's routed database (ROUTE_REPAIR_STEM=5_5_route_eco, ROUTE_REPAIR_EXTRACT_DB
+# naming that database and ROUTE_REPAIR_DRC_IN the first round's last router report).
+set stem 5_4_route_repair
+if { [info exists ::env(ROUTE_REPAIR_STEM)] } {
+  set stem $::env(ROUTE_REPAIR_STEM)
+}
 set input 5_3_fillcell.odb
 if { [info exists ::env(ROUTE_REPAIR_EXTRACT_DB)] } {
   set input $::env(ROUTE_REPAIR_EXTRACT_DB)
@@ -7,7 +14,7 @@ load_design $input 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set spef_prefix $::env(RESULTS_DIR)/5_4_route_repair_in
+set spef_prefix $::env(RESULTS_DIR)/${stem}_in
 
 # The kit's rules hold one nominal model. Sign-off times the slow corner with max RC and the fast corner with
 # min RC, so each corner reads the extraction with every capacitance scaled as in the hand-off's parasitics
@@ -203,6 +210,9 @@ foreach net [$block getNets] {
 # holds the clock net as a fixed wire, reported none. Of each pair, the nets without a non-default rule go.
 set leftover 0
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [info exists ::env(ROUTE_REPAIR_DRC_IN)] } {
+  set drc_report $::env(REPORTS_DIR)/$::env(ROUTE_REPAIR_DRC_IN)
+}
 if { [file exists $drc_report] } {
   set stream [open $drc_report]
   set lines [split [read $stream] "\n"]
@@ -234,7 +244,7 @@ foreach name [dict keys $touched] {
 }
 puts "ROUTE_REPAIR nets_touched [dict size $touched] wires_removed $destroyed"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_[string map {5_4_ {} 5_5_ {}} $stem].rpt
 set_propagated_clock [all_clocks]
 
 # Every detailed route reads the wires back and writes them again. It reads a trunk wire at the layer's default
@@ -412,7 +422,7 @@ proc lost_segments { block } {
   return $nets
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
 if { [info exists ::env(VIA_IN_PIN_MIN_LAYER)] } { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if { [info exists ::env(VIA_IN_PIN_MAX_LAYER)] } { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
 set held [hold_trunks $block]
@@ -421,7 +431,7 @@ detailed_route {*}$route_args
 release_trunks $block $held
 
 # Checkpoint of the repaired, routed database before the antenna rounds
-orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair_routed.odb
+orfs_write_db $::env(RESULTS_DIR)/${stem}_routed.odb
 
 source [file join [file dirname [info script]] guides.tcl]
 
@@ -459,7 +469,7 @@ while { [check_antennas] && $antenna_rounds < $::env(ROUTE_REPAIR_ANTENNA_ROUNDS
   release_trunks $block $held
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 puts "ROUTE_REPAIR antenna_rounds $antenna_rounds"
 
 filler_placement $::env(FILL_CELLS)
@@ -474,11 +484,11 @@ if { [llength $lost] > 0 } {
   error "The router dropped the far end of a segment on [llength $lost] nets: [lrange $lost 0 9]"
 }
 # Written ahead of extraction, with the router's own wires
-orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
+orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
 
 dict for {corner scale} $rc_scale {
-  set spef $::env(RESULTS_DIR)/5_4_route_repair_$corner.spef
-  exec env ROUTE_REPAIR_EXTRACT_ONLY=$spef ROUTE_REPAIR_RC_SCALE=$scale ROUTE_REPAIR_EXTRACT_DB=5_4_route_repair.odb \
+  set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+  exec env ROUTE_REPAIR_EXTRACT_ONLY=$spef ROUTE_REPAIR_RC_SCALE=$scale ROUTE_REPAIR_EXTRACT_DB=${stem}.odb \
     $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   read_spef -corner $corner $spef
 }
