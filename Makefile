@@ -48,7 +48,9 @@ ROUTE_REPAIR_ARGS := ROUTE_REPAIR_SLEW_MARGIN=10 ROUTE_REPAIR_CAP_MARGIN=10 ROUT
 # (r24h; runs/ring_engine_r24.rst). The top keeps the resizing-only stage: with the slew repair its detailed route
 # stopped converging (t33s, 27 violations).
 ring_engine_ROUTE_REPAIR_MODE := ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_SETUP_MARGIN=0.25 ROUTE_REPAIR_ESTIMATE=global_routing
-brc_core_ROUTE_REPAIR_MODE :=
+# At the top the stage also moves the buffers of nets that the router left shorted to a partition into the
+# channel beside it (flow/brc_core/eco_channel_feeds.tcl), in both rounds.
+brc_core_ROUTE_REPAIR_MODE := ROUTE_REPAIR_PATCH=$(CURDIR)/flow/brc_core/eco_channel_feeds.tcl
 # The repair stage's session reads the nets that it touches on an estimate until they are routed again, and
 # its antenna rounds add diodes and detours after it: release 1.7's partition stood at +0.094 ns in the session
 # and -0.120 ns routed and extracted (u_clip, 2 endpoints). An ECO round runs the stage once more on that routed
@@ -58,7 +60,7 @@ TOP_ROUTE_ECO ?= 1
 ring_engine_ROUTE_ECO := $(RING_ROUTE_ECO)
 brc_core_ROUTE_ECO := $(TOP_ROUTE_ECO)
 ring_engine_ROUTE_ECO_MODE := ROUTE_REPAIR_SETUP_MARGIN=0.25 ROUTE_REPAIR_ESTIMATE=global_routing
-brc_core_ROUTE_ECO_MODE :=
+brc_core_ROUTE_ECO_MODE := ROUTE_REPAIR_PATCH=$(CURDIR)/flow/brc_core/eco_channel_feeds.tcl
 
 # CONTENT STAMPS
 # A stage reruns when the content of its own inputs changes, not their dates. Each stamp holds the inputs'
@@ -115,7 +117,8 @@ $(eval $(call stamp,$($(1)_VARIANT)/$(1)/cts,flow/common/clock_tree.tcl flow/com
 $(eval $(call stamp,$($(1)_VARIANT)/$(1)/grt,flow/common/global_route_pre.tcl flow/common/global_route.tcl flow/common/guides.tcl flow/common/driver_buffers.tcl \
   $(wildcard flow/$(1)/global_route_pre.tcl flow/$(1)/block_antenna.tcl)))
 $(eval $(call stamp,$($(1)_VARIANT)/$(1)/route,flow/common/route_pre.tcl))
-$(eval $(call stamp,$($(1)_VARIANT)/$(1)/route_repair,flow/common/route_repair.tcl flow/common/guides.tcl))
+$(eval $(call stamp,$($(1)_VARIANT)/$(1)/route_repair,flow/common/route_repair.tcl flow/common/guides.tcl \
+  $(wildcard flow/$(1)/eco_channel_feeds.tcl)))
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_6_place_repair_timing.odb $(STAMPS)/$($(1)_VARIANT)/$(1)/cts.sha
 	$$($(1)_LATE) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts

@@ -102,6 +102,13 @@ foreach net [$block getNets] {
   dict set net_state [$net getName] [net_signature $net]
 }
 
+# An ECO patch (ROUTE_REPAIR_PATCH, a Tcl file) may move cells here, ahead of repair: the moved cells are
+# legalized with the new ones and their nets are routed again. Their nets keep the extraction of their old
+# routes in this session.
+if { [info exists ::env(ROUTE_REPAIR_PATCH)] && $::env(ROUTE_REPAIR_PATCH) ne "" } {
+  source $::env(ROUTE_REPAIR_PATCH)
+}
+
 # ROUTE_REPAIR_SIZING = 1 resizes cells and swaps pins only. Buffers that repair added on the routed database
 # came with new nets whose routes were longer than their estimates (r18g: -0.215 ns in the session, -1.063 ns
 # once routed and extracted).
@@ -171,11 +178,12 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violatio
   -max_passes $::env(ROUTE_REPAIR_PASSES)
 summary repaired
 
-# Only new and resized cells move: every other cell is held in place while the rows are legalized.
+# Only new, resized and moved cells move: every other cell is held in place while the rows are legalized.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $inst_state $name] && [lindex [dict get $inst_state $name] 0] eq [[$inst getMaster] getName] } {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [dict exists $inst_state $name] && [dict get $inst_state $name] eq $now } {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
