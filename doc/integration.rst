@@ -8,8 +8,9 @@ It holds the four ``ring_engine`` partitions and 18 SRAM macros.
 It has no pads, no clock generation and no analog parts, and one supply.
 
 The design is not signed off.
-Release 1.6 (commit 3c31202) laid out the partition again, routed with no violation, clean LVS and DRC, and ran it through ``signoff``; its top stopped in the global route stage and was not laid out.
-The top's last layout is release 1.4's (commit b32971f), routed to GDS with no router violation, clean LVS and DRC, on release 1.4's RTL and partition.
+The layout is release 1.7 (commit c15a6c2) through its ECO round: r49 for the partition and t55 for the top, run by the flow's own targets on copies of the release's routed databases.
+The partition (r49) is signed off (SIGNOFF PASS).
+The top (t55) is routed to GDS with no router violation and clean LVS and DRC, and is open on setup, slew and antenna misses.
 Every miss is listed at the end of these notes.
 Figures below name the run that gave them.
 Ports, frame formats and registers are in the interface specification, and the floorplan, clocking and grade in the specification.
@@ -184,7 +185,8 @@ An APB reset alone (``presetn`` low, ``rst_n`` high) resets only the APB slave a
 The clock enters at the north edge and runs down the vertical channel to the band on Metal4, then along the band as a balanced trunk to the four partitions' clock pins, on Metal4 and Metal5 at 0.40 um.
 The block's insertion delay is in its Liberty views, and the chip's tree is balanced against it.
 Read the ``clk`` and ``pclk`` latencies from the views of the release that is taken (``make handoff`` writes them to build/handoff).
-The views of release 1.4 were build outputs and are not kept, and the figures of earlier runs predate the present clock trees, so no figure is given here.
+In t55 the mean arrival of ``clk`` at the block's registers is 3.34 ns at slow aged, 2.00 ns at typical and 1.40 ns at fast, and of ``pclk`` 1.11, 0.65 and 0.45 ns (signoff's figures).
+Inside each partition ``clk`` reaches its registers 1.74 to 1.75 ns after its pin at slow aged, 1.07 to 1.08 ns at typical and 0.77 ns at fast, and its SRAMs 1.00 to 1.03, 0.63 to 0.65 and 0.45 to 0.47 ns (r49's timing views).
 
 
 Port budgets
@@ -260,24 +262,22 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - Run
    * - ``ring_engine``
      - 2.0% (24 mV)
-     - 0.092% (1.10 mV)
-     - 0.079% (0.94 mV)
-     - release 1.6, traffic
+     - 0.139% (1.67 mV)
+     - 0.072% (0.87 mV)
+     - r49, traffic
    * - ``brc_core``, own grid
      - 1.0% (12 mV)
-     - 0.29% (3.53 mV)
-     - 0.29% (3.53 mV)
-     - release 1.4
+     - 0.373% (4.48 mV)
+     - 0.365% (4.38 mV)
+     - t55, traffic
    * - both
      - 3.0% (36 mV)
-     - 0.38%
-     - 0.37%
+     - 0.51%
+     - 0.44%
      - the two rows above
 
-Sign-off takes power, the drop and the current files over the workload's traffic (246,660 to 433,076 ns of the run), which release 1.6 did for the partition.
-There DC current density in the grid stays within 70% of the technology LEF's limits, 37.8% of that derated limit at worst.
-The top's figures are release 1.4's, averaged over the whole workload run, 56% of which is the post-reset hold without traffic: 73.5% of the derated limit at worst (51.5% of the LEF's limit), and a drop of 0.29%.
-In an RTL simulation the nets toggle about 2.2 times as often in the traffic as over the whole run, so the top's current density at full load may exceed the derated limit; it has not been measured on a layout.
+Sign-off takes power, the drop and the current files over the workload's traffic (246,660 to 433,076 ns of the run).
+There DC current density in the grid stays within 70% of the technology LEF's limits: 46.3% of that derated limit at worst in the partition (r49) and 89.1% in the top's own grid (t55, a Metal1 VSS rail at (1691, 1168) um, 62.4% of the LEF's limit).
 Every entry of sign-off's current files is matched to a shape of the database.
 
 .. list-table::
@@ -287,15 +287,15 @@ Every entry of sign-off's current files is matched to a shape of the database.
      - One partition
      - Whole block
    * - typical (typ_1p20V_25C)
-     - 64.99 mW
-     - 287.7 mW
+     - 63.39 mW
+     - 303.0 mW
    * - slow aged (slow_1p08V_125C_aged)
-     - 52.36 mW
-     - 231.8 mW
+     - 51.10 mW
+     - 245.0 mW
 
-Power is sign-off's, from the bench's workload run (1,518-byte frames): one partition over the run's traffic on release 1.6's database, and the whole block over the whole run on release 1.4's databases, which understates it at full load.
+Power is sign-off's, from the bench's workload run (1,518-byte frames) over its traffic, on r49's and t55's databases.
 The whole block counts each partition with the partition's own figure at the same corner.
-The typical figures come from the release's sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` in the same ``make signoff``.
+The typical figures come from the sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` on the same databases.
 Power is lower at the slow aged corner because its supply is 1.08 V, and leakage is a small share at both corners.
 
 
@@ -307,7 +307,7 @@ It must be low in functional use.
 ``scan_en`` high shifts the chains and low captures.
 Both clocks shift at 25 MHz, and ``rst_n`` and ``presetn`` are held high while the chains shift and capture.
 
-The block has 38 chains with 24,703 scan flops through both levels, the longest 749 (release 1.4, scan shift simulation through the routed netlists).
+The block has 38 chains with 24,710 scan flops through both levels, the longest 749 (t55 with r49, scan shift simulation through the routed netlists).
 Every flop is on a chain except those of the reset and crossing synchronizers and the reset stages.
 
 .. list-table::
@@ -409,8 +409,8 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending and the project's own checks: the partition's from release 1.6 (commit 3c31202), the top's from release 1.4 (commit b32971f), each one ``make signoff`` from a clean checkout.
-Release 1.6 did not reach the block's hand-off, so the block is delivered from release 1.4's hand-off views, which are not signed off and do not carry the fixes below.
+These are the misses in signoff/pending and the project's own checks, on release 1.7 (commit c15a6c2) through its ECO round: r49 for the partition and t55 for the top.
+The block's hand-off views (``make handoff``) were not written for r49 and t55; the partition's hand-off (``make ring-handoff``) and the top's routed files (``make top-handoff``) were.
 
 .. list-table::
    :header-rows: 1
@@ -419,43 +419,35 @@ Release 1.6 did not reach the block's hand-off, so the block is delivered from r
    * - Item
      - Figure and cause
      - Run
-   * - partition setup
-     - setup -0.034 ns at slow aged (2 endpoints, ``scan_en`` in functional mode through a slow fanout tree into a return stage register's scan enable); hold met at every corner (+0.049 ns at fast); no pin over the slew limit
-     - release 1.6
    * - partition reset crossing
      - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
-     - release 1.6
+     - r49
    * - partition clock trunk
-     - 165 misses in 67 of 252 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance, and some Metal3 jogs along the trunk
-     - release 1.6
+     - 202 misses in 78 of 265 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance, and some Metal3 jogs along the trunk
+     - r49
    * - top setup
-     - setup -0.302 ns at slow aged (32 endpoints, the merge's CRC state behind the first-word select); shift setup and hold met. The RTL committed after the release removes the select (run t47: +0.044 ns at global route)
-     - release 1.4
+     - setup -0.312 ns at slow aged (16 endpoints, all in the parser: the CRC state behind the first-word and last-word flags, ``admit_q`` behind ``trunk_rx_tvalid``, the holding-buffer write data); shift setup and hold met
+     - t55
    * - top slew
-     - 340 pins over the slew limit at slow aged, none at typical (265 in the merge; worst the output queue's entry gate enables); clock slew and port skew met
-     - release 1.4
+     - 315 pins over the slew limit at slow aged (worst in the merge's CRC state, 1.537 ns); clock slew and port skew met
+     - t55
    * - top antenna
-     - 45 nets over the ratio, each with a long run on one layer that the global route's antenna repair did not see
-     - release 1.4
+     - 38 nets over the ratio, each with a long run on one layer that the global route's antenna repair did not see
+     - t55
    * - top clock trunk
-     - 59 misses in 12 of 26 trunk nets
-     - release 1.4
+     - 48 misses in 10 of 26 trunk nets
+     - t55
    * - flat timing
-     - func setup -0.302 ns at slow aged (the top's worst path; the worst partition crossing -0.206 ns); shift setup -0.130 ns (``scan_en`` into the APB slave's request registers, timed against ``pclk``); hold met at every corner
-     - release 1.4
+     - func setup -0.481 ns at slow aged (``trunk_rx_tvalid`` into ``admit_q``; the worst partition crossing, ``u_ring3``'s outputs, -0.045 ns); shift setup -0.015 ns (``scan_en`` into the APB slave, timed against ``pclk``); hold met at every corner
+     - t55 with r49
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
    * - partition grid
-     - Metal1 rails and TopMetal1 straps, with Metal5 straps only over the SRAMs, against a grid on Metal5 and TopMetal1
-     - release 1.6, g0 to g2, r48
-   * - full-load grid figures
-     - the partition's are measured over the workload's traffic (release 1.6); the top's only as averages over the whole workload run (release 1.4), and its current density may exceed the derated limit at full load
-     - release 1.6, release 1.4
-   * - faults in the release's netlist
-     - two slots of a ring lost on one edge count once in LOST; a 1,518-byte frame right behind a frame of windowed datagrams takes 191 cycles at the trunk input, and one right behind a frame that owes a datagram beat at its last word is stopped inside for 2 cycles, or up to 253 behind a frame cut inside an LRW. All three are fixed in the RTL (f6f94a1, bc2121d, edd37bf, 5b0498e); release 1.6 laid out the partition's fixes, and no release has laid out the top's
-     - release 1.4
+     - Metal1 rails and TopMetal1 straps, with Metal5 straps over the SRAMs and two pairs of core Metal5 straps in each SRAM's rows, against a grid on Metal5 and TopMetal1 over the whole core
+     - release 1.7, g0 to g2
 
-Routing, DRC and LVS pass at the partition in release 1.6 and at both levels in release 1.4.
-The partition's run in release 1.6 is SIGNOFF FAIL on its electrical pending row (since removed) and its record (since recorded), and open on setup, so the top's check of its levels is open as well.
+The faults fixed since release 1.4 (LOST, the assembly queue's level, the frame tails, the merge's assertions across a reset) are in this layout.
+Routing, DRC and LVS pass at both levels.
+The partition's sign-off run is SIGNOFF PASS, and the top's, open on setup, slew and antenna, reads it in its check of levels.
 The run table and a record of each run are in runs/.

@@ -800,7 +800,7 @@ Power grid
      - standard-cell rails
    * - ``ring_engine``
      - Metal5
-     - straps across the SRAMs' Metal4 supply pins, and two pairs of core straps in each SRAM's rows beside the macro, each midway between two rails and joined to TopMetal1; the channels have none, since their buses need Metal5 (release 1.6 was built without the core straps)
+     - straps across the SRAMs' Metal4 supply pins, and two pairs of core straps in each SRAM's rows beside the macro, each midway between two rails and joined to TopMetal1; the channels have none, since their buses need Metal5 (laid out from release 1.7 on; release 1.6 had no core straps)
    * - ``ring_engine``
      - TopMetal1
      - straps, which are the partition's supply pins

@@ -161,3 +161,8 @@ rel1.6,brc_core,release 1.6 (3c31202),5_1 global route (stopped),,,,,,,,not run,
 t52,brc_core,release 1.6's top tree with the diodes legalized again (2492b01; 10 threads),5_1 global route,,,,-0.231,,0.051,0,not run,release_1_6.rst,the six diodes moved 15.1 um at most and the check passed; worst path u_parser/admit_q behind the header window's selects; detailed route stopped unfinished to free threads
 t53,brc_core,5b0498e (the port's third idle cycle from registers) on release 1.6's partition views (10 threads),5_4 route repair,,,,-0.759,-5.262,0.053,0,0 router violations after 13 passes (1 h 02 min); repair stage routes clean in 3 passes,release_1_6.rst,global route -0.016 after the antenna repair; routed -0.771 before repair and -0.759 after it (stage session figures) from trunk_rx_tvalid through the slot admission into u_parser/admit_q over five wire buffers; not extracted or signed off
 r48,ring_engine,release 1.6's partition flow with g2's core Metal5 straps (3 threads),5_2 detailed route,,,,0.017,,0.022,134,0 after 13 passes (1 h 27 min at 3 threads),ring_engine_g0.rst,global route figures after repair; not taken through the repair stage or signoff; the straps made the default
+t54,brc_core,f3d0aae (admit_q's final select) on release 1.6's partition views (3 threads),5_1 global route,,,,-0.057,,-0.020,0,not run,release_1_7.rst,worst path u_parser/header_end into u_parser/write_data after repair and the antenna repair (87 + 2 diodes); admit_q no longer the worst path (t53: -0.016 here and -0.759 after the route); hold left to the repair stage
+rel1.7,ring_engine,release 1.7 (c15a6c2),6_final signoff,36411,742676,65,-0.120,-0.146,0.052,129,0 router violations after 9 passes (20 min at 12 threads); repair stage routes clean after 3 antenna rounds,release_1_7.rst,SIGNOFF FAIL 28 passed (record on the new scan_en multicycle); setup open on 2 u_clip endpoints; no slew pin; no antenna net; trunk 202 misses; power 63.39 mW typical and 51.10 slow aged over traffic; IR 0.139%; current density 46.3%
+rel1.7,brc_core,release 1.7 (c15a6c2),5_4 route repair (stopped),,,,-0.257,-0.978,0.050,3,16 router violations after 13 passes (59 min at 12 threads); the repair stage's route stood at 25 after 13 passes,release_1_7.rst,all violations shorts of u_ring2's scan_in 4 to 6 across the partition on TopMetal1 and Metal5; setup -0.816 before repair and -0.257 in the stage's session; stopped at 06:21Z
+r49,ring_engine,release 1.7's partition through the ECO round (d7133e2; 3 threads),5_5 route ECO,,,,0.102,0.000,0.052,,37 nets rerouted clean in 4 passes; one antenna round clean,release_1_7.rst,resizing only on the routed and extracted database; -0.120 before; hand-off views within 28 ps of the release's
+t55,brc_core,release 1.7's top from its detailed route through the repair stage with the channel-feed patch (c5167b3) and the ECO round on r49's views (12 threads),6_final signoff,22523,585423,91,-0.312,-1.728,0.043,3,0 after the repair stage's route (6 passes) and the ECO round's (4 passes),release_1_7.rst,SIGNOFF FAIL 26 passed (record; since recorded) then open on antenna 38 nets and slew 315 pins and setup 16 parser endpoints; routing LVS and DRC clean; IR 0.373%; current density 89.1%; power 303.0 mW typical and 245.0 slow aged over traffic; trunk 48 misses; flat func -0.481 and shift -0.015

@@ -8,44 +8,67 @@ two holding buffers, the merge unit and an APB register port. The partition `rin
 sub-frame assembly, segment transmit and receive, round-trip watchdog) is hardened once and placed four times.
 Timing is designed on a derated long-life grade (slow corner 7% slower, 0.9 ns transition limit).
 
-![brc_core routed](runs/release_1_4_top_route.png)
+![brc_core routed](runs/brc_core_t55_route.png)
 
-The picture is the routed core of release 1.4: four partitions in two rows, the west ones mirrored so that every
+The picture is the routed core of release 1.7's ECO round (t55): four partitions in two rows, the west ones mirrored so that every
 partition's bus pins lie near the die's centre, and the top's logic and wiring in the band between them with a
 holding buffer at each end, holding buffer 0 at the band's north edge.
 
 ## Status
 
-**Release 1.6 is commit `3c31202`.** It was built by `make signoff NUM_CORES=12 SIGNOFF_JOBS=4` from a clean
-clone with an empty `build/` (runs/release_1_6.rst). The partition went from the RTL through `signoff` and the
-project's own checks. The top stopped in its global route stage, where the placement check refused 6 of the
-antenna repair's 91 diodes, so the top was not laid out in this release. The design is **not signed off**:
+**Release 1.7 is commit `c15a6c2`; the delivered layout is its ECO round, r49 and t55.** The release was
+started by `make signoff NUM_CORES=12 SIGNOFF_JOBS=4` from a clean clone with an empty `build/`
+(runs/release_1_7.rst). Its partition went through `signoff` and the project's own checks. Its top was laid out
+to the detailed route, and its repair stage was stopped at 25 router violations, shorts of three `scan_in` nets
+of `u_ring2` that the global route had taken across the partition. The ECO round that follows the repair stage
+(`d7133e2`) and the top's channel-feed patch (`c5167b3`) were then run by the Makefile's own targets on copies
+of the release's routed databases, and each result was run through `signoff` and the project's own checks:
 
-- `ring_engine`: SIGNOFF FAIL with 27 checks passed. Routing (clean after 7 passes), LVS, DRC, antenna (no
-  net), hold at every corner, gate-level simulation, the rtl proof, mutants, crossings, clocks, IR drop and power
-  pass, and no pin is over the slew limit (release 1.4: 10). Failed: electrical, only on its pending row (since
-  removed), and the record (since recorded). Open: setup -0.034 ns at slow aged on 2 endpoints, `scan_en` in
-  functional mode into a return stage register's scan enable through a slow fanout tree.
-- `brc_core`: not laid out in release 1.6. Its last layout is release 1.4's (commit `b32971f`), on release 1.4's
-  RTL and partition: SIGNOFF FAIL with 23 checks passed, open on setup -0.302 ns, 340 slew pins, 45 antenna nets
-  and the partition's run (runs/release_1_4.rst). The global route stage now legalizes refused diodes again
-  (`2492b01`); on release 1.6's top tree (t52) it then ended with no overflow and -0.231 ns after repair on
-  `u_parser/admit_q`. With `5b0498e`, which takes that path away, the top from synthesis on release 1.6's
-  partition (t53) reached global route with no overflow and -0.016 ns after its antenna repair, and routed clean,
-  but read -0.759 ns after the repair stage on a new worst path, `trunk_rx_tvalid` through the slot admission into
-  `admit_q` along the band (not extracted or signed off). The next release lays the top out.
-- Own checks on the partition: scan shift, current density (37.8% of the 70% derated limit at worst, over the
-  workload's traffic) and outline pass. The clock trunk is open (165 misses, release 1.4 218). The top's own
-  checks have no release 1.6 figures.
+- `ring_engine` (r49, the ECO round on the release's routed partition): **SIGNOFF PASS**, 29 checks passed.
+  Setup +0.102 ns and hold +0.052 ns; routing, LVS, DRC, antenna, the grid with the core Metal5 straps, IR drop
+  (0.139% over the workload's traffic), power, equivalence, the rtl proof, gate-level simulation, mutants and
+  coverage pass. The release's own partition was SIGNOFF FAIL on its record and open on setup, -0.120 ns on 2
+  endpoints in the window clip, which the ECO round closed.
+- `brc_core` (t55, the release's top from its detailed route through the repair stage with the channel-feed
+  patch and the ECO round, on r49's views): SIGNOFF FAIL with 26 checks passed. Routing (no violation), LVS,
+  DRC, hold at every corner, shift setup, IR drop (0.373%), power, equivalence, the rtl proof, gate-level
+  simulation, mutants, coverage, crossings and clocks pass. Open: setup -0.312 ns on 16 endpoints, all in the
+  parser (the CRC state behind the first-word and last-word flags, `admit_q` behind the port's valid, the
+  holding-buffer write data), 315 pins over the slew limit, 38 antenna nets, and levels until the partition's
+  passing run is read. Failed: the record, since recorded.
+- Own checks: scan shift, outline and four-state pass at both levels, and current density passes at both
+  levels over the workload's traffic (46.3% and 89.1% of the 70% derated limit at worst). The clock trunks are open (partition 202
+  misses, top 48), and flat timing is open (func -0.481 ns, shift -0.015 ns).
 
 Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. The table below
-follows release 1.6 for the partition and release 1.4 for the top, and each row names its run.
+follows r49 and t55, and each row names its run.
 
-### Changes in release 1.6
+### Changes in releases 1.6 and 1.7
 
 Release 1.5 was stopped twice in the partition's detailed route and never finished (runs/release_1_5.rst).
-Release 1.6 carries every change below except those marked as after the release, and it laid out the
-partition's; the top's have not been laid out yet:
+Release 1.6 laid out the partition only (runs/release_1_6.rst). Release 1.7 and its ECO round carry every change
+below, at both levels (runs/release_1_7.rst). New in release 1.7 and its ECO round:
+
+- Top RTL, the port's admission (`5b0498e`, `f3d0aae`): the third idle cycle after a frame that owes a closing
+  beat is judged from registers, and `admit_q` takes the port's `trunk_rx_tvalid` and `trunk_rx_tlast` only at
+  its final select, between two values that registers give (t53: -0.759 ns into `admit_q` after its repair
+  stage; t54, on release 1.6's partition: the path is off the worst ones at global route). Proved equal to the
+  function before it (Yosys equiv_induct, 2,096 points, with a control that fails).
+- Partition constraints and RTL (`c15a6c2`): `scan_en` has five core periods for setup in `func`, as at the
+  top, with the assertion `scan_enable_low_in_function` in the partition (release 1.6's worst path, -0.034 ns);
+  a bench run with `scan_en` high in functional mode fails on it.
+- Partition grid (`1e97cb0`): two pairs of core Metal5 straps across the core in each SRAM's rows.
+- Flow, global route (`2492b01`): the stage legalizes the antenna diodes again when the placement check
+  refuses them, which stopped release 1.6's top.
+- Flow, ECO round (`d7133e2`): the repair stage runs once more on its own routed and extracted database,
+  resizing only (5_5_route_eco, both levels). On release 1.7's partition (r49) it took setup from -0.120 to
+  +0.102 ns.
+- Flow, the top's channel feeds (`c5167b3`): the repair stage takes an ECO patch, and the top's moves the
+  driving buffer of each net that the route left shorted to a partition into the vertical channel between the
+  partitions. Release 1.7's top stood at 25 shorts of three `scan_in` nets of `u_ring2` in its repair stage's
+  route; on its detailed route (t55) the stage then routed clean in 6 passes.
+
+Carried from release 1.6:
 
 - Partition RTL, the window end's sum (`91c8ff0`, `96d9806`): the low half's 16-bit sum as a Kogge-Stone prefix,
   each step's carries and propagates kept so that synthesis does not map it back into a ripple (as a function it
@@ -64,13 +87,11 @@ partition's; the top's have not been laid out yet:
   5 words fails at step 19); an unbounded proof did not close in 40 minutes. The bench run `full_rate` takes
   back-to-back 1,518-byte frames of windowed datagrams (8 to 774 bytes, one and four rings) and fails on any
   `trunk_rx_tready` low inside them; it fails on the RTL before the change and passes after it.
-- Top RTL, frame tails (`edd37bf`, `3c31202`; `5b0498e` after the release): the parser no longer stops the next frame while it sends the
+- Top RTL, frame tails (`edd37bf`, `3c31202`, `5b0498e`): the parser no longer stops the next frame while it sends the
   beats that a datagram still owes at a frame's last word. It sends one closing beat (a good frame owes at most
   that one; a frame cut inside a datagram is bad and the rest of the datagram is not sent), and the trunk input
-  keeps a third idle cycle after such a frame's `tlast`. In the release that cycle was judged from the header
-  found in the last word, which put the header window's selects in front of the port's `admit_q` (t52: -0.231 ns
-  at global route); after the release (`5b0498e`) it is judged from registers, for every frame whose last word
-  comes while a datagram is open, and an assertion holds that to every frame that owes a beat. The new bench run `frame_tails` offers a 1,518-byte
+  keeps a third idle cycle after such a frame's `tlast`, judged from registers for every frame whose last word
+  comes while a datagram is open; an assertion holds that to every frame that owes a beat. The new bench run `frame_tails` offers a 1,518-byte
   frame right behind good frames of 8k or 8k-1 bytes whose last LRD beat begins in the last word, and behind
   frames cut inside an LRW; on the RTL before the change the input stopped inside it for 2 cycles, and for up
   to 253 cycles behind a cut frame, and after it every such frame is taken in 190 cycles.
@@ -81,18 +102,11 @@ partition's; the top's have not been laid out yet:
 - Top RTL (`43792c9`): the merge's `crc_next` is an XOR of three registers, so no select stands ahead of the CRC
   tree (release 1.4's worst path; runs/brc_core_t45.rst).
 - Top flow (`e4e1aa0`): the antenna repair on the global route keeps a 50% ratio margin (20% before).
-- Flow, after the release (`2492b01`): the global route stage legalizes the antenna diodes again when the
-  placement check refuses them, which stopped release 1.6's top (6 of 91 diodes on sites with a blocked pin
-  layer). On release 1.6's top tree (t52) the stage then ended with no overflow.
 - Partition flow (`326d205`, `28e367d`): the placement that release 1.5 could not route is mended at its cause
   (runs/ring_engine_r43.rst). The pair channels are open to the placer up to 30%, a stage register on an SRAM
   input takes its data select into the channel instead of leaving it under the SRAM, and the bottom channel west
   of the trunk-side pins is filled only up to 50%. On release 1.5's netlist the global route overflow fell from
   1,115 to 78 (r47; release 1.4: 170).
-- Partition grid, after the release: the core Metal5 straps of g2 (two pairs in each SRAM's rows beside the
-  macro) are the flow's default again. On release 1.6's placement flow r48 routed with them clean after 13
-  passes at 3 threads (runs/ring_engine_g0.rst). Release 1.6 has none, and the grid on Metal5 stays a listed miss
-  until a release has laid them out and checked them.
 - Sign-off power (`30fa007`): power, the static IR drop and the current files that the current density check
   reads are taken over the workload's traffic, from its first trunk beat to its last output word (FIGUREs
   `traffic_start_ns` and `traffic_end_ns`, 24,856 cycles), not over the whole run, 56% of which is the
@@ -108,11 +122,11 @@ partition's; the top's have not been laid out yet:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns | -0.034 ns routed and extracted, 2 of 16,251 endpoints (`scan_en` in functional mode into a return stage register; release 1.4 -0.249 ns on 5, the window end's sum, which now meets setup) | release 1.6 |
-| hold, partition | no miss at any corner | met at every corner, +0.049 ns at worst (fast) | release 1.6 |
-| core clock at the slow aged corner, top | as above | -0.302 ns routed and extracted, 32 endpoints (the merge's CRC state, whose select `43792c9` removes); shift met; not laid out on the RTL after release 1.4 | release 1.4 |
-| hold, top | no miss at any corner | met at every corner, +0.056 ns at worst | release 1.4 |
-| flat timing across both levels | no miss | func setup -0.302 ns at slow aged (the top's worst path; release 1.3 -0.499 ns); shift setup -0.130 ns (`scan_en` into the APB slave, release 1.3 -0.006 ns); hold met at every corner | release 1.4, scripts/flat_timing.tcl |
+| core clock at the slow aged corner, partition | 7.5 ns | +0.102 ns routed and extracted (release 1.7 before its ECO round: -0.120 ns on 2 endpoints in the window clip; release 1.6 -0.034 ns) | r49 |
+| hold, partition | no miss at any corner | met at every corner, +0.052 ns at worst (fast) | r49 |
+| core clock at the slow aged corner, top | as above | -0.312 ns routed and extracted, 16 of 12,541 endpoints, all in the parser (its CRC state, `admit_q`, the write data); release 1.4 -0.302 ns on the merge's CRC state, which now meets setup; shift +0.251 ns | t55 |
+| hold, top | no miss at any corner | met at every corner, +0.043 ns at worst (fast) | t55 |
+| flat timing across both levels | no miss | func setup -0.481 ns at slow aged (`trunk_rx_tvalid` into `admit_q`, whose input delay counts from a mean arrival that includes the partitions' later registers; the worst partition crossing, `u_ring3`'s outputs, -0.045 ns), shift setup -0.015 ns, hold met at every corner; release 1.4 func -0.302 ns and shift -0.130 ns | t55 and r49, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190, also back to back behind frames of windowed datagrams (release 1.4's RTL: 191) and behind frames that owe a closing beat (release 1.4's RTL: 192, and up to 443 behind a frame cut inside an LRW) | bench runs workload, full_rate and frame_tails on `5b0498e` |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | windows per ring | 8 to 20, planned 16 | 8 | runs/sizing.rst |
@@ -120,28 +134,29 @@ partition's; the top's have not been laid out yet:
 | top cells of its own | about 13,000 | 19,419 (flow synthesis) | brc_core t13 |
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
-| scan chains | none longer than 800 flops | partition 8 chains, 5,221 flops, longest 653, shift simulation passes (release 1.6); top 38 chains, 24,703 flops through both levels, longest 749 (release 1.4) | release 1.6, release 1.4 |
-| global route overflow | none | partition 78 (release 1.4 170, release 1.5 1,115); top 0 (release 1.4, and t52 on release 1.6's top tree) | release 1.6, release 1.4 |
-| detailed routing | no violations | partition 0 after 7 passes, its repair stage routes clean (release 1.6); top 0 after 11 passes (release 1.4) | release 1.6, release 1.4 |
-| antenna | no net over the ratio | partition none (release 1.6); top 45 nets (release 1.4) | release 1.6, release 1.4 |
-| LVS, equivalence | pass | pass at the partition (release 1.6) and at the top (release 1.4) | release 1.6, release 1.4 |
-| DRC | pass | pass at the partition (release 1.6) and at the top (release 1.4); density not checked by the command | release 1.6, release 1.4 |
-| static IR drop | partition 2.0%, top 1.0%, at full load | partition 0.092% over the workload's traffic (release 1.6); top 0.294% averaged over the whole workload run (release 1.4), not yet measured over its traffic | release 1.6, release 1.4 |
-| grid current density | at most 70% of the LEF limits | partition 37.8% of that 70% at worst over the workload's traffic, every entry matched to its shape (release 1.6); top 73.5% averaged over the whole workload run (release 1.4), not yet measured over its traffic, where it may exceed the limit | release 1.6, release 1.4, scripts/check_current_density.py |
-| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 165 misses in 252 trunk nets (release 1.4 218); top 59 in 26 (release 1.4) | release 1.6, release 1.4, scripts/clock_trunk_report.py |
-| power | | partition over the workload's traffic: 64.99 mW typical, 52.36 mW slow aged (release 1.6); top over the whole workload run: 287.7 mW typical, 231.8 mW slow aged (release 1.4) | release 1.6, release 1.4 |
-| bench runs | all pass | 12 of 12 on `5b0498e` (`full_rate` and `frame_tails` added); the partition's gate-level runs pass (release 1.6); release 1.4: 10 of 10 at both levels | CI run, release 1.6, release 1.4 |
-| coverage, brc_core | 90% of lines and branches | 99.3% lines, 97.7% branches | release 1.4 |
-| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three survivors of release 1.2's draw proved equivalent | release 1.4, tests/equivalent_mutants.sh |
-| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the five survivors are listed in the specification | release 1.6, runs/mutants.rst |
+| scan chains | none longer than 800 flops | partition 8 chains, 5,221 flops, longest 653; top 38 chains, 24,710 flops through both levels, longest 749; shift simulation passes at both levels | r49, t55 |
+| global route overflow | none | partition 129 (release 1.6 78 without the core Metal5 straps); top 3, the three nets that crossed `u_ring2`, moved into the channel by the repair stage's patch | release 1.7 |
+| detailed routing | no violations | partition 0 after 9 passes, and the repair stage and ECO round route clean; top 16 after 13 passes, then 0 after the repair stage with the channel-feed patch (6 passes) and the ECO round (4) | release 1.7, r49, t55 |
+| antenna | no net over the ratio | partition none; top 38 nets (release 1.4 45) | r49, t55 |
+| LVS, equivalence | pass | pass at both levels | r49, t55 |
+| DRC | pass | pass at both levels; density not checked by the command | r49, t55 |
+| static IR drop | partition 2.0%, top 1.0%, at full load | partition 0.139%, top 0.373%, over the workload's traffic | r49, t55 |
+| grid current density | at most 70% of the LEF limits | partition 46.3%, top 89.1% of that 70% at worst (Metal1 VSS rails) over the workload's traffic, every entry matched to its shape | r49, t55, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 202 misses in 78 of 265 trunk nets (release 1.6 165 in 252, without the core Metal5 straps); top 48 in 10 of 26 (release 1.4 59) | r49, t55, scripts/clock_trunk_report.py |
+| power | | over the workload's traffic: partition 63.39 mW typical, 51.10 mW slow aged; whole block 303.0 mW typical, 245.0 mW slow aged (release 1.4: 287.7 and 231.8 mW over the whole run) | r49, t55 |
+| bench runs | all pass | 12 of 12 on the RTL; the gate-level runs pass at both levels | CI run, r49, t55 |
+| coverage, brc_core | 90% of lines and branches | 99.4% lines, 97.6% branches | t55 |
+| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three survivors of release 1.2's draw proved equivalent | t55, tests/equivalent_mutants.sh |
+| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the five survivors are listed in the specification | r49, runs/mutants.rst |
 
-The figures marked release 1.6 come from its one `make signoff` run on commit `3c31202` (runs/release_1_6.rst,
-the run table in runs/runs.csv), which laid out and checked the partition only; those marked release 1.4 come
-from its run on commit `b32971f` (runs/release_1_4.rst), the last that laid out the top. The other rows name
+The figures marked r49 and t55 come from `signoff` and the project's own checks on the ECO round's databases
+(runs/release_1_7.rst, the run table in runs/runs.csv): r49's from `signoff run signoff/ring_engine.toml
+-D flow_out=build/pd/results/ihp-sg13g2/ring_engine/r49 --record`, t55's from `signoff run signoff/brc_core.toml`
+on its hand-off (`make top-handoff VARIANT=t55 RING_VIEWS=handoff`, with r49's hand-off in build/ring_engine),
+and those marked release 1.7 from the release's own `make signoff` run on commit `c15a6c2`. The other rows name
 their own runs, whose records are in runs/. The power figures are signoff's, from the bench's workload run
-(1,518-byte frames), at slow aged from `make power-slow-ring` in the same `make signoff`; release 1.6 takes them
-over the workload's traffic and release 1.4 over the whole run, and the top counts each partition with the
-partition's own figure at that corner.
+(1,518-byte frames) over its traffic, at slow aged from `make power-slow-ring power-slow-top`, and the top counts
+each partition with the partition's own figure at that corner.
 
 The RTL is frozen at commit `7fccbc0` (partition RTL unchanged from `25094f1` to release 1.1; release 1.2 adds `421d6db`): from here on it changes only
 for a fault found by a test, a review or a report, each named in its commit. Changes since the freeze: the
@@ -149,7 +164,7 @@ top's core reset (`9972bf8`, a gate-level bench failure), the merge's split CRC 
 (`e5f588c`, t13's timing report and the start-up gap of the APB domain), and the parser's constant last-lane
 bit (`4ed49c8`, the rtl check). Since then: the merge's CRC term of the aligned word registered at edge 7,
 its state's term registered beside the state, and the APB reset stage (`c8e85c7`, `b13aaa3`; t18's timing
-report and crossing check), and the reset-release assertions (`2cda081`). Later: the partition's input stages loaded through clock gates (`8340f5b`, r20's timing report) and the output queue's one-hot lane selects (`f391c2e`, t26's and t27's timing reports). After release 1.1: the window end taken in two edges after a window write (`421d6db`, r23d's and r23e's timing reports). After release 1.2: the ring's idle status registered (`70a1158`, r24h's timing report), the merge's edge-8 selects decoded at edge 7 (`c28b4c9`, release 1.1's timing report) and the ring's window write strobes registered (`bb98ce3`, r25's timing report). After release 1.3: the receiver's read pointer copies and the ranking compare's magnitude tree (`60cd31d`, r27's timing report), the receive slices' head load (`cce03f5`, release 1.2's flat timing) and the merge's mask quarter selects (`ec00ffe`, t41's timing report). After release 1.4: the window end's low-half sum as a prefix adder with its steps kept (`91c8ff0`, `96d9806`, release 1.4's and r30's timing reports), the merge's crc_next without the first-word select (`43792c9`, release 1.4's timing report), the watchdog's hold flag registered (`c96e497`, r31's timing report), LOST counting both slots lost on one edge (`f6f94a1`, a bench case), the assembly queue's almost-full level raised to 7 words (`bc2121d`, a bench case of back-to-back full-size frames), the parser's single closing beat and the trunk port's third idle cycle (`edd37bf`, `3c31202`, `5b0498e`, a bench case of a full-size frame behind a frame that owes a beat, and t52's timing report).
+report and crossing check), and the reset-release assertions (`2cda081`). Later: the partition's input stages loaded through clock gates (`8340f5b`, r20's timing report) and the output queue's one-hot lane selects (`f391c2e`, t26's and t27's timing reports). After release 1.1: the window end taken in two edges after a window write (`421d6db`, r23d's and r23e's timing reports). After release 1.2: the ring's idle status registered (`70a1158`, r24h's timing report), the merge's edge-8 selects decoded at edge 7 (`c28b4c9`, release 1.1's timing report) and the ring's window write strobes registered (`bb98ce3`, r25's timing report). After release 1.3: the receiver's read pointer copies and the ranking compare's magnitude tree (`60cd31d`, r27's timing report), the receive slices' head load (`cce03f5`, release 1.2's flat timing) and the merge's mask quarter selects (`ec00ffe`, t41's timing report). After release 1.4: the window end's low-half sum as a prefix adder with its steps kept (`91c8ff0`, `96d9806`, release 1.4's and r30's timing reports), the merge's crc_next without the first-word select (`43792c9`, release 1.4's timing report), the watchdog's hold flag registered (`c96e497`, r31's timing report), LOST counting both slots lost on one edge (`f6f94a1`, a bench case), the assembly queue's almost-full level raised to 7 words (`bc2121d`, a bench case of back-to-back full-size frames), the parser's single closing beat and the trunk port's third idle cycle (`edd37bf`, `3c31202`, `5b0498e`, a bench case of a full-size frame behind a frame that owes a beat, and t52's timing report). After release 1.6: `admit_q` with the port's valid and last at its final select (`f3d0aae`, t53's timing report; proved equal to the function before it) and the partition's assertion that `scan_en` is low in functional mode (`c15a6c2`, for the constraint it backs).
 
 ## Using it
 
