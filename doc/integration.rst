@@ -449,5 +449,5 @@ The block's hand-off views (``make handoff``) were not written for r49 and t55; 
 
 The faults fixed since release 1.4 (LOST, the assembly queue's level, the frame tails, the merge's assertions across a reset) are in this layout.
 Routing, DRC and LVS pass at both levels.
-The partition's sign-off run is SIGNOFF PASS, and the top's, open on setup, slew and antenna, reads it in its check of levels.
+The partition's sign-off run is SIGNOFF PASS, and the top's is SIGNOFF OPEN on setup, slew and antenna, with its check of levels passing on the partition's run.
 The run table and a record of each run are in runs/.

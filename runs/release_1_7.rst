@@ -156,7 +156,12 @@ The levels item read r49's first full run, which had failed only on the partitio
 run's folder was moved out of build/signoff, the top's run with ``--only
 bench,size,placement,routing,power,slack,constrained,exceptions,levels --record`` passed levels on r49's passing
 run (and failed it only on the top's now stale levels row, since removed) and wrote the top's figures.
-TOP_RERUN
+With the top's figures recorded and its levels row removed, the whole run again::
+
+    OPEN  antenna, electrical and slack as above
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN brc_core (not signed off): 28 passed; open: antenna, slack, electrical
 
 The 16 setup misses are all in the parser:
 

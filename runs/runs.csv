@@ -165,4 +165,4 @@ t54,brc_core,f3d0aae (admit_q's final select) on release 1.6's partition views (
 rel1.7,ring_engine,release 1.7 (c15a6c2),6_final signoff,36411,742676,65,-0.120,-0.146,0.052,129,0 router violations after 9 passes (20 min at 12 threads); repair stage routes clean after 3 antenna rounds,release_1_7.rst,SIGNOFF FAIL 28 passed (record on the new scan_en multicycle); setup open on 2 u_clip endpoints; no slew pin; no antenna net; trunk 202 misses; power 63.39 mW typical and 51.10 slow aged over traffic; IR 0.139%; current density 46.3%
 rel1.7,brc_core,release 1.7 (c15a6c2),5_4 route repair (stopped),,,,-0.257,-0.978,0.050,3,16 router violations after 13 passes (59 min at 12 threads); the repair stage's route stood at 25 after 13 passes,release_1_7.rst,all violations shorts of u_ring2's scan_in 4 to 6 across the partition on TopMetal1 and Metal5; setup -0.816 before repair and -0.257 in the stage's session; stopped at 06:21Z
 r49,ring_engine,release 1.7's partition through the ECO round (d7133e2; 3 threads),5_5 route ECO,,,,0.102,0.000,0.052,,37 nets rerouted clean in 4 passes; one antenna round clean,release_1_7.rst,resizing only on the routed and extracted database; -0.120 before; hand-off views within 28 ps of the release's
-t55,brc_core,release 1.7's top from its detailed route through the repair stage with the channel-feed patch (c5167b3) and the ECO round on r49's views (12 threads),6_final signoff,22523,585423,91,-0.312,-1.728,0.043,3,0 after the repair stage's route (6 passes) and the ECO round's (4 passes),release_1_7.rst,SIGNOFF FAIL 26 passed (record; since recorded) then open on antenna 38 nets and slew 315 pins and setup 16 parser endpoints; routing LVS and DRC clean; IR 0.373%; current density 89.1%; power 303.0 mW typical and 245.0 slow aged over traffic; trunk 48 misses; flat func -0.481 and shift -0.015
+t55,brc_core,release 1.7's top from its detailed route through the repair stage with the channel-feed patch (c5167b3) and the ECO round on r49's views (12 threads),6_final signoff,22523,585423,91,-0.312,-1.728,0.043,3,0 after the repair stage's route (6 passes) and the ECO round's (4 passes),release_1_7.rst,SIGNOFF FAIL 26 passed (record and a stale levels row) then SIGNOFF OPEN 28 passed once recorded: antenna 38 nets; slew 315 pins; setup 16 parser endpoints; routing LVS and DRC clean; IR 0.373%; current density 89.1%; power 303.0 mW typical and 245.0 slow aged over traffic; trunk 48 misses; flat func -0.481 and shift -0.015

@@ -30,15 +30,16 @@ of the release's routed databases, and each result was run through `signoff` and
   coverage pass. The release's own partition was SIGNOFF FAIL on its record and open on setup, -0.120 ns on 2
   endpoints in the window clip, which the ECO round closed.
 - `brc_core` (t55, the release's top from its detailed route through the repair stage with the channel-feed
-  patch and the ECO round, on r49's views): SIGNOFF FAIL with 26 checks passed. Routing (no violation), LVS,
-  DRC, hold at every corner, shift setup, IR drop (0.373%), power, equivalence, the rtl proof, gate-level
-  simulation, mutants, coverage, crossings and clocks pass. Open: setup -0.312 ns on 16 endpoints, all in the
-  parser (the CRC state behind the first-word and last-word flags, `admit_q` behind the port's valid, the
-  holding-buffer write data), 315 pins over the slew limit, 38 antenna nets, and levels until the partition's
-  passing run is read. Failed: the record, since recorded.
-- Own checks: scan shift, outline and four-state pass at both levels, and current density passes at both
-  levels over the workload's traffic (46.3% and 89.1% of the 70% derated limit at worst). The clock trunks are open (partition 202
-  misses, top 48), and flat timing is open (func -0.481 ns, shift -0.015 ns).
+  patch and the ECO round, on r49's views): SIGNOFF OPEN with 28 checks passed, not signed off. Routing (no
+  violation), LVS, DRC, hold at every corner, shift setup, IR drop (0.373%), power, equivalence, the rtl proof,
+  gate-level simulation, mutants, coverage, crossings, clocks, levels (r49's passing run) and the record pass.
+  Open, each on its pending row: setup -0.312 ns on 16 endpoints, all in the parser (the CRC state behind the
+  first-word and last-word flags, `admit_q` behind the port's valid, the holding-buffer write data), 315 pins
+  over the slew limit, and 38 antenna nets.
+- Own checks: scan shift and outline pass at both levels, the four-state simulation passes, and current
+  density passes at both levels over the workload's traffic (46.3% and 89.1% of the 70% derated limit at
+  worst). The clock trunks are open (partition 202 misses, top 48), and flat timing is open (func -0.481 ns,
+  shift -0.015 ns).
 
 Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. The table below
 follows r49 and t55, and each row names its run.
@@ -186,7 +187,7 @@ partition and the synthesized top. Other targets:
 | `make equivalent-mutants` | the proofs that three surviving mutants change no output (tests/equivalent_mutants.sh, Yosys and ABC's pdr) |
 | `make model` | model-checks the slot and tag protocol with Rumur (outside CI, about 5 minutes) |
 | `make queue-bound` | the assembly queue's level bound of 6 words and the descriptor bound of 2 in a bounded check (24 cycles from reset) of the assembler behind an abstract parser, and a control at 5 words that must fail (tests/queue_bound, SymbiYosys; outside CI, about 15 minutes) |
-| `make ring-place`, `ring-cts`, `ring-grt`, `ring-route`, `ring-final` | the partition through each stage, to GDS |
+| `make ring-place`, `ring-cts`, `ring-grt`, `ring-route`, `ring-final` | the partition through each stage, to GDS; `ring-route` ends with the repair stage and its ECO round on the routed database |
 | `make ring-handoff` | the partition's netlist, GDS, LEF (with the pin edge strip opened on Metal3 and Metal5), SPEF, SDC and one timing view for each corner, in build/ring_engine |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode) in build/handoff, listed with sizes and checksums |
 | `make top-place` ... `top-final`, `top-handoff` | the same for the top (`RING_VIEWS=handoff` builds it on the routed partition) |
