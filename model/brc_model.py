@@ -27,6 +27,8 @@ WRONG_SLOT_HIGH = 10
 WRONG_SLOT = 11
 HOLD = 12
 RUNT = 13
+LONG_RETURN = 14
+LONG_STRAY = 15
 
 # trunk beat faults
 TKEEP_GOOD = 0
@@ -320,7 +322,7 @@ class Core:
                 counts["rx"] = 1
                 counts["tag"] = 1
                 accepted[ring.number] = (returned, pieces)
-            elif action == RUNT:
+            elif action == RUNT or action == LONG_STRAY:
                 counts["rx"] = 1
                 counts["fcs"] = 1
                 accepted[ring.number] = (returned, pieces)
@@ -332,7 +334,7 @@ class Core:
             elif action == BAD_FCS or action == TUSER:
                 counts["lost"] = 1
                 counts["fcs"] = 1
-            elif action == BAD_LENGTH:
+            elif action == BAD_LENGTH or action == LONG_RETURN:
                 counts["lost"] = 1
                 counts["length"] = 1
         self.merge(output, datagrams, accepted)

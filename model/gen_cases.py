@@ -693,8 +693,24 @@ def run_watchdog():
     for ring in range(model.RINGS):
         cut_returns(script, ring)
     simultaneous_losses(script)
+    long_returns(script, frame)
     script.end()
     return script
+
+
+def long_returns(script, frame):
+    """On each ring, a return 2,048 bytes longer than its sub-frame, and a good return behind a 2,048-byte frame."""
+    for ring in range(model.RINGS):
+        script.set_watchdog(ring, 8000)
+    for ring in range(model.RINGS):
+        for action in (model.LONG_RETURN, model.LONG_STRAY):
+            script.frame(frame(), actions={ring: action})
+            script.drain()
+            script.frame(frame())
+            script.drain()
+    script.counters()
+    for ring in range(model.RINGS):
+        script.set_watchdog(ring, 0x400)
 
 
 def simultaneous_losses(script):

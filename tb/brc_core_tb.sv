@@ -29,6 +29,8 @@ module brc_core_tb;
     localparam int WRONG_SLOT = 11;
     localparam int HOLD = 12;
     localparam int RUNT = 13;
+    localparam int LONG_RETURN = 14;
+    localparam int LONG_STRAY = 15;
 
     localparam int CASE_WORDS = 1 << 18;
     localparam int SLAVE_WINDOWS = 32;
@@ -686,6 +688,19 @@ module brc_core_tb;
         while (held_queue[ring].size() > 0) begin
             return_queue[ring].push_back(held_queue[ring].pop_front() | (longint'(cycle) << 16));
         end
+        if (receive_action[ring] == LONG_STRAY) begin
+            // a 2,048-byte frame in front of the return, with a bad FCS and no tag in byte 10
+            logic [31:0] stray_crc;
+            stray_crc = 32'hFFFFFFFF;
+            for (int index = 0; index < 2044; index++) begin
+                push_return(ring, cycle + 1, 8'hA5, 1'b0, 1'b0);
+                stray_crc = crc_byte(stray_crc, 8'hA5);
+            end
+            // the register itself, not its complement, so the FCS is always wrong
+            for (int index = 0; index < 4; index++) begin
+                push_return(ring, cycle + 1, stray_crc[8 * index +: 8], index == 3, 1'b0);
+            end
+        end
         receive_cut[ring] = 1'b0;
         walk_start[ring] = 16;
         walk_done[ring] = 1'b0;
@@ -740,6 +755,16 @@ module brc_core_tb;
         if (action == BAD_LENGTH) begin
             push_return(ring, cycle + 1, 8'h00, 1'b0, 1'b0);
             crc = crc_byte(crc, 8'h00);
+        end
+        if (action == LONG_RETURN) begin
+            // 2,048 bytes more than sent, in front of the FCS. Bytes 2,058 and 2,059 repeat the tag, so a byte
+            // count that wrapped at 2,048 would find both the tag and the length right.
+            for (int index = length - 4; index < length + 2044; index++) begin
+                logic [7:0] data;
+                data = index == 2058 ? return_bytes[ring][10] : index == 2059 ? return_bytes[ring][11] : 8'h00;
+                push_return(ring, cycle + 1, data, 1'b0, 1'b0);
+                crc = crc_byte(crc, data);
+            end
         end
         crc = ~crc;
         if (!incoming_good || action == BAD_FCS) begin
