@@ -72,6 +72,17 @@ brc_core_ECO_ANTENNA_ROUNDS := $(TOP_ECO_ANTENNA_ROUNDS)
 TOP_ECO_REPAIR_DESIGN ?= 0
 brc_core_ROUTE_ECO_MODE := ROUTE_REPAIR_PATCH=$(CURDIR)/flow/brc_core/eco_channel_feeds.tcl ROUTE_REPAIR_DIODES=1 \
   ROUTE_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN) ROUTE_REPAIR_DRIVERS=1 ROUTE_REPAIR_DRIVER_MARGIN=5
+# Up to TOP_ECO_ROUNDS ECO rounds at the top. Each round routes again the nets it buffers, resizes or gives a
+# diode, and that route can leave a net over the antenna ratio or the slew limit that the round did not see: at
+# fbff7da a rebuild's ECO round at 4 threads left 2 antenna nets and 4 pins over the slew limit, one of them at
+# the round's own diode (antenna_5_5_route_eco_1/A, 1.306 ns). A further round runs on the routed database
+# before it whenever that round's end left an antenna net, a net within the driver margin of the slew limit, a
+# pin over the slew or capacitance limit or a setup or hold miss (its "ROUTE_REPAIR open" line,
+# flow/common/eco_open.sh), and otherwise takes that database as it is.
+ECO_STEMS := 5_5_route_eco 5_6_route_eco 5_7_route_eco
+TOP_ECO_ROUNDS ?= 3
+ring_engine_ECO_STEMS := 5_5_route_eco
+brc_core_ECO_STEMS := $(wordlist 1,$(TOP_ECO_ROUNDS),$(ECO_STEMS))
 
 # CONTENT STAMPS
 # A stage reruns when the content of its own inputs changes, not their dates. Each stamp holds the inputs'
@@ -153,7 +164,7 @@ $$($(1)_RESULTS)/5_5_route_eco.odb: $$($(1)_RESULTS)/5_4_route_repair.odb
 	  ROUTE_REPAIR_STEM=5_5_route_eco ROUTE_REPAIR_EXTRACT_DB=5_4_route_repair.odb \
 	  ROUTE_REPAIR_DRC_IN=5_4_route_repair_drc.rpt run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_5_route_eco
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/$(if $(filter 1,$($(1)_ROUTE_ECO)),5_5_route_eco,5_4_route_repair).odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/$(if $(filter 1,$($(1)_ROUTE_ECO)),$(lastword $($(1)_ECO_STEMS)),5_4_route_repair).odb
 	cp $$< $$@
 	$$($(1)_LATE) do-5_route.sdc
 else
@@ -190,6 +201,24 @@ endif
 TOP_RTL := $(sort $(wildcard $(RTL_DIR)/brc_*.sv)) flow/brc_core/func.sdc flow/brc_core/synth_canonicalize.tcl $(RING_VIEW_FILES)
 $(eval $(call level,ring_engine,$(RING_RTL),700))
 $(eval $(call level,brc_core,$(TOP_RTL),800))
+
+# A further ECO round: $(1) the level, $(2) the round before, $(3) this round
+define eco_round
+$$($(1)_RESULTS)/$(3).odb: $$($(1)_RESULTS)/$(2).odb
+	state=$$$$(flow/common/eco_open.sh $(WORK)/logs/ihp-sg13g2/$(1)/$($(1)_VARIANT)/$(2).log) || exit 1; \
+	echo "$(1) $(2): $$$$state"; \
+	if [ "$$$$state" = open ]; then \
+	  $$($(1)_LATE) $(ROUTE_REPAIR_ARGS) $($(1)_ROUTE_ECO_MODE) ROUTE_REPAIR_ANTENNA_ROUNDS=$($(1)_ECO_ANTENNA_ROUNDS) \
+	    ROUTE_REPAIR_STEM=$(3) ROUTE_REPAIR_EXTRACT_DB=$(2).odb ROUTE_REPAIR_DRC_IN=$(2)_drc.rpt \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=$(3); \
+	else \
+	  { echo "$(3) not run: $(2) left nothing open"; grep '^ROUTE_REPAIR open ' $(WORK)/logs/ihp-sg13g2/$(1)/$($(1)_VARIANT)/$(2).log | tail -n 1; } \
+	    > $(WORK)/logs/ihp-sg13g2/$(1)/$($(1)_VARIANT)/$(3).log; \
+	  cp $$< $$@; \
+	fi
+endef
+$(foreach level,ring_engine brc_core,$(foreach round,2 3,$(if $(word $(round),$($(level)_ECO_STEMS)),\
+  $(eval $(call eco_round,$(level),$(word $(shell expr $(round) - 1),$($(level)_ECO_STEMS)),$(word $(round),$($(level)_ECO_STEMS)))))))
 
 # PARTITION
 ring-synth: $(ring_engine_RESULTS)/1_synth.odb

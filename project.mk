@@ -310,3 +310,4 @@ layout-fail-demos: $(GRADE)
 	tests/current_density_bad.sh
 	tests/outline_bad.sh
 	tests/pin_edge_bad.sh
+	tests/eco_open_bad.sh

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-# The stage runs once on the detailed route (5_4_route_repair), and a level may run it a second time, as an
-# ECO round on the first round's routed database (ROUTE_REPAIR_STEM=5_5_route_eco, ROUTE_REPAIR_EXTRACT_DB
-# naming that database and ROUTE_REPAIR_DRC_IN the first round's last router report).
+# The stage runs once on the detailed route (5_4_route_repair), and a level may run it again in ECO rounds, each
+# on the routed database before it (ROUTE_REPAIR_STEM=5_5_route_eco and on, ROUTE_REPAIR_EXTRACT_DB naming that
+# database and ROUTE_REPAIR_DRC_IN its last router report).
 set stem 5_4_route_repair
 if { [info exists ::env(ROUTE_REPAIR_STEM)] } {
   set stem $::env(ROUTE_REPAIR_STEM)
@@ -554,7 +554,7 @@ while { [check_antennas] && $antenna_rounds < $::env(ROUTE_REPAIR_ANTENNA_ROUNDS
   release_trunks $block $held
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log]
 puts "ROUTE_REPAIR antenna_rounds $antenna_rounds"
 
 filler_placement $::env(FILL_CELLS)
@@ -578,6 +578,19 @@ dict for {corner scale} $rc_scale {
   read_spef -corner $corner $spef
 }
 summary after
+
+# What the stage leaves open on its routed and extracted database, which decides whether a further ECO round runs
+# (flow/common/eco_open.sh): antenna nets, signal nets that the driver step would take up (within
+# ROUTE_REPAIR_DRIVER_MARGIN of the slew limit), pins over the slew and capacitance limits, and endpoints that miss
+# setup or hold.
+source [file join [file dirname [info script]] driver_buffers.tcl]
+set open_margin 0.0
+if { [info exists ::env(ROUTE_REPAIR_DRIVER_MARGIN)] } {
+  set open_margin [expr { $::env(ROUTE_REPAIR_DRIVER_MARGIN) / 100.0 }]
+}
+puts "ROUTE_REPAIR open antenna_nets $antenna_nets slow_nets [llength [slow_driver_nets $open_margin]]\
+ slew_pins [sta::max_slew_violation_count] cap_pins [sta::max_capacitance_violation_count]\
+ setup_endpoints [sta::endpoint_violation_count max] hold_endpoints [sta::endpoint_violation_count min]"
 
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -digits 3
