@@ -1058,7 +1058,7 @@ A model that returns frames only once they are complete would miss faults of the
    * - errors
      - A bad-FCS frame that overlaps every ring followed by good frames, a good frame followed by two short bad frames back to back (slot reuse), short, long and malformed frames, ``tkeep`` faults, frames over 2,048 bytes, and returns with a bad FCS, ``tuser`` set, a wrong tag or a wrong length, with every counter checked.
    * - watchdog
-     - A segment stalled past expiry, a lost return, a late return, an unsolicited return, changes of the watchdog limit, a segment ready that rises near the cycle of expiry, a slot that expires unsent behind a stalled one while the other slot gets a bad verdict, and both slots lost on one edge when the limit is lowered under two running watchdogs. Every counter check also holds each ring's RX_FRAMES plus LOST to its good frames with ring work.
+     - A segment stalled past expiry, a lost return, a late return, an unsolicited return, changes of the watchdog limit, a segment ready that rises near the cycle of expiry, a slot that expires unsent behind a stalled one while the other slot gets a bad verdict, both slots lost on one edge when the limit is lowered under two running watchdogs, and on each ring a return 2,048 bytes longer than its sub-frame and a good return right behind a 2,048-byte frame with a bad FCS. Every counter check also holds each ring's RX_FRAMES plus LOST to its good frames with ring work.
    * - reconfig
      - A window write under traffic (refused), reconfiguration on a quiet trunk (idle at once), and an enable change taking effect at the next frame.
    * - core_reset

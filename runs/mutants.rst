@@ -295,3 +295,25 @@ each with its reason above. The ``rx_ready`` mutant was not in this draw. The ``
 ``item_valid`` in ``u_ring2`` and the APB slave's ``request`` in the flag (control), each with its reason above.
 The RTL changed again after this run (the CRC state's term registered, the reset-release assertions); the
 ``ring_engine`` sign-off run of r16 caught its draw (mutants pass).
+
+Receiver byte count past 2,048 bytes
+------------------------------------
+
+A one-line fault in ``rtl/ring_receiver.sv`` passed every bench run: at line 220 the saturated byte count's
+reset taken on a byte that is not the last (``end else if (!(rx_last)) begin``) instead of on the last. The
+count then wraps to 0 after 2,048 bytes of a return, and a return whose last byte falls on a count of 0x7FF
+leaves the count there, so the next return is read one byte late. No bench return was 2,048 bytes or longer.
+
+The watchdog run now ends with two cases on each ring, with WATCHDOG at 8,000 cycles, each frame followed by a
+normal one and the counters checked at the end (frames 71 to 86):
+
+- a return with 2,048 zero bytes more in front of its FCS, whose bytes 2,058 and 2,059 repeat the tag (return
+  action 14), which the specification's return acceptance counts in RX_LENGTH_ERRORS, the slot then lost;
+- a 2,048-byte frame of 0xA5 bytes with a bad FCS right in front of a good return (return action 15): the stray
+  counts in RX_FCS_ERRORS and the return behind it is accepted.
+
+``tb/run_bench.sh`` on commit ``9ec712f``: all 12 runs pass on the RTL. On a copy of the RTL with the fault
+(``BENCH_RTL``) the watchdog run fails on all eight frames with the new actions and on every ring's counters,
+for example ``frame 71 output byte 266: 9a, expected 99`` (the long return accepted and merged) and ``ring 0
+counters TX/RX/FCS/TAG/LENGTH/LOST 68/57/4/4/1/11, expected 68/57/3/3/2/11 plus 1 in FCS or TAG``. The sign-off
+draw was not run on the new cases here.
