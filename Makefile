@@ -73,12 +73,11 @@ TOP_ECO_REPAIR_DESIGN ?= 0
 brc_core_ROUTE_ECO_MODE := ROUTE_REPAIR_PATCH=$(CURDIR)/flow/brc_core/eco_channel_feeds.tcl ROUTE_REPAIR_DIODES=1 \
   ROUTE_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN) ROUTE_REPAIR_DRIVERS=1 ROUTE_REPAIR_DRIVER_MARGIN=5
 # Up to TOP_ECO_ROUNDS ECO rounds at the top. Each round routes again the nets it buffers, resizes or gives a
-# diode, and that route can leave a net over the antenna ratio or the slew limit that the round did not see: a
-# make signoff of fbff7da on a clean checkout failed on 2 antenna nets and 4 pins over the slew limit after its
-# ECO round, one of them at the round's own diode (antenna_5_5_route_eco_1/A, 1.306 ns). A further round runs on
-# the routed database before it whenever that round's end left an antenna net, a net within the driver margin of
-# the slew limit, a pin over the slew or capacitance limit or a setup or hold miss (its "ROUTE_REPAIR open"
-# line, flow/common/eco_open.sh), and otherwise takes that database as it is.
+# diode, and that route can leave a net over the antenna ratio or the slew limit, a diode's net among them, which
+# the round itself does not see. A further round runs on the routed database before it whenever that round's end
+# left an antenna net, a net within the driver margin of the slew limit, a pin over the slew or capacitance limit
+# or a setup or hold miss (its "ROUTE_REPAIR open" line, flow/common/eco_open.sh), and otherwise takes that
+# database as it is.
 ECO_STEMS := 5_5_route_eco 5_6_route_eco 5_7_route_eco
 TOP_ECO_ROUNDS ?= 3
 ring_engine_ECO_STEMS := 5_5_route_eco

@@ -315,5 +315,7 @@ normal one and the counters checked at the end (frames 71 to 86):
 ``tb/run_bench.sh`` on commit ``9ec712f``: all 12 runs pass on the RTL. On a copy of the RTL with the fault
 (``BENCH_RTL``) the watchdog run fails on all eight frames with the new actions and on every ring's counters,
 for example ``frame 71 output byte 266: 9a, expected 99`` (the long return accepted and merged) and ``ring 0
-counters TX/RX/FCS/TAG/LENGTH/LOST 68/57/4/4/1/11, expected 68/57/3/3/2/11 plus 1 in FCS or TAG``. The sign-off
-draw was not run on the new cases here.
+counters TX/RX/FCS/TAG/LENGTH/LOST 68/57/4/4/1/11, expected 68/57/3/3/2/11 plus 1 in FCS or TAG``. The fault is
+not in the sign-off's draws: on the CI dry run of commit ``ec9c3c8`` they give the figures and survivors they
+gave before, ``brc_core`` 29 of 30 and 17 of 20 (927 s), ``ring_engine`` 27 of 30 and 18 of 20 (743 s), and the
+bench check's runs take 60 s in all.
