@@ -7,10 +7,9 @@ It joins the gigabit trunk MAC on its west edge to the four 100BASE-TX segment a
 It holds the four ``ring_engine`` partitions and 18 SRAM macros.
 It has no pads, no clock generation and no analog parts, and one supply.
 
-The layout is r49 for the partition and t56 for the top, and both are signed off (SIGNOFF PASS).
-r49 is release 1.7's partition (commit c15a6c2) through its ECO round.
-t56 is the top from synthesis at commit 2625023 on r49's views, through its repair stage at commit e0d124b and its ECO round at commit ce36437, built by the flow's own targets.
-No release has been built since release 1.7, so neither layout comes from one ``make signoff`` on a clean clone.
+The layout is release 1.8, and both levels are signed off (SIGNOFF PASS).
+Release 1.8 is one ``make signoff`` on a clean clone, from synthesis to the hand-off views, on the files of commit 46d7e9b, at 12 threads.
+Its partition repeats the figures of r49, release 1.7's partition through its ECO round, and its top's setup and hold those of t56 within 0.001 ns, with three ECO rounds at the top where t56 had one.
 Every miss is listed at the end of these notes.
 Figures below name the run that gave them.
 Ports, frame formats and registers are in the interface specification, and the floorplan, clocking and grade in the specification.
@@ -185,7 +184,7 @@ An APB reset alone (``presetn`` low, ``rst_n`` high) resets only the APB slave a
 The clock enters at the north edge and runs down the vertical channel to the band on Metal4, then along the band as a balanced trunk to the four partitions' clock pins, on Metal4 and Metal5 at 0.40 um.
 The block's insertion delay is in its Liberty views, and the chip's tree is balanced against it.
 Read the ``clk`` and ``pclk`` latencies from the views of the release that is taken (``make handoff`` writes them to build/handoff).
-In t56 the mean arrival of ``clk`` at the block's registers is 3.54 ns at slow aged, 2.12 ns at typical and 1.49 ns at fast, and of ``pclk`` 1.18, 0.72 and 0.52 ns (signoff's figures).
+In release 1.8 the mean arrival of ``clk`` at the block's registers is 3.54 ns at slow aged, 2.12 ns at typical and 1.49 ns at fast, and of ``pclk`` 1.18, 0.72 and 0.52 ns (signoff's figures).
 Inside each partition ``clk`` reaches its registers 1.74 to 1.75 ns after its pin at slow aged, 1.07 to 1.08 ns at typical and 0.77 ns at fast, and its SRAMs 1.00 to 1.03, 0.63 to 0.65 and 0.45 to 0.47 ns (r49's timing views).
 
 
@@ -264,12 +263,12 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - 2.0% (24 mV)
      - 0.139% (1.67 mV)
      - 0.072% (0.87 mV)
-     - r49, traffic
+     - release 1.8, traffic
    * - ``brc_core``, own grid
      - 1.0% (12 mV)
      - 0.335% (4.02 mV)
      - 0.333% (3.99 mV)
-     - t56, traffic
+     - release 1.8, traffic
    * - both
      - 3.0% (36 mV)
      - 0.47%
@@ -277,7 +276,7 @@ The figures are static, with the power of the bench's workload run and ideal sup
      - the two rows above
 
 Sign-off takes power, the drop and the current files over the workload's traffic (246,660 to 433,076 ns of the run).
-There DC current density in the grid stays within 70% of the technology LEF's limits: 46.3% of that derated limit at worst in the partition (r49) and 66.2% in the top's own grid (t56, a Metal1 VSS rail at (1767, 1160) um, 46.3% of the LEF's limit).
+There DC current density in the grid stays within 70% of the technology LEF's limits: 46.3% of that derated limit at worst in the partition and 66.2% in the top's own grid (release 1.8 at both levels; a Metal1 VSS rail at (1767, 1160) um, 46.3% of the LEF's limit).
 Every entry of sign-off's current files is matched to a shape of the database.
 
 .. list-table::
@@ -293,7 +292,7 @@ Every entry of sign-off's current files is matched to a shape of the database.
      - 51.10 mW
      - 245.2 mW
 
-Power is sign-off's, from the bench's workload run (1,518-byte frames) over its traffic, on r49's and t56's databases.
+Power is sign-off's, from the bench's workload run (1,518-byte frames) over its traffic, on release 1.8's databases.
 The whole block counts each partition with the partition's own figure at the same corner.
 The typical figures come from the sign-off runs, and the slow aged figures from ``make power-slow-ring power-slow-top`` on the same databases.
 Power is lower at the slow aged corner because its supply is 1.08 V, and leakage is a small share at both corners.
@@ -307,7 +306,7 @@ It must be low in functional use.
 ``scan_en`` high shifts the chains and low captures.
 Both clocks shift at 25 MHz, and ``rst_n`` and ``presetn`` are held high while the chains shift and capture.
 
-The block has 38 chains with 24,710 scan flops through both levels, the longest 749 (t56 with r49, scan shift simulation through the routed netlists).
+The block has 38 chains with 24,710 scan flops through both levels, the longest 749 (release 1.8, scan shift simulation through the routed netlists).
 Every flop is on a chain except those of the reset and crossing synchronizers and the reset stages.
 
 .. list-table::
@@ -409,8 +408,8 @@ The GDS files were 56.6 MB (partition) and 100.9 MB (top), each SPEF 37 to 49 MB
 Known misses
 ============
 
-These are the misses in signoff/pending and the project's own checks, on r49 for the partition and t56 for the top.
-The block's 22 hand-off views were written for r49 and t56 (``make handoff-views VARIANT=t56 RING_VARIANT=r49 RING_VIEWS=handoff``).
+These are the misses in signoff/pending and the project's own checks, on release 1.8.
+The block's 22 hand-off views were written by release 1.8's ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -421,19 +420,22 @@ The block's 22 hand-off views were written for r49 and t56 (``make handoff-views
      - Run
    * - partition reset crossing
      - ``rst_n`` is listed for the crossing check with its reason (scheme other) and is not verified by it; the RTL assertion ``reset_released_by_stage`` checks the release in every bench run
-     - r49
+     - release 1.8
    * - partition clock trunk
      - 202 misses in 78 of 265 trunk nets: Metal2 and Metal3 runs from pins to the trunk layers beyond the 1.04 um pin-access allowance, and some Metal3 jogs along the trunk
-     - r49
+     - release 1.8
    * - top clock trunk
      - 86 misses in 15 of 25 trunk nets: short Metal2 and Metal3 runs at the trunk repeaters in the vertical channel and along the band
-     - t56
+     - release 1.8
    * - partition size
      - 35,142 cells after synthesis against about 17,000 planned, with ``WINDOWS`` at 8, the lowest count
      - r6, r7
    * - partition grid
      - Metal1 rails and TopMetal1 straps, with Metal5 straps over the SRAMs and two pairs of core Metal5 straps in each SRAM's rows, against a grid on Metal5 and TopMetal1 over the whole core
      - release 1.7, g0 to g2
+   * - top ECO rounds
+     - release 1.8 ran at 12 threads and needed three ECO rounds at the top, the most the flow runs; a build at another thread count can route differently after the repair stage, and a net that the third round leaves over the antenna ratio or the slew limit fails sign-off; the flow of release 1.8 has not been run to its end at the Makefile's default of 4 threads
+     - release 1.8
 
 The faults fixed since release 1.4 (LOST, the assembly queue's level, the frame tails, the merge's assertions across a reset, and the frame behind one whose last two datagram headers end in adjacent words) are in this layout.
 Routing, DRC, LVS, antenna, setup, hold and slew pass at both levels, and flat timing across both levels passes.

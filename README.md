@@ -8,45 +8,53 @@ two holding buffers, the merge unit and an APB register port. The partition `rin
 sub-frame assembly, segment transmit and receive, round-trip watchdog) is hardened once and placed four times.
 Timing is designed on a derated long-life grade (slow corner 7% slower, 0.9 ns transition limit).
 
-![brc_core routed](runs/brc_core_t56_route.png)
+![brc_core routed](runs/release_1_8_top_route.png)
 
-The picture is the routed core of t56: four partitions in two rows, the west ones mirrored so that every
+The picture is the routed core of release 1.8: four partitions in two rows, the west ones mirrored so that every
 partition's bus pins lie near the die's centre, and the top's logic and wiring in the band between them with a
 holding buffer at each end, holding buffer 0 at the band's north edge.
 
 ## Status
 
-**The delivered layout is r49 for the partition and t56 for the top, and both are SIGNOFF PASS.** r49 is
-release 1.7's partition (commit `c15a6c2`, runs/release_1_7.rst) through its ECO round; the partition's RTL and
-flow settings are unchanged since. t56 is the top from synthesis at `2625023` (the parser's port mend and wire
-estimates fitted to extracted routes) on r49's hand-off views, with its repair stage at `e0d124b` and its ECO
-round at `ce36437`, built by the Makefile's own targets at 10 threads (runs/brc_core_t56.rst). No release has
-been started since release 1.7, so neither result comes from a `make signoff` on a clean clone, and a rebuild
-at this commit would place the repair stage's diodes at their pins, where t56's first round placed them at
-their instances' origins.
+**The delivered layout is release 1.8, and both levels are SIGNOFF PASS.** Release 1.8 is one `make signoff
+NUM_CORES=12 SIGNOFF_JOBS=4` on a clean clone, from synthesis to the hand-off views, on the files of commit
+`46d7e9b` (runs/release_1_8.rst: the clone was made at `fbff7da` and pulled to `46d7e9b` while the partition was
+in global placement, before any stage that reads a changed file). It has not been repeated at the Makefile's
+default of 4 threads.
 
-- `ring_engine` (r49): **SIGNOFF PASS**, run again on the current RTL, since its bench, mutants and coverage
-  run the whole core. Setup +0.102 ns and hold +0.052 ns; routing, LVS, DRC, antenna, the grid with the core
-  Metal5 straps, IR drop (0.139% over the workload's traffic), power, equivalence, the rtl proof, gate-level
-  simulation, mutants and coverage pass.
-- `brc_core` (t56): **SIGNOFF PASS**. Setup +0.087 ns at slow aged (shift +0.112 ns) and hold +0.051 ns at
-  worst (fast); no pin over the slew limit (worst 0.890 ns against 0.9), no antenna net, routing, LVS and DRC
-  clean, IR drop 0.335%, port skew 0.335 ns against 0.5, and equivalence, the rtl proof, gate-level simulation,
-  mutants, coverage, crossings, clocks, levels (r49's run) and the record pass. Release 1.7's top (t55) was open
-  on -0.312 ns, 315 slew pins and 38 antenna nets.
+- `ring_engine`: **SIGNOFF PASS** (30 passed, record compared). Setup +0.102 ns and hold +0.052 ns after its
+  ECO round; routing, LVS, DRC, antenna, the grid with the core Metal5 straps, IR drop (0.139% over the
+  workload's traffic), power, equivalence, the rtl proof, gate-level simulation, mutants and coverage pass. Its
+  figures are those of r49, release 1.7's partition through its ECO round.
+- `brc_core`: **SIGNOFF PASS** (31 passed, record compared). Setup +0.088 ns at slow aged (shift +0.112 ns) and
+  hold +0.051 ns at worst (fast); no pin over the slew limit (worst 0.876 ns against 0.9), no antenna net,
+  routing, LVS and DRC clean, IR drop 0.335%, port skew 0.335 ns against 0.5, and equivalence, the rtl proof,
+  gate-level simulation, mutants, coverage, crossings, clocks, levels and the record pass. The repair stage
+  left 1 antenna net and 23 pins over the slew limit, and the three ECO rounds closed them (runs/release_1_8.rst).
 - Own checks: scan shift, outline and the four-state simulation pass; current density passes at both levels
-  over the workload's traffic (46.3% and 66.2% of the 70% derated limit at worst); flat timing passes (func and
-  shift +0.021 ns at slow aged, the worst partition crossing `u_ring3`'s outputs at +0.069 ns, hold met at
-  every corner). The clock trunks are open (partition 202 misses, top 86).
-- `make handoff-views` wrote the 22 hand-off views of r49 and t56 (build/handoff).
+  over the workload's traffic (46.3% and 66.2% of the 70% derated limit at worst); flat timing passes (func
+  +0.014 ns and shift +0.021 ns at slow aged, the worst partition crossing `u_ring3`'s outputs at +0.069 ns,
+  hold met at every corner). The clock trunks are open (partition 202 misses, top 86).
+- The release's `make signoff` wrote the 22 hand-off views (build/handoff, HANDOFF PASS).
 
 Every miss stands in `signoff/pending` with its figure, its cause and the attempts behind it. The table below
-follows r49 and t56, and each row names its run.
+follows release 1.8, and each row names its run.
 
-### Changes after release 1.7
+### Changes in release 1.8
 
-t56 carries these at the top, on r49's partition (runs/brc_core_t56.rst). The partition's RTL and flow settings
-are unchanged since release 1.7; the shared repair stage's new options are set for the top only.
+- Top ECO rounds (`cd2bb09`): the repair stage and each ECO round end with a line of what they left open on
+  their routed and extracted database (antenna nets, nets within 5% of the slew limit, pins over the slew or
+  capacitance limit, setup and hold misses), and the top runs up to three ECO rounds (`TOP_ECO_ROUNDS`), each
+  only when the one before left something (flow/common/eco_open.sh, shown failing on bad logs by
+  tests/eco_open_bad.sh). A net still open after the third round fails sign-off. In release 1.8 the first round
+  left 3 slew pins, the second 1 antenna net and the third nothing. The partition keeps one round.
+- Bench (`9ec712f`): the watchdog run ends with a return 2,048 bytes too long and a good return behind a
+  2,048-byte frame with a bad FCS, on each ring, with the counters checked (runs/mutants.rst, section Receiver
+  byte count past 2,048 bytes).
+
+Release 1.8 also carries these, first laid out in t56 on r49's partition (runs/brc_core_t56.rst). The
+partition's RTL and flow settings are unchanged since release 1.7; the shared repair stage's new options are
+set for the top only.
 
 - Top RTL, the port's admission (`5f99f22`): `trunk_rx_tready` stays low from a frame's last beat until that
   word reaches the parser's word stage, instead of for two cycles counted from the port. Two datagram headers
@@ -151,11 +159,11 @@ Carried from release 1.6:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow aged corner, partition | 7.5 ns | +0.102 ns routed and extracted (release 1.7 before its ECO round: -0.120 ns on 2 endpoints in the window clip; release 1.6 -0.034 ns) | r49 |
-| hold, partition | no miss at any corner | met at every corner, +0.052 ns at worst (fast) | r49 |
-| core clock at the slow aged corner, top | as above | +0.087 ns routed and extracted (release 1.7's ECO round t55: -0.312 ns on 16 parser endpoints); shift +0.112 ns | t56 |
-| hold, top | no miss at any corner | met at every corner, +0.051 ns at worst (fast) | t56 |
-| flat timing across both levels | no miss | func and shift setup +0.021 ns at slow aged, the worst partition crossing (`u_ring3`'s outputs) +0.069 ns, hold met at every corner; t55 func -0.481 ns and shift -0.015 ns | t56 and r49, scripts/flat_timing.tcl |
+| core clock at the slow aged corner, partition | 7.5 ns | +0.102 ns routed and extracted, as r49 (release 1.8 and 1.7 before the ECO round: -0.120 ns on 2 endpoints in the window clip; release 1.6 -0.034 ns) | release 1.8 |
+| hold, partition | no miss at any corner | met at every corner, +0.052 ns at worst (fast) | release 1.8 |
+| core clock at the slow aged corner, top | as above | +0.088 ns routed and extracted (t56 +0.087 ns; release 1.7's ECO round t55: -0.312 ns on 16 parser endpoints); shift +0.112 ns | release 1.8 |
+| hold, top | no miss at any corner | met at every corner, +0.051 ns at worst (fast) | release 1.8 |
+| flat timing across both levels | no miss | func setup +0.014 ns and shift +0.021 ns at slow aged, the worst partition crossing (`u_ring3`'s outputs) +0.069 ns, hold met at every corner; t56 func and shift +0.021 ns; t55 func -0.481 ns and shift -0.015 ns | release 1.8, scripts/flat_timing.tcl |
 | parser frame cycles, 1,518 bytes | at most 190 | 190, also back to back behind frames of windowed datagrams (release 1.4's RTL: 191), behind frames that owe a closing beat (release 1.4's RTL: 192, and up to 443 behind a frame cut inside an LRW) and behind frames whose last two datagram headers end in adjacent words (release 1.7's RTL: 191 and 192) | bench runs workload, full_rate and frame_tails on `5f99f22` |
 | merge frame cycles, 1,518 bytes | at most 190 | 190 | bench run workload |
 | windows per ring | 8 to 20, planned 16 | 8 | runs/sizing.rst |
@@ -163,27 +171,24 @@ Carried from release 1.6:
 | top cells of its own | about 13,000 | 19,419 (flow synthesis) | brc_core t13 |
 | partition utilization at the floorplan | 56% | 55.9% | ring_engine r7, scripts/check_outline.py |
 | outline | 1.6:1, channels at most 40 um | 3,700.20 x 2,315.32 um (1.598:1), channels 35 um | brc_core t13, scripts/check_outline.py |
-| scan chains | none longer than 800 flops | partition 8 chains, 5,221 flops, longest 653; top 38 chains, 24,710 flops through both levels, longest 749; shift simulation passes at both levels | r49, t56 |
-| global route overflow | none | partition 129 (release 1.6 78 without the core Metal5 straps); top 31 tracks after the first route | release 1.7, t56 |
-| detailed routing | no violations | partition 0 after 9 passes, and the repair stage and ECO round route clean; top 12 after 13 passes, then 0 after the repair stage (8 passes) and the ECO round (4) | release 1.7, r49, t56 |
-| antenna | no net over the ratio | none at either level (release 1.7's ECO round t55: 38 at the top) | r49, t56 |
-| LVS, equivalence | pass | pass at both levels | r49, t56 |
-| DRC | pass | pass at both levels; density not checked by the command | r49, t56 |
-| static IR drop | partition 2.0%, top 1.0%, at full load | partition 0.139%, top 0.335%, over the workload's traffic | r49, t56 |
-| grid current density | at most 70% of the LEF limits | partition 46.3%, top 66.2% of that 70% at worst (Metal1 VSS rails) over the workload's traffic, every entry matched to its shape | r49, t56, scripts/check_current_density.py |
-| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 202 misses in 78 of 265 trunk nets (release 1.6 165 in 252, without the core Metal5 straps); top 86 in 15 of 25 (t55 48 in 10 of 26) | r49, t56, scripts/clock_trunk_report.py |
-| power | | over the workload's traffic: partition 63.39 mW typical, 51.10 mW slow aged; whole block 303.3 mW typical, 245.2 mW slow aged (release 1.4: 287.7 and 231.8 mW over the whole run) | r49, t56 |
-| bench runs | all pass | 12 of 12 on the RTL; the gate-level runs pass at both levels | CI run, r49, t56 |
-| coverage, brc_core | 90% of lines and branches | 99.4% lines, 97.6% branches | t56 |
-| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three survivors of release 1.2's draw proved equivalent | t56, tests/equivalent_mutants.sh |
-| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the five survivors are listed in the specification | r49, runs/mutants.rst |
+| scan chains | none longer than 800 flops | partition 8 chains, 5,221 flops, longest 653; top 38 chains, 24,710 flops through both levels, longest 749; shift simulation passes at both levels | release 1.8 |
+| global route overflow | none | partition 129 (release 1.6 78 without the core Metal5 straps); top 31 tracks after the first route | release 1.8 |
+| detailed routing | no violations | partition 0 after 9 passes, and the repair stage and ECO round route clean; top 12 after 13 passes, then 0 after the repair stage (8 passes) and after each of three ECO rounds (6, 5 and 4) | release 1.8 |
+| antenna | no net over the ratio | none at either level; at the top the repair stage left 1 and the second ECO round 1, each closed by the round after it (release 1.7's ECO round t55: 38 at the top) | release 1.8 |
+| LVS, equivalence | pass | pass at both levels | release 1.8 |
+| DRC | pass | pass at both levels; density not checked by the command | release 1.8 |
+| static IR drop | partition 2.0%, top 1.0%, at full load | partition 0.139%, top 0.335%, over the workload's traffic | release 1.8 |
+| grid current density | at most 70% of the LEF limits | partition 46.3%, top 66.2% of that 70% at worst (Metal1 VSS rails) over the workload's traffic, every entry matched to its shape | release 1.8, scripts/check_current_density.py |
+| clock trunk on Metal4 and Metal5 at 0.40 um | every trunk segment, pin access within 1.04 um | partition 202 misses in 78 of 265 trunk nets (release 1.6 165 in 252, without the core Metal5 straps); top 86 in 15 of 25 (t55 48 in 10 of 26) | release 1.8, scripts/clock_trunk_report.py |
+| power | | over the workload's traffic: partition 63.39 mW typical, 51.10 mW slow aged; whole block 303.3 mW typical, 245.2 mW slow aged (release 1.4: 287.7 and 231.8 mW over the whole run) | release 1.8 |
+| bench runs | all pass | 12 of 12 on the RTL; the gate-level runs pass at both levels | CI run, release 1.8 |
+| coverage, brc_core | 90% of lines and branches | 99.5% lines, 97.9% branches | release 1.8 |
+| mutants caught, brc_core | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three survivors of release 1.2's draw proved equivalent | release 1.8, tests/equivalent_mutants.sh |
+| mutants caught, ring_engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the five survivors are listed in the specification | release 1.8, runs/mutants.rst |
 
-The figures marked r49 and t56 come from `signoff` and the project's own checks (runs/release_1_7.rst,
-runs/brc_core_t56.rst, the run table in runs/runs.csv): r49's from `signoff run signoff/ring_engine.toml
---record` on its hand-off in build/ring_engine, on the current RTL, t56's from `signoff run signoff/brc_core.toml`
-on its hand-off (`make top-handoff VARIANT=t56 RING_VARIANT=r49 RING_VIEWS=handoff`), and those marked release
-1.7 from the release's own `make signoff` run on commit `c15a6c2`. The other rows name their own runs, whose
-records are in runs/. The power figures are signoff's, from the bench's workload run (1,518-byte frames) over its
+The figures marked release 1.8 come from the release's own `make signoff` on the files of `46d7e9b`: `signoff
+run` on each level's hand-off, with its record compared, and the project's own checks (runs/release_1_8.rst, the
+run table in runs/runs.csv). The other rows name their own runs, whose records are in runs/. The power figures are signoff's, from the bench's workload run (1,518-byte frames) over its
 traffic, at slow aged from `make power-slow-ring power-slow-top`, and the top counts each partition with the
 partition's own figure at that corner.
 
