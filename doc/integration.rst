@@ -434,7 +434,7 @@ The block's 22 hand-off views were written by release 1.8's ``make signoff``.
      - Metal1 rails and TopMetal1 straps, with Metal5 straps over the SRAMs and two pairs of core Metal5 straps in each SRAM's rows, against a grid on Metal5 and TopMetal1 over the whole core
      - release 1.7, g0 to g2
    * - top ECO rounds
-     - release 1.8 ran at 12 threads and needed three ECO rounds at the top, the most the flow runs; a build at another thread count can route differently after the repair stage, and a net that the third round leaves over the antenna ratio or the slew limit fails sign-off; the flow of release 1.8 has not been run to its end at the Makefile's default of 4 threads
+     - release 1.8 needed three ECO rounds at the top, the most the flow runs, and a net that the third round leaves over the antenna ratio or the slew limit fails sign-off; at 4 threads the partition and the top gave release 1.8's results, the top the same final netlist, DEF and SPEF (r51, t58), and that top was not signed off on its own
      - release 1.8
 
 The faults fixed since release 1.4 (LOST, the assembly queue's level, the frame tails, the merge's assertions across a reset, and the frame behind one whose last two datagram headers end in adjacent words) are in this layout.

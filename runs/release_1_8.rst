@@ -20,7 +20,7 @@ global placement, none of which reads a changed file. The partition was built by
 fbff7da's Makefile, whose partition rules are those of 46d7e9b (the ECO rounds change the top's rules only), and
 its repair stage (from 07:03Z) and ECO round ran 46d7e9b's repair script. The top, sign-off, the own checks and
 the hand-off views ran in makes started after both pulls, on the files of 46d7e9b. The release took 5 h 41 min
-at 12 threads. It was not repeated at the Makefile's default of 4 threads (below).
+at 12 threads. At the Makefile's default of 4 threads the stages that were repeated gave the same results (below).
 
 Partition ring_engine
 ---------------------
@@ -115,12 +115,39 @@ coverage, lines and branches (%)      99.4, 97.6       99.5, 97.9
 clock trunk misses                    86 in 15 of 25   86 in 15 of 25
 =================================== ================ ================
 
+At the Makefile's default of 4 threads
+--------------------------------------
+
+Three runs repeated parts of the release at ``NUM_CORES=4``:
+
+* r51 is ``make signoff`` (the Makefile's defaults) on a clean clone of 46d7e9b, started at
+  2026-12-28T14:59:48Z. Its partition matched the release's stage by stage: global placement wrote the same
+  database, and the global route, the detailed route (the same 9 passes), the repair stage's and the ECO round's
+  figures and open lines were the same. Its hand-off netlist, LEF and timing views are byte for byte the
+  release's, and its SPEF differs only in its date line. ``signoff run signoff/ring_engine.toml``: SIGNOFF PASS,
+  30 passed, with setup +0.102 ns, hold +0.052 ns and power 63.39 mW, as in the release; the own checks gave the
+  release's figures (clock trunk 202 misses, open). Its top was in its detailed route when this record was
+  written, and its figures are not taken.
+* t58 is the top from synthesis at 4 threads on the release's partition views (``make top-final
+  RING_VIEWS=handoff NUM_CORES=4`` on a clone of 46d7e9b, the four views taken as built with ``-o``). Global
+  placement wrote the release's database, the global route ended at -0.076 ns and hold +0.051 ns with the same
+  buffers, jumpers and diodes, and the detailed route went the release's 13 passes, 43,699 to 12 violations
+  (1 h 58 min at 4 threads, against 1 h 41 min at 12). The repair stage and the three ECO rounds then did
+  the release's work, routed in the release's passes and ended on the release's open lines (1 antenna net,
+  6 slow nets and 23 slew pins after the repair stage; 3 slew pins, 1 antenna net and nothing after the
+  rounds), with setup +0.088 ns and hold +0.051 ns. Its finish ended at 19:50Z, and its final netlist, DEF and SPEF are the release's but for their
+  date lines. t58 was not signed off on its own.
+* t57a is the release's repair-stage database (5_4_route_repair) through the top's first ECO round at 4 threads,
+  by the command that the release's make ran, in a folder of its own. The round did the same work (4 driver and
+  2 midway buffers, one diode, 15 nets) and its route went the same 6 passes; its open line was the release's
+  (1 slow net, 3 slew pins).
+
 What was not run or not checked
 -------------------------------
 
-* The release ran at 12 threads. It was not repeated at the Makefile's default of ``NUM_CORES=4``, and a build
-  at another thread count may route differently after the repair stage and need another number of ECO rounds.
-  The top runs three at most (``TOP_ECO_ROUNDS``); a net still open after the third is not repaired by the flow
-  and fails sign-off's antenna or electrical check.
+* The release ran at 12 threads. At 4 threads the partition was repeated whole (r51) and the top to its final
+  database (t58, t57a), with the same results; that top was not signed off on its own. The top runs three ECO
+  rounds at most (``TOP_ECO_ROUNDS``); a net still open after the third is not repaired by the flow and fails
+  sign-off's antenna or electrical check.
 * The record was compared against t56's recorded figures, not written again from this release.
 * The clock trunks, the partition's grid layers and the partition's size stay open in signoff/pending.

@@ -174,3 +174,6 @@ t56,brc_core,5f99f22's top from synthesis with fitted wire estimates (2625023) o
 r49s,ring_engine,r49's hand-off signed off again on 5f99f22's RTL (the bench and mutants run the whole core),6_final signoff,36411,742750,65,0.102,0.000,0.052,,,brc_core_t56.rst,SIGNOFF PASS 29 passed; power 63.39 mW typical and 51.10 slow aged
 rel1.8,ring_engine,release 1.8 (46d7e9b; clean clone of fbff7da pulled to 46d7e9b in global placement; 12 threads),6_final signoff,36411,742748,65,0.102,0.000,0.052,129,0 router violations after 9 passes (28 min); the repair stage and its ECO round route clean,release_1_8.rst,SIGNOFF PASS 30 passed with the record compared; repair stage -0.486 before and -0.120 after; ECO round +0.102 with nothing open; no slew pin; no antenna net; IR 0.139%; current density 46.3%; power 63.39 mW typical and 51.10 slow aged over traffic; trunk 202 misses
 rel1.8,brc_core,release 1.8 (46d7e9b) on its own partition (12 threads),6_final signoff,22603,612981,91,0.088,0.000,0.051,31,12 after 13 passes (1 h 41 min); 0 after the repair stage (8 passes) and after each of three ECO rounds (6 then 5 then 4 passes),release_1_8.rst,SIGNOFF PASS 31 passed with the record compared; the repair stage left 1 antenna net and 23 slew pins; round 1 left 3 slew pins; round 2 left 1 antenna net; round 3 nothing; worst slew 0.876; IR 0.335%; current density 66.2%; power 303.3 mW typical and 245.2 slow aged over traffic; flat func +0.014 and shift +0.021; trunk 86 misses; 22 hand-off views
+r51,ring_engine,make signoff at the Makefile's defaults (4 threads) on a clean clone of 46d7e9b,6_final signoff,36411,742748,65,0.102,0.000,0.052,129,0 router violations after the same 9 passes as release 1.8,release_1_8.rst,SIGNOFF PASS 30 passed; hand-off netlist LEF and timing views byte for byte release 1.8's; SPEF differs in its date line only; the run's top was in detailed routing when recorded and is not taken
+t57a,brc_core,release 1.8's repair-stage database through the first ECO round (4 threads),5_5 route ECO,,,,0.088,0.000,0.051,,0 after 6 passes as in release 1.8,release_1_8.rst,the same work and open line as release 1.8's first round (1 slow net; 3 slew pins)
+t58,brc_core,46d7e9b's top from synthesis on release 1.8's partition views (4 threads),6_final,22603,,,0.088,0.000,0.051,31,12 after the same 13 passes (1 h 58 min); 0 after the repair stage and each of three ECO rounds,release_1_8.rst,final netlist DEF and SPEF the same as release 1.8's but for date lines; every stage's figures and open lines the same; not signed off on its own

@@ -19,8 +19,10 @@ holding buffer at each end, holding buffer 0 at the band's north edge.
 **The delivered layout is release 1.8, and both levels are SIGNOFF PASS.** Release 1.8 is one `make signoff
 NUM_CORES=12 SIGNOFF_JOBS=4` on a clean clone, from synthesis to the hand-off views, on the files of commit
 `46d7e9b` (runs/release_1_8.rst: the clone was made at `fbff7da` and pulled to `46d7e9b` while the partition was
-in global placement, before any stage that reads a changed file). It has not been repeated at the Makefile's
-default of 4 threads.
+in global placement, before any stage that reads a changed file). At the Makefile's default of 4 threads, a
+second `make signoff` gave the same partition (r51, SIGNOFF PASS), and the top from synthesis on the release's
+partition views went to the same final netlist, DEF and SPEF through the same three ECO rounds (t58); that top
+was not signed off on its own.
 
 - `ring_engine`: **SIGNOFF PASS** (30 passed, record compared). Setup +0.102 ns and hold +0.052 ns after its
   ECO round; routing, LVS, DRC, antenna, the grid with the core Metal5 straps, IR drop (0.139% over the
